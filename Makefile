@@ -1,0 +1,48 @@
+BUILD := build
+KIT := $(BUILD)/kit
+PYTHON := python3
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+PART_RTL := $(sort $(wildcard rtl/common/*.v rtl/part/*.v))
+TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/part/lbr_partition.v
+SIZES := 1 2 3
+
+.PHONY: kit synth-part synth-top size audit audit-bad clean FORCE
+
+kit: $(KIT)/approved_cells.txt
+synth-part: $(BUILD)/lbr_partition/synth/synth.v
+synth-top: $(BUILD)/nyeri_lbr/synth/synth.v
+size: $(BUILD)/size/table.txt
+
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+# A stage reruns when its command or the content of its inputs changes. The
+# stamp is rewritten only then, so dates alone never start a stage.
+%/inputs.stamp: FORCE
+	@scripts/stamp.sh $@ '$(STAMP_COMMAND)' $(STAMP_INPUTS)
+FORCE:
+.PRECIOUS: %/inputs.stamp
+
+# approved view
+$(KIT)/inputs.stamp: STAMP_COMMAND = $(PYTHON) scripts/approved_view.py --out $(KIT)
+$(KIT)/inputs.stamp: STAMP_INPUTS = scripts/approved_view.py $(wildcard $(PLATFORM)/lib/NLDM/*.lib* $(PLATFORM)/lef/*.lef)
+$(KIT)/approved_cells.txt $(KIT)/dont_use.txt &: $(KIT)/inputs.stamp
+	$(PYTHON) scripts/approved_view.py --out $(KIT)
+
+# cell audit of each level, on the layout's DEF once there is one
+audit: audit-bad $(KIT)/approved_cells.txt synth-part synth-top
+	$(PYTHON) scripts/audit_cells.py --approved $(KIT)/approved_cells.txt --level lbr_partition \
+		$(addprefix --def ,$(wildcard $(BUILD)/lbr_partition/final/final.def)) $(BUILD)/lbr_partition/synth/synth.v
+	$(PYTHON) scripts/audit_cells.py --approved $(KIT)/approved_cells.txt --level nyeri_lbr --block lbr_partition \
+		$(addprefix --def ,$(wildcard $(BUILD)/nyeri_lbr/final/final.def)) $(BUILD)/nyeri_lbr/synth/synth.v
+
+# the audit must reject a netlist that breaks both rules
+audit-bad: $(KIT)/approved_cells.txt
+	@report=$$($(PYTHON) scripts/audit_cells.py --approved $< tests/cases/audit_bad.v); status=$$?; \
+	echo "$$report"; test $$status -eq 1 && echo "$$report" | grep -q 'FAIL.*unapproved' \
+	&& echo "$$report" | grep -q 'FAIL.*SLVT share' && echo "audit rejects tests/cases/audit_bad.v as it must"
+
+clean:
+	rm -rf $(BUILD)/*
