@@ -1,0 +1,95 @@
+set level $::env(FLOW_LEVEL)
+set platform $::env(FLOW_PLATFORM)
+set libraries $platform/lib/NLDM
+
+set_thread_count $::env(FLOW_THREADS)
+source $::env(FLOW_SETTINGS)
+
+# scan twin of a plain flip-flop, empty for cells that have none
+proc scan_twin {master_name} {
+    if {[regexp {^DFFHQNx([123])_ASAP7_75t_([RL])$} $master_name -> drive vt]} {
+        return SDFHx${drive}_ASAP7_75t_$vt
+    }
+    if {[regexp {^DFFHQx4_ASAP7_75t_([RL])$} $master_name -> vt]} {
+        return SDFHx4_ASAP7_75t_$vt
+    }
+    if {[regexp {^DFFLQNx([123])_ASAP7_75t_([RL])$} $master_name -> drive vt]} {
+        return SDFLx${drive}_ASAP7_75t_$vt
+    }
+    return ""
+}
+
+# synchronizer stages stay plain flops and out of the chains
+# only the synchronizer wrappers name their registers stage1 and stage2
+proc is_synchronizer {inst_name} {
+    return [regexp {\.stage[12](\[[0-9]+\])?(\$|$)} $inst_name]
+}
+
+proc microns {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# offset that centres a VDD and VSS pair of straps on the span from low to high
+proc centred_offset {strap low high origin} {
+    set width [dict get $strap width]
+    set spacing [dict get $strap spacing]
+    set pitch [dict get $strap pitch]
+    set first [expr {($low + $high) / 2.0 - ($width + $spacing) / 2.0 - $origin}]
+    return [expr {round(1000 * fmod(fmod($first, $pitch) + $pitch, $pitch)) / 1000.0}]
+}
+
+# libraries at the slow and fast corners
+set corners {ss ff}
+if {[info exists ::env(FLOW_CORNERS)]} {
+    set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [string toupper $corner]
+    foreach vt {RVT LVT SLVT} {
+        read_liberty -corner $corner $libraries/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+        foreach group {SIMPLE AO OA} {
+            read_liberty -corner $corner $libraries/asap7sc7p5t_${group}_${vt}_${tag}_nldm_211120.lib.gz
+        }
+    }
+    foreach vt {RVT LVT} {
+        read_liberty -corner $corner $libraries/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    read_liberty -corner $corner $libraries/fakeram7_64x256.lib
+    if {$level eq "nyeri_lbr"} {
+        read_liberty -corner $corner $::env(FLOW_PARTITION_VIEWS)/lbr_partition_$corner.lib
+    }
+}
+
+# design
+if {[info exists ::env(FLOW_INPUT)]} {
+    read_db $::env(FLOW_INPUT)
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram7_64x256.lef
+    if {$level eq "nyeri_lbr"} {
+        read_lef $::env(FLOW_PARTITION_VIEWS)/lbr_partition.lef
+    }
+    read_verilog $::env(FLOW_NETLIST)
+    link_design $level
+}
+read_sdc $::env(FLOW_SDC)
+
+# wire estimates
+set_wire_rc -signal {*}$signal_wire
+set_wire_rc -clock {*}$clock_wire
+
+# approved view
+set dont_use {}
+set dont_use_file [open $::env(FLOW_KIT)/dont_use.txt]
+foreach line [split [read $dont_use_file] "\n"] {
+    set pattern [string trim $line]
+    if {$pattern ne "" && ![string match "#*" $pattern]} {
+        lappend dont_use $pattern
+    }
+}
+close $dont_use_file
+set_dont_use $dont_use

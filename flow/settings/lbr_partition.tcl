@@ -1,0 +1,30 @@
+# wire estimates in kohm and fF per um
+# signals take the mean of M2 to M5, clocks that of M5
+set signal_wire {-resistance 0.0305 -capacitance 0.175}
+set clock_wire {-resistance 0.0193 -capacitance 0.172}
+
+# floorplan
+set core_utilization 0.63
+set core_margin 0.54
+set macro_halo {1.08 1.08}
+set hold_buffer BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 3
+set channel_utilization 0.7
+set pin_layer M4
+set west_pins {bc_* cfg_* rst_n scan_* test_mode core_clk}
+set east_pins {set_*}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_reach 30.0
+
+# power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 1.62 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.5}
+
+# placement
+set sram_register_reach 4.6
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.70
+set utilization_limit 0.75

@@ -1,0 +1,46 @@
+# wire estimates in kohm and fF per um
+# horizontal signals take the mean of M4 and M6, vertical ones that of M5 and
+# M7, which carry the long wires over the partitions, and clocks that of M5
+set signal_wire {-h_resistance 0.016 -h_capacitance 0.183 -v_resistance 0.016 -v_capacitance 0.159}
+set clock_wire {-resistance 0.0193 -capacitance 0.172}
+
+# floorplan
+set core_margin 1.08
+set macro_halo {2.0 2.0}
+set column_width 46.0
+set east_strip_width 3.0
+set middle_strip_rows 9
+set strip_utilization 0.55
+set port_buffer BUFx4_ASAP7_75t_R
+set channel 2.0
+set sram_gap 1.92
+set pin_layer M4
+set column_pin_layer M5
+set bus_pin_layer M7
+set west_pins {geo_* scan_* test_mode core_clk core_rst_n}
+set north_pins {ahb_* fab_clk fab_rst_n}
+set bus_in_pins {mfn_data*}
+set bus_out_pins {mfs_data*}
+set east_pins {set*_*}
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+set tap_reach 30.0
+
+# power grid
+# M5, M6 and M7 offsets follow the strips
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4}
+set m7_strap {width 0.544 spacing 0.48 pitch 10.8}
+set m8_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 3.8 pitch 10.8 offset 2.0}
+set bump_pitch 50.0
+set bump_size 16.0
+set supply_volts 0.63
+
+# placement
+set sram_register_reach 10.0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.65
+set utilization_limit 0.75
