@@ -81,7 +81,8 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lbr_ref_pkg.sv",

@@ -74,7 +74,8 @@
       "+test=fab_reset",
       "+test=resets"
     ],
-    "instance": "dut.u_part0"
+    "instance": "dut.u_part0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/lbr_ref_pkg.sv",
