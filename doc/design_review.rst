@@ -1,0 +1,169 @@
+Nyeri-LBR design review
+=======================
+
+The architecture was reviewed by engineers who had no part in it, working
+concrete cases through it. The first round's findings are DR-1 to DR-11. The
+second round, made while the architecture was corrected, added R2-1 to R2-5.
+Every fix except DR-10's is part of the specification. The last column names
+the testbench run (by its plusarg), the protocol model or the implementation
+run that covers the case, and says planned where that has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A store read of entry e (its last layer, bank A) is issued in cycle t.
+       ``set_ready`` falls, the gated P3 register does not load, and in t + 1
+       a landing body is written into bank A. The macro returns the old row on
+       a write and X on an idle edge, so e's record leaves with another
+       primitive's vertices or X. The FIFO's one-entry prefetch loses its head
+       the same way during a credit stall.
+     - Every SRAM read is captured at the next edge without condition, into a
+       read buffer (store) or prefetch buffer (FIFO). A read is issued only
+       when the buffer has room, counting reads in flight. A store entry is
+       released when its last layer's data is captured.
+     - partition pipeline model (passes, and fails with
+       ``RELEASE_AT_FIRST``); ``stalls`` and ``full`` runs (pass)
+   * - DR-2
+     - serious
+     - The pipeline enable was the registered ``set_ready``. A setup unit that
+       raises ready only after it sees valid never gets a record, and the
+       partition, the store, the credits and the FIFO lock up.
+     - The pipeline advances while the output buffer has room, computed from
+       its own flops. ``set_ready`` only pops the output buffer.
+     - partition pipeline model with a ready-after-valid setup port (passes,
+       and deadlocks with ``ADVANCE_ON_READY``); ``stalls`` run (passes)
+   * - DR-3
+     - serious
+     - At power-up with ``set_ready`` low every pipeline clock gate is closed,
+       so the synchronously reset valid bits get no edge and stay X, and up to
+       twelve X or stale records leave after reset.
+     - ``lbr_clock_gate`` is held open while its domain is in reset.
+     - four-state reset simulation with ``set_ready`` low (planned);
+       ``core_reset`` run with a stalled setup port (passes); the random
+       start state is left to gate-level simulation (planned)
+   * - DR-4
+     - serious
+     - The setup-port output budget counts from the top's mean register
+       arrival. Partition flops at the east edge see 250 to 300 ps more tree,
+       so 714 - 360 - 21 ps leaves about 183 ps and the path misses by 70 to
+       120 ps although the partition signs off alone.
+     - The top's tree delivers ``core_clk`` to each partition pin early by
+       the partition's insertion delay. The partition clock pin is at the
+       middle of its west edge.
+     - flat timing across the levels at SS and FF, top sign-off port budgets
+       (planned)
+   * - DR-5
+     - serious
+     - Rows shorter than 14 um beside a macro (beside the FIFO SRAMs, the east
+       and middle strips, the SRAM pin channels) get no taps from the stock
+       insertion, so every cell there fails the 30 um tap rule.
+     - The floorplan script places taps in every such row segment. Strips are
+       sized by their contents.
+     - CI floorplan check of tap distance at both levels (passes); early
+       sign-off run at both levels (in CI)
+   * - DR-6
+     - serious
+     - A 296 x 84 um partition at 63% allows 15,664 um2, of which the SRAMs
+       take 6,224. Scan flops (4,570 um2) and nine multipliers (2,860 um2)
+       leave about 0.05 um2 for each remaining cell, less than any approved
+       gate.
+     - The outline is (cell area + 6,224 um2) / 0.63 from the first synthesis,
+       about 29,000 um2, and the die grows to about 370 um.
+     - first synthesis (68,021 cells, 16,876 um2 with the SRAMs) gives a
+       323.6 x 91.8 um partition at 58% effective utilization; placed
+       utilization from the floorplan check (passes)
+   * - DR-7
+     - minor
+     - The state was selected at P3, so a write one cycle after a pick, or
+       during a stall, changed a primitive-layer already picked, against the
+       stated rule.
+     - The state held in the pick cycle is registered with the pick and
+       carried down the pipeline.
+     - ``config`` run with writes at random times and during stalls (passes)
+   * - DR-8
+     - minor
+     - With ``core_rst_n`` asserted 300 ps before an edge, ``geo_ready``
+       stayed 1 through that edge, a transfer completed and the reset
+       discarded it.
+     - Superseded by R2-3: reset assertion is synchronized and the handshake
+       outputs come from flops that it clears.
+     - ``resets`` run (passes)
+   * - DR-9
+     - minor
+     - The macro's 50 ps hold applies at FF and the approved view has no delay
+       cell, so each of 264 inputs per macro needs two to five buffers, which
+       adds 55 to 150 ps at SS to the pick and landing paths.
+     - SRAM inputs come from flops in the pin channel, SRAM clocks hang on the
+       register tree, and about three buffers per input (90 ps) are reserved.
+     - hold at FF in partition and top sign-off; placed timing of the pick and
+       landing paths (placement and clock-tree runs, see the run table)
+   * - DR-10
+     - minor
+     - If three lanes come to 84,000 cells and two to 62,000, two lanes are
+       chosen and the one-layer workload runs at half rate.
+     - No change. The sizing rule follows the statement of work (planned 3,
+       accepted 1 to 3), and the throughput goal is the ratio of the measured
+       rate to the rate stated for the configured lanes, read from PART_ID.
+     - ``workload`` run, ``accept_per_kcycle`` against ``stated_per_kcycle``
+       (500 against 500 with two lanes, passes)
+   * - DR-11
+     - minor
+     - The budget used 85 ps clock-to-output (20 ps slew, 1.4 fF). At a 40 ps
+       leaf slew and 3 to 6 fF it is 103 to 125 ps, so a stage has about 480
+       ps of logic, not 520.
+     - The budget is restated at 115 ps and about 15 RVT levels, and the
+       multiplier cuts are set against 480 ps.
+     - placed timing at SS with scan flops, clock gates, OCV and uncertainty
+       (partition -3.4 ps at placement, see the run table)
+   * - R2-1
+     - serious
+     - A configuration write that waited until no pick of its layer was in the
+       pipeline could wait forever behind a stalled setup port, and hold the
+       AHB bus.
+     - The state is registered with each pick and carried down the pipeline,
+       so ``cfg_ack`` comes at a fixed latency.
+     - ``config`` run: a write to a layer whose port is stalled with a record
+       in flight completes in bounded time and the record uses the old state
+       (passes)
+   * - R2-2
+     - serious
+     - After a fabric reset alone, an AHB data phase interrupted by the reset
+       was completed with OKAY.
+     - The slave starts with an ERROR response after a fabric reset, which is
+       cancelled if ``ahb_hready`` is 1 in its first cycle.
+     - ``fab_reset`` run: reset during a waited write gives ERROR, and an
+       address phase in the first cycle after reset with ``ahb_hready`` = 1
+       is accepted (passes)
+   * - R2-3
+     - serious
+     - Asynchronous reset assertion changed the handshake outputs inside the
+       neighbours' setup window.
+     - Assertion is synchronized as well as release, and the handshake outputs
+       come from flops.
+     - ``resets`` run: reset at random phase, outputs change only at edges and
+       no transfer completes once the logic is in reset (passes)
+   * - R2-4
+     - minor
+     - Software had no safe time to change a viewport.
+     - LAYER_BUSY and the partitions' BUSY, with the safe state change
+       procedure.
+     - ``config`` and ``status`` runs: stop a layer, poll LAYER_BUSY, write,
+       resume, and records before and after use the old and new state exactly
+       (pass)
+   * - R2-5
+     - serious
+     - Two-entry read and prefetch buffers with read-in-flight accounting allow
+       one read every two cycles, because a read holds its slot for four
+       cycles from issue to dequeue. The sustained workload reaches half the
+       stated rate.
+     - Four entries in both buffers.
+     - partition pipeline model (a two-entry buffer fails its rate invariant);
+       ``workload`` run, goal ratio 0.98 (ratio 1.00, passes)

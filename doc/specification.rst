@@ -1,0 +1,705 @@
+Nyeri-LBR specification
+=======================
+
+Nyeri-LBR is the layered render-target broadcast router of a desktop GPU. It
+sits between a graphics cluster's clip-and-cull unit and four raster setup
+units. It accepts one primitive per core cycle, holds it in a 128-entry FIFO
+and broadcasts it over credit links to the partitions that own the layers in
+its layer mask. Layer n belongs to partition n mod 4. Each partition stores the
+primitive body once, queues it for every local layer named in the mask, and for
+each primitive-layer applies the layer's viewport scale and offset, snaps x and
+y to signed 16.8 fixed point, tests the bounding box against the layer's
+scissor and sends a 384-bit record to its setup unit. The GPU contains eight of
+these blocks.
+
+The block is built in ASAP7 on the approved cell view (the installed kit less
+logic cells below unit drive, AND-OR and OR-AND cells with more than six
+inputs, full-adder and majority cells, and every SLVT sequential cell and clock
+gate). The core clock runs at 1.40 GHz at the SS corner (0.63 V, 100 C) with
+OCV, and hold closes at FF as well.
+
+The ports, formats, arithmetic and registers are given in the interface
+specification. This document gives the structure, the budgets and the physical
+plan.
+
+Levels and size
+---------------
+
+=========== ================= ========================== ================= ==============================
+Level       Module            Instances                  Cells (estimate)  Macros
+=========== ================= ========================== ================= ==============================
+Top         ``nyeri_lbr``     1                          28,000            4 ``fakeram7_64x256`` (FIFO)
+Partition   ``lbr_partition`` 4 (``u_part0`` north to    72,000 each       4 ``fakeram7_64x256`` (store)
+                              ``u_part3`` south)
+=========== ================= ========================== ================= ==============================
+
+The partition is hardened once and placed four times. Its size is set by the
+parameter ``LANES`` (vertex lanes, 1 to 3, planned 3). ``LANES`` is fixed at
+the first synthesis to the value whose cell count comes nearest 72,000, and
+the partition's identification register returns it, so that the testbench
+takes the expected rate from the design itself.
+
+The shared wrappers in ``rtl/common`` (``lbr_clock_gate``, ``lbr_sync``,
+``lbr_reset_sync``, ``lbr_sram_64x256``) are the only way to instantiate a
+clock gate, a synchronizer, a reset synchronizer or an SRAM. The models in
+``rtl/models`` are for simulation only.
+
+Clocks, resets and modes
+------------------------
+
+============== ===================== ============================================
+Name           Period                Domain
+============== ===================== ============================================
+``core_clk``   0.714 ns (1.40 GHz)   top core logic and every partition
+``fab_clk``    1.111 ns (900 MHz)    AHB slave, fabric side of the bridge,
+                                     pass-through bus
+``core_rst_n`` active low            core domain
+``fab_rst_n``  active low            fabric domain
+============== ===================== ============================================
+
+The two clocks are asynchronous. Every signal that crosses between them goes
+through ``lbr_sync`` or is held stable by the bridge's request and acknowledge
+handshake while it is sampled.
+
+Each reset pin goes through its own ``lbr_reset_sync`` in its own domain, which
+synchronizes both assertion and release. Every flop with a reset uses the
+synchronized reset synchronously (no ASAP7 scan flop has an asynchronous
+reset), and datapath registers qualified by a valid bit have no reset. Every
+clock gate is held open while its domain is in reset (``enable = stage_enable |
+~rst_n``), so one edge of the synchronized reset clears every valid bit whatever
+the stall state. The handshake outputs (``geo_ready``, ``setN_valid``,
+``bc_credit``, ``ahb_hreadyout``) come from flops cleared by the synchronized
+reset (``geo_ready`` and the AHB outputs are also ANDed with the synchronized
+reset flop itself, so they fall one edge earlier), and they change only at
+clock edges. The partition's ``rst_n`` comes from a flop of the top's
+synchronized core reset, so it is a synchronous input at the partition. The
+partition registers it once more because it arrives late and reaches every
+unit, so a partition enters and leaves reset two core cycles after the top.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset pin must be held low for at least 16 core_clk cycles and at least 16
+fab_clk cycles (17.8 ns at the nominal clocks), whether it is asserted alone or
+together with the other. The length covers the longest chain that a core reset
+must clear:
+
+=========================================================== ================
+Step                                                        Time (nominal)
+=========================================================== ================
+two synchronizer stages and the two partition reset flops   4 core cycles
+partition configuration latency (one request in flight)     2 core cycles
+core-in-reset flag into the fabric domain (two stages,      3 fab cycles
+one cycle of phase)
+abort of a waiting access, request dropped                  1 fab cycle
+request drop seen by the core side (two stages and phase)   3 core cycles
+Total                                                       about 8 core and
+                                                            4 fab cycles
+                                                            (10.2 ns)
+=========================================================== ================
+
+A fabric reset needs the mirror image of the same chain. Sixteen cycles of the
+slower clock (17.8 ns) cover the sum with about 70% margin. The rule is given in
+cycles of both clocks so that it still holds when one clock runs slower than
+nominal.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone, while fab_clk and AHB keep running, clears all core state:
+the FIFO is empty, every credit counter returns to 6, the partitions are empty,
+the per-layer state returns to its reset values and every counter is 0. A flag
+that the core domain is in reset crosses into the fabric domain through
+``lbr_sync``. While it is set, every AHB transfer gets an ERROR response, and an
+access that was waiting for the core side is aborted with ERROR. The
+pass-through bus keeps running.
+
+A fabric reset alone, while the core keeps running and traffic flows, clears
+the AHB slave, the fabric side of the bridge and the pass-through registers. A
+synchronized copy of the fabric reset clears the core side of the bridge, so
+that no half-finished handshake is taken for a new request. Geometry traffic is
+not disturbed. On leaving a fabric reset the slave starts with an ERROR
+response so that an interrupted data phase fails visibly.
+
+The cycle-exact behaviour of both resets at the ports is given in the interface
+specification, section Resets.
+
+Modes
+~~~~~
+
+===== ============= ============== ==============================================
+Mode  ``scan_en``   ``test_mode``  Clocks
+===== ============= ============== ==============================================
+func  0             0              core_clk 0.714 ns, fab_clk 1.111 ns
+shift 1             1              both 10 ns, each on its own pin
+===== ============= ============== ==============================================
+
+In shift mode the reset synchronizers pass the raw reset pins.
+
+Data flow
+---------
+
+A primitive enters on the geometry port through a two-entry skid buffer and
+is written to the FIFO. At the FIFO head the broadcast unit decodes the layer
+mask into target partitions and sends the body to all of them in one cycle,
+which requires a credit on every target link. The head leaves the FIFO only in
+that cycle, so the FIFO never reorders and a primitive waits at the head until
+every target has credit (head-of-line wait). A primitive whose mask is zero has
+no target, and it is released at the head without a send.
+
+In a partition the body lands in a six-slot landing buffer and is written once
+into the store, and its entry number is pushed into the queue of every local
+layer that the mask names. Each cycle the pick chooses one layer with a
+non-empty queue, reads the entry at the head of that queue and registers the
+layer's eight state words with the pick. The store entry is released when the
+read for its last pending layer has been captured. The datapath transforms the
+three vertices, snaps x and y, forms the bounding box and drops the
+primitive-layer if the box lies wholly outside the scissor. Surviving records
+leave through a two-entry output buffer.
+
+A stalled setup port fills the partition pipeline, then the read buffer, so
+that no picks are made. The store and then the landing buffer fill, the link's
+credits stop and the FIFO head waits. A partition retires one primitive-layer
+per ``ceil(3 / LANES)`` cycles, so k layers landing in one partition limit the
+input to one primitive every ``k * ceil(3 / LANES)`` cycles.
+
+Top units
+---------
+
+============== =================================================================
+Unit           Function
+============== =================================================================
+``geo_in``     registered ``geo_ready``, two-entry skid buffer; ``geo_ready`` is
+               0 while in reset
+``prim_fifo``  128 x 448 bits in two banks (bank 0 holds even entries, bank 1 odd
+               entries), each bank two ``lbr_sram_64x256`` side by side (256 and
+               192 bits used of 512), one-entry write buffer, four-entry flop
+               prefetch buffer
+``bcast``      mask decode, per-partition credit counters (reset value 6), one
+               shared body register to all four links with a valid per link
+``ahb_slave``  AHB-Lite slave in the fabric domain
+``cfg_bridge`` request and acknowledge handshake with held data into the core
+               domain; core-side master to the top registers and the partitions'
+               configuration ports
+``pass_bus``   two fab_clk register stages for the 576-bit return bus
+``top_status`` FIFO_STALLS, CREDIT_STALLS_p and LAYER_BUSY (16 per-layer counts
+               of primitives held at the top, raised at acceptance and lowered at
+               release)
+``nyeri_lbr``  reset synchronizers, partition reset register, ``u_part0`` to
+               ``u_part3``, scan port wiring
+============== =================================================================
+
+FIFO
+~~~~
+
+Entries alternate between the banks, so consecutive writes and consecutive
+reads use alternate banks. Each cycle allows one write and one read. A write
+that meets a read in the same bank is held in the write buffer and written in
+the next cycle, when the read has moved to the other bank. In steady state at
+one primitive per cycle the write buffer stays occupied and never overflows,
+and writes reach the SRAM in acceptance order. An entry is read only after its
+own SRAM write, so the write buffer needs no bypass.
+
+Every SRAM read is captured into the prefetch buffer at the next edge without
+condition, and a read is issued only when the buffer has room, counting reads
+in flight. The room check uses the occupancy held in flops at the start of the
+cycle. A read holds its slot for four cycles (issue, SRAM cycle, capture,
+dequeue to the broadcast register), so a buffer of B entries allows B reads
+per four cycles. Four entries give one read per cycle. The FIFO is full at
+128 entries written and not yet released at the head, which is what FIFO_LEVEL
+counts.
+
+Partition units and pipeline
+----------------------------
+
+====== ================ ===============================================================
+Stage  Unit             Work
+====== ================ ===============================================================
+1      ``land``         six-slot landing buffer, in arrival order
+2      ``store``        write into the bank not read in that cycle; two free lists of
+                        64 entries; per-entry count of pending layers
+2      ``layer_queues`` four in-order queues of 128 7-bit entry numbers
+P1     ``pick``         round robin among local layers with a non-empty queue; one
+                        store read per cycle when the read buffer has room, counting
+                        reads in flight; the layer's eight state words registered
+                        with the pick
+P2     ``store``        SRAM read
+P3     ``read_sel``     bank select into a four-entry read buffer that captures every
+                        read at the next edge without condition; entry released when
+                        its last layer's data is captured
+P4-P6  ``fp_mul``       24 x 24 mantissa multiply in three stages, compressor tree of
+                        XOR, AOI and OAI cells, rounding
+P7-P9  ``fp_add``       alignment, addition, normalization with rounding
+P10    ``snap``         x and y to signed 16.8 with saturation
+P11    ``bbox``         minimum and maximum over the three vertices
+P12    ``scissor``      comparison and drop
+P13    ``out_buf``      two-entry skid buffer on the setup port
+====== ================ ===============================================================
+
+With ``LANES`` = L a primitive-layer passes the datapath in ``ceil(3 / L)``
+beats, a pick is made at most once every ``ceil(3 / L)`` cycles, and the record
+is reassembled before ``out_buf``. The approved view has no full-adder or
+majority cell, so the multiplier's compressors are built from XOR, AOI and OAI
+cells.
+
+Store
+~~~~~
+
+The store holds 128 entries of 432 bits in two banks of 64 entries. Each bank
+is two macros side by side (256 and 176 bits used of 512), and the bank is bit
+6 of the entry number. The store takes at most one write and one read per
+cycle. The pick is made first in a cycle, and the landing buffer's write then
+goes to the other bank. When no read is issued the write goes to the bank with
+more free entries, bank 0 on a tie. If the chosen bank has no free entry the
+body waits in the landing buffer, and its slot and credit are held.
+
+Each entry has a count of pending layers (0 to 4), set to the number of layers
+in its local mask when it is written and lowered by one each time a read of the
+entry is captured in the read buffer. The entry returns to its bank's free list
+when the count reaches 0, that is, when the read for its last layer has been
+captured. It is never released at a pick, because the SRAM row must hold its
+data until the read data has been captured.
+
+An entry number is pushed into the layer queues no earlier than the cycle in
+which its write is decided. Its first read then samples the SRAM at least one
+edge after the write, so a pick never needs a bypass from the landing buffer.
+
+Pick and read buffer
+~~~~~~~~~~~~~~~~~~~~
+
+The pick chooses round robin among the local layers with a non-empty queue,
+starting after the layer picked last. It issues a read only if the read buffer
+has room, counting reads in flight, with the occupancy taken from flops at the
+start of the cycle (a slot freed in a cycle is not reused in the same cycle).
+A read holds its slot from the pick (P1) through the SRAM cycle (P2) and the
+capture (P3) to the cycle in which it leaves the buffer for P4, four cycles in
+all, so the four-entry buffer allows one pick per cycle while the pipeline
+advances. LAYER_STALLS_k counts the cycles in which layer k's queue is
+non-empty and no pick is made for want of room.
+
+The pick registers the picked layer's eight state words and carries them down
+the pipeline with the read. A configuration write therefore never waits for
+the pipeline, and the state used for a primitive-layer is the state held in
+its pick cycle.
+
+Pipeline advance
+~~~~~~~~~~~~~~~~
+
+The SRAM and the read buffer never stall. From the read buffer on, the
+pipeline advances, through its clock gates, while the output buffer has room
+for what the last stage holds, which is computed from the output buffer's own
+flops. ``set_ready`` only pops the output buffer, so a setup unit that raises
+``set_ready`` only after it sees ``set_valid`` cannot deadlock the partition.
+
+Memories
+--------
+
+Every SRAM is one ``fakeram7_64x256`` (64 words of 256 bits, one port, 33.25 x
+46.8 um, pins on one vertical edge on M4) behind ``lbr_sram_64x256``. Read data
+appears after the edge that samples the address and is valid only until the
+next edge of that macro: a write returns the row's old data and an edge with
+``chip_enable`` low makes the output unknown. A read that is not captured at
+the next edge is therefore lost, and if the capturing register were gated by a
+stall a later write or idle edge would hand it another primitive's data or X.
+Every read of the FIFO and of the store is captured at the next edge without
+condition, into the prefetch buffer or the read buffer, and the room for it is
+reserved when the read is issued.
+
+The kit ships a typical-corner Liberty view of the macro only. Its arcs carry a
+10% derate at SS, and every figure that rests on them is an estimate. The
+macro's 50 ps hold applies at every corner, and the approved view has no delay
+cell, so every SRAM input is driven straight from a flop placed in the pin
+channel, with about three hold buffers on each input and no logic between
+flop and macro pin. The SRAM clock pins hang on the register tree.
+
+Configuration and ordering rules
+--------------------------------
+
+The AHB slave carries each valid access to the core domain over the bridge and
+inserts wait states until the core side acknowledges. The core-side master
+performs one access at a time, either on a top register or on one partition's
+configuration port, which answers at a fixed latency of two cycles.
+
+A primitive-layer uses the layer state held in the cycle of its pick. To change
+a viewport safely, software stops geometry for the layer, waits until
+LAYER_BUSY bit n reads 0, writes the words and resumes. LAYER_BUSY combines the
+top's per-layer counts and link valids, registered once more, with each
+partition's registered BUSY bits, so that a primitive in transit between the
+two is never missed.
+
+Within one layer, records leave in the order the primitives were accepted.
+Across the layers of one partition and across partitions the order is free.
+The exact rules are in the interface specification, sections Ordering and
+Requests that meet.
+
+Scan and clock gating
+---------------------
+
+Flip-flops are replaced by ``SDFH`` scan flops after the floorplan and stitched
+by location after the first global placement. Chains never mix clocks. The top
+has three core chains (``scan_in[2:0]``) and one fabric chain (``scan_in[3]``),
+and each partition has eight core chains on ``scan_in[4+8p+7:4+8p]``.
+Synchronizer and reset-synchronizer flops stay out of the chains. Scan ports
+are declared in the RTL with outputs tied low and are connected by scan
+insertion. Clock gates are ``ICGx*`` cells (not SLVT) behind
+``lbr_clock_gate``, with the test enable on ``scan_en`` and the enable forced
+on while the domain is in reset.
+
+Floorplan
+---------
+
+The die is square. The four partitions are stacked north to south, ``u_part0``
+north, with their west edges against a top column along the die's west edge and
+their east edges against a top strip along the east edge.
+
+=========================== =====================================================
+Region                      Contents
+=========================== =====================================================
+west column, about 45 um    geometry pins and input register, the four FIFO SRAMs
+                            stacked at mid-height with their pins facing the
+                            logic, the broadcast register at mid-height, the AHB
+                            slave and bridge at the north end, reset
+                            synchronizers, top scan chains
+middle strip, about 9 rows  both pass-through register stages and their port
+                            buffers, between ``u_part1`` and ``u_part2``
+east strip, a few um        a buffer for every setup-port bit
+=========================== =====================================================
+
+In each partition the store SRAMs stand in a row along the south edge of the
+western half, in pairs whose pin edges face a shared logic channel of about 12
+um, and the datapath runs east from them to the setup pins on the east edge.
+The link and configuration pins are on the west edge, and the ``core_clk`` pin
+is at the middle of the west edge.
+
+The return bus enters on the north edge over ``u_part0`` and ``u_part1``, runs
+south on M7 over them to the middle strip, and leaves on M7 over ``u_part2``
+and ``u_part3`` to the south edge. Partitions route on M1 to M6 and leave M7 to
+the top. The top routes on M1 to M7, and M8 and M9 carry power. Channels
+between partitions are 2 um wide and hold no cells.
+
+Every row segment shorter than 14 um beside a macro (the strip beside the FIFO
+SRAMs, the middle and east strips and the SRAM pin channels) gets tap cells
+from the floorplan script, because the stock tap insertion skips such rows and
+the 30 um tap rule still applies there.
+
+Pins
+~~~~
+
+=========== ===================================================================
+Edge        Pins
+=========== ===================================================================
+west        ``core_clk``, ``core_rst_n``, geometry port, scan
+north       ``fab_clk``, ``fab_rst_n``, AHB-Lite, ``mfn_data``
+east        setup ports 0 to 3
+south       ``mfs_data``
+=========== ===================================================================
+
+The east edge carries 1,552 setup-port pins on 370 um, one pin per 0.24 um,
+which the M4 and M6 track pitches (48 and 64 nm) hold with room to spare.
+
+Clocking
+--------
+
+The core tree starts at the ``core_clk`` pin on the west edge and serves the
+west column, the east strip and the four partition clock pins. It delivers the
+clock to each partition pin early by the partition's insertion delay, taken
+from the partition's timing model, so that the partition's flops line up with
+the top's flops. Without this the setup-port paths, whose budget counts from
+the top's mean register arrival, would lose the partition's tree latency
+(about 250 to 300 ps) from a 333 ps window. Flat timing across the levels
+checks the alignment at SS and FF. The SRAM clock pins hang on the register
+tree of their level.
+
+The fabric tree starts at the ``fab_clk`` pin on the north edge and serves the
+north end of the column (AHB slave and bridge) and the middle strip.
+
+Power grid
+----------
+
+The partition grid uses the standard-cell rails, M5 straps that also reach the
+SRAMs' M4 power pins, and M6 straps that are the partition's power pins. The
+top grid has M7 straps down to those pins and an M8 and M9 mesh fed from a bump
+array modelled as source areas on M9.
+
+The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between the
+levels because their drops add: 1% (6.3 mV) inside a partition and 2% (12.6
+mV) at the top. Each SRAM is taken at 2.5 mW (about 4.0 mA at 0.63 V), 50 mW
+for the 20 macros, which is an estimate since the macro has no power model.
+
+Sizes and margins
+-----------------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is ``(cell area + 6,224 um2) / 0.63``, where 6,224 um2 is the four
+store macros (4 x 33.25 x 46.8 um) and the cell area comes from the first
+synthesis, counting scan flops. About 12,500 scan flops at 0.3645 um2
+(``SDFHx1``) take 4,556 um2 and nine 24-bit multipliers about 2,860 um2.
+
+============================= ============== ======================
+Case                          Cell area      Outline at 63%
+============================= ============== ======================
+estimate before scan          10,500 um2     26,600 um2
+with scan flops counted       12,000 um2     29,000 um2 (323 x 90 um)
+============================= ============== ======================
+
+The row of four macros with two pin channels needs 4 x 33.25 + 2 x 12 = 157 um,
+which fits the western half (161 um) of a 323 um partition, and the 46.8 um
+macro height leaves 43 um of rows above it.
+
+Die
+~~~
+
+================================================ ===========
+North to south                                   Height
+================================================ ===========
+four partitions                                  360.0 um
+two channels (``u_part0``/``u_part1``,           4.0 um
+``u_part2``/``u_part3``)
+middle strip, 9 rows of 0.27 um, with a 2 um     6.4 um
+channel on each side
+total                                            370.4 um
+================================================ ===========
+
+West to east the die holds the 45 um column, a 2 um channel, the 323 um
+partition, a 2 um channel and the east strip, about 372 um, so the die is
+about 372 um square. The partition width is trimmed at the first synthesis to
+keep the die square.
+
+The column holds 45 x 370 - 6,224 = about 10,400 um2 of rows beside the FIFO
+macros, for an estimated 4,500 um2 of top cells (under 50% utilization). The
+middle strip (323 x 2.43 um, 785 um2) holds 1,152 pass-through flops (420 um2)
+and their buffers (about 85 um2), about 64%.
+
+Stage budget
+~~~~~~~~~~~~
+
+======================================================= =========
+Item                                                    ps
+======================================================= =========
+core_clk period                                         714
+setup uncertainty                                       -21
+clock-to-output, RVT ``SDFH`` at SS, 40 ps slew, 3-6 fF -115
+setup                                                   -35
+5% derate on the launch path (about 540 ps)             -27
+local skew                                              -36
+logic and wire                                          480
+======================================================= =========
+
+At about 32 ps per RVT level with its wire at SS this is about 15 levels. The
+multiplier's three stages are cut against 480 ps. SLVT cells may be used on
+long paths within the cap of 25% of instances per level.
+
+The store read stage starts at the macro's clock pin. The read takes 218 ps at
+the typical corner, 240 ps with the 10% derate (estimate). After 21 ps of
+uncertainty, 35 ps of setup and 36 ps of skew, about 380 ps remain for the
+bank select, the read-buffer entry select and the wire from the macro pins.
+The design target for that logic is 280 ps, which keeps about 100 ps against
+the typical-only macro model.
+
+The paths from the SRAM input flops to the macro pins hold about three hold
+buffers (about 90 ps at SS) and no logic, so the pick and landing logic has the
+full 480 ps up to those flops.
+
+Credit loop
+~~~~~~~~~~~
+
+The loop, given cycle by cycle in the interface specification, section Credit
+link, is four cycles from a send to the cycle in which its credit can be spent
+again (the top's send flop, the landing register, the partition's credit flop
+and the top's credit register), and five from one send to the next send that
+the returned credit allows, which is what the credit-loop bench measures. The limit is six, so one relay stage can be
+added each way if the layout needs it. A link sustains one body per cycle when
+its credits at least equal its loop length. Six credits, equal to the six
+landing slots, cover the loop even with both relay stages, and leave two slots
+of slack at four cycles.
+
+Throughput
+~~~~~~~~~~
+
+A partition retires ``1000 / ceil(3 / LANES)`` primitive-layers per 1,000 core
+cycles: 1,000 with three lanes, 500 with two and 333 with one. The sustained
+workload gives each partition at most one layer per primitive, so its input
+rate is the same figure in primitives per 1,000 cycles. The testbench prints
+``FIGURE accept_per_kcycle`` and ``FIGURE stated_per_kcycle``, and the goal
+holds their ratio at 0.98 or more.
+
+Reaching that rate needs one read per cycle from both the FIFO and the store,
+which the four-entry prefetch and read buffers give (a buffer of B entries
+allows B / 4 reads per cycle).
+
+Storage
+~~~~~~~
+
+======================== ======================================= ============
+Store                    Size                                    Held in
+======================== ======================================= ============
+FIFO                     128 x 448 bits                          4 macros
+FIFO write buffer        1 x 448 bits                            flops
+FIFO prefetch buffer     4 x 448 bits                            flops
+geometry skid buffer     2 x 449 bits                            flops
+landing buffer           6 x 436 bits (body and local mask)      flops
+store                    128 x 432 bits                          4 macros
+free lists               2 x 64 entry numbers of 6 bits          flops
+pending-layer counts     128 x 3 bits                            flops
+layer queues             4 x 128 entry numbers of 7 bits         flops
+read buffer              4 x (432 + 256 state + 2 layer) bits    flops
+layer state              4 layers x 8 words x 32 bits            flops
+output buffer            2 x 386 bits                            flops
+======================== ======================================= ============
+
+Each layer queue holds 128 entry numbers because every store entry may be
+pending on every layer. A queue therefore never overflows, and the store is
+the only resource that can refuse a body.
+
+Protocol models
+---------------
+
+The credit broadcast and the partition's store and pick pipeline are checked
+with two explicit-state Murphi models in ``model/``. ``make model`` generates
+their verifiers, compiles them (``-O2 -mcx16``), runs them with two threads and
+then runs each fault switch, which must fail. Idle fields are undefined so that
+equal states compare equal, and the sizes are the smallest at which requests
+collide and the run stays under five minutes.
+
+Data and order are checked with a tracked primitive. Any one primitive can be
+chosen as tracked, its body carries a 1 and every primitive accepted after it
+carries a 2, while it is in flight. A record must carry the value of the body
+that its queue entry names, the tracked primitive must leave exactly once on
+each layer it names, and no later primitive may leave on one of those layers
+before it. Deadlock freedom is a liveness property: from every reachable state
+a state with the block empty can be reached once the source stops and the
+setup ports drain.
+
+Credit broadcast model
+~~~~~~~~~~~~~~~~~~~~~~
+
+``model/credit_broadcast.m`` is a message model of the FIFO with its
+head-of-line broadcast, the per-partition credit counters, two partitions with
+two layers each, the landing buffers, the credit messages in flight, the store
+taking bodies and freeing entries, the layer queues and the setup ports. A
+message that the receiving state cannot take is an error: a body arriving at a
+full landing buffer, a credit arriving at a full counter, or a body with no
+local layer.
+
+======================== ==========================================================
+Check                    Property
+======================== ==========================================================
+credits within the slot  no counter goes above the slot count (its type bounds it
+count                    below at 0)
+every slot is owned once counter + landing occupancy + credits in flight = slots
+data                     the tracked primitive leaves exactly once on each of its
+                         layers and on no other
+order                    no later primitive overtakes it on a layer
+no record left behind    an empty block has no tracked record outstanding
+the block can drain      liveness, from every state
+======================== ==========================================================
+
+Sizes: FIFO 3, 2 credits and 2 landing slots per partition, 2 layers per
+partition, 1 store entry per partition. All 16 layer masks are used, the zero
+mask included. The model leaves out the cycle timing of the link (a send is a
+message, and a credit is a message that can be delayed without bound), the
+FIFO's banks and prefetch buffer, and the pipeline between the pick and the
+setup port (a pick is the record leaving). A store of two entries per
+partition did not finish within five minutes, so the multi-entry store, its
+banks and its free lists are checked by the pipeline model instead. The mask of
+a FIFO entry is chosen when the entry becomes the head and is then held, which
+keeps head-of-line waiting exact, because nothing reads a mask before the head.
+
+Partition pipeline model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``model/partition_pipeline.m`` steps one partition one core cycle per rule. It
+holds the top's credit counter and send flop, the credit pulse and credit
+register, the landing buffer, two store banks with their free lists and
+pending-layer counts, the layer queues, the round-robin pick, the SRAM input
+flops, the macro outputs, the four-entry read buffer with its reservation
+count, one datapath stage, the two-entry output buffer and a setup unit that
+raises ready only in the cycle after it sees valid. A macro output holds the
+read data for the one cycle after the read and is unknown otherwise, also after
+a write, and the read buffer captures it without condition. A released entry's
+contents are unknown, so any read of a released entry is caught.
+
+=============================== =====================================================
+Check                           Property
+=============================== =====================================================
+ownership                       no entry is allocated while a queue, the read flop
+                                or the read on the macro outputs names it; no read
+                                is captured from a free entry; no read and write
+                                meet in one bank
+data                            every record carries its own primitive's body
+order                           as in the credit model, per layer
+rate                            after a cycle in which the pipeline advanced, the
+                                read buffer has room for a pick
+overflow                        landing buffer, read buffer and output buffer never
+                                overrun
+credits                         counter within the slot count, every slot owned once
+the partition can drain         liveness, from every state, and no deadlock
+=============================== =====================================================
+
+Sizes: 1 credit and 1 landing slot, 2 layers, 2 banks of 1 entry, read buffer 4,
+one datapath stage for P4 to P12, output buffer 2, ``LANES`` = 3. The model
+leaves out the arithmetic, the scissor drop, lanes below three, the layer
+state and configuration writes, and stages P5 to P12, which advance with P4.
+With 2 landing slots, or with 2 entries per bank, the run did not finish in
+five minutes (17 million states without the liveness pass), so the landing
+buffer's second slot is covered by the credit model and the free-list order
+with several free entries by the testbench.
+
+Results
+~~~~~~~
+
+Both models run with two threads on the project machine.
+
+===================== ========== ============ ======== ======
+Model                 States     Rules fired  Time     Result
+===================== ========== ============ ======== ======
+credit broadcast      5,415,984  25,432,485   126 s    pass
+partition pipeline    3,839,180  10,346,868   117 s    pass
+===================== ========== ============ ======== ======
+
+Each fault switch makes its model fail, which shows that the checks can fail:
+
+======================== ================================== =====================================
+Switch                   Fault                              Failure
+======================== ================================== =====================================
+``CREDIT_EXTRA`` = 1     counters reset one above the slot  "credits within the slot count", in
+                         count                              the reset state
+``EARLY_CREDIT``         credit returned when the body      "every slot is owned once", after
+                         lands, not when it leaves          one send
+``RELEASE_AT_FIRST``     entry released at the capture of   "read captured from a free store
+                         its first layer                    entry", in cycle 7
+``ADVANCE_ON_READY``     pipeline enabled by the registered deadlock: the read buffer fills while
+                         ``set_ready``                      the setup unit waits for valid
+``READ_BUFFER`` = 2      two-entry read buffer              "no pick possible after a cycle in
+                                                            which the pipeline advanced", in
+                                                            cycle 5
+======================== ================================== =====================================
+
+The last row is the finding of review case R2-5. One primitive with both
+layers is stored, its two layers are picked in consecutive cycles, and in the
+cycle after the second pick the pipeline is empty and advancing, yet both slots
+are still held by reads in flight, so no pick can be made. A two-entry buffer
+allows one pick every two cycles.
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The models needed these rules, which the sections above state:
+
+* The read-buffer and prefetch-buffer room is taken from the occupancy at the
+  start of the cycle, and a slot freed in a cycle is not reused in that cycle.
+  A read then holds its slot for four cycles.
+* The pick is decided first, and the store write goes to the other bank. With
+  no read the write goes to the bank with more free entries, bank 0 on a tie.
+  If the chosen bank is full the body waits, even when the other bank has room.
+* An entry number enters the layer queues no earlier than the cycle of its
+  write decision, so the first read samples the SRAM after the write.
+* An entry is released when the read for its last pending layer is captured,
+  and can be allocated from the next cycle.
+* ``bc_credit`` is pulsed only after a body leaves its landing slot, never when
+  it lands.
+* The broadcast sends to all targets of the head in one cycle or to none.
+* The pipeline's enable comes from the output buffer's flops, and
+  ``set_ready`` only pops the output buffer.
