@@ -46,3 +46,5 @@ $(BUILD)/size/table.txt: $(foreach lanes,$(SIZES),$(BUILD)/size/lanes$(lanes)/sy
 			$$(sed -n 's/.*FLOW-040.* met with \([0-9.]*\) ps.*/\1/p; s/.*FLOW-040.* missed by \([0-9.]*\) ps.*/-\1/p' $$folder/log.txt); \
 	done; } > $@
 	@cat $@
+
+include tools/equiv.mk
