@@ -25,6 +25,71 @@ proc is_synchronizer {inst_name} {
     return [regexp {\.stage[12](\[[0-9]+\])?(\$|$)} $inst_name]
 }
 
+# Options and commands of one tool stand in its hooks folder, outside the
+# flow, and a hook is sourced where the flow names it.
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
+# the cell that drives a net, or empty
+proc driver_of {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+            return [$pin getInst]
+        }
+    }
+    return ""
+}
+
+# worst and total slack of each clock, setup at the slow corner and hold at
+# the fast one
+proc report_slack_by_clock {stage} {
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        foreach {delay corner check} {max ss "" min ff "hold "} {
+            set worst ""
+            set total 0.0
+            set failing 0
+            foreach path [find_timing_paths -path_delay $delay -path_group $name -group_path_count 100000 \
+                    -endpoint_path_count 1 -corner $corner] {
+                set slack [expr {[$path slack] * 1e12}]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            if {$worst ne ""} {
+                puts [format "%s: %s %sat %s wns %.1f ps tns %.1f ps, %d failing endpoints" \
+                    $stage $name $check $corner $worst $total $failing]
+            }
+        }
+    }
+}
+
+# Setup and hold repair in the functional mode, then hold repair of the scan
+# chains. The functional mode cuts the path from each flop to the next in its
+# chain, so the shift constraints are read over the functional ones for the
+# second hold repair, and the functional ones are read again after it.
+# wires is the estimate_parasitics option of the stage.
+proc repair_in_both_modes {wires setup_margin hold_margin buffer_percent} {
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+
+    unset_case_analysis [get_ports scan_en]
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    estimate_parasitics $wires
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
+
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics $wires
+    repair_timing -setup -setup_margin $setup_margin
+}
+
 proc microns {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -76,6 +141,8 @@ if {[info exists ::env(FLOW_INPUT)]} {
     read_verilog $::env(FLOW_NETLIST)
     link_design $level
 }
+# stages behind the clock tree time the tree, and port budgets follow it
+set ::clock_tree_built [expr {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)}]
 read_sdc $::env(FLOW_SDC)
 
 # wire estimates

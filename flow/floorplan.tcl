@@ -160,10 +160,16 @@ if {$level eq "lbr_partition"} {
         set channel_width [expr {max($channel_width, $needed)}]
     }
     set channel_width [snap_up $channel_width $site_width]
+    # The read data pins fill every M4 track of the lowest 12 um of a macro's
+    # pin edge. The west macro of each pair is turned by 180 degrees, so that
+    # its read pins face the other macro's control pins and not its read pins.
+    # Turned, its pins fall half an M4 pitch off the tracks, so it stands that
+    # much higher than its partner.
     set sram_y [snap_up $core_margin $m4_pitch]
     set x $core_margin
     foreach pair $pairs {
-        place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $sram_y] -orientation MY -exact
+        place_macro -macro_name [[lindex $pair 0] getName] -location [list $x [expr {$sram_y + $m4_pitch / 2}]] \
+            -orientation R180 -exact
         set x [expr {$x + $sram_width + $channel_width}]
         place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $sram_y] -orientation R0 -exact
         set x [expr {$x + $sram_width}]

@@ -26,16 +26,6 @@ proc hold {inst x y orient} {
     dict set ::held $inst 1
 }
 
-# the cell that drives a net, or empty
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin getIoType] eq "OUTPUT"} {
-            return [$pin getInst]
-        }
-    }
-    return ""
-}
-
 # the only cell that a net feeds, or empty
 proc load_of {net} {
     set loads {}
@@ -154,7 +144,7 @@ foreach sram [$block getInsts] {
         continue
     }
     set box [$sram getBBox]
-    set direction [expr {[$sram getOrient] eq "MY" ? 1 : -1}]
+    set direction [expr {[$sram getOrient] in {MY R180} ? 1 : -1}]
     set pin_x [expr {$direction > 0 ? [$box xMax] : [$box xMin]}]
     set registers {}
     foreach iterm [$sram getITerms] {
@@ -227,10 +217,20 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach inst [dict keys $held] {
     $inst setPlacementStatus PLACED
 }
+
+# scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# design rules and legal placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# setup repair on the legal placement, whose wires it then keeps
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $placed_setup_margin
+detailed_placement
 check_placement
 
 # placed timing at the slow corner
@@ -240,23 +240,7 @@ report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap f
 report_checks -path_delay min -corner ff -group_path_count 1 -digits 1
 report_wns -digits 1
 report_tns -digits 1
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    set worst ""
-    set total 0.0
-    set failing 0
-    foreach path [find_timing_paths -path_delay max -path_group $name -group_path_count 100000 -endpoint_path_count 1 -corner ss] {
-        set slack [expr {[$path slack] * 1e12}]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
-        if {$slack < 0} {
-            set total [expr {$total + $slack}]
-            incr failing
-        }
-    }
-    puts [format "place: %s at ss wns %.1f ps tns %.1f ps, %d failing endpoints" $name $worst $total $failing]
-}
+report_slack_by_clock place
 
 # static drop estimate
 # the platform's layers carry no resistance, so values of the extraction rules are set
@@ -297,6 +281,3 @@ foreach net {VDD VSS} {
 
 write_db $::env(FLOW_OUTPUT)/place.odb
 write_def $::env(FLOW_OUTPUT)/place.def
-if {$level eq "lbr_partition"} {
-    write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)/$level.lef
-}

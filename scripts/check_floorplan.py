@@ -66,7 +66,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"rows": [], "components": {}, "pins": {}, "wire_layers": set()}
+    design = {"rows": [], "components": {}, "pins": {}, "wire_layers": set(), "nets": {}}
     section = None
     statements = []
     current = []
@@ -130,9 +130,13 @@ def parse_item(design, section, words):
         use = words[words.index("USE") + 1] if "USE" in words else "SIGNAL"
         design["pins"][name] = (layer, location, use)
     elif section == "NETS":
+        connections = []
         for index, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED") and index + 1 < len(words):
                 design["wire_layers"].add(words[index + 1])
+            elif word == "(" and index + 3 < len(words) and words[index + 3] == ")":
+                connections.append((words[index + 1], words[index + 2]))
+        design["nets"][words[1]] = connections
 
 
 class Checker:
@@ -271,7 +275,9 @@ def main():
     partitions = sorted((name for name in blocks if design["components"][name][0] == "lbr_partition"))
     if level == "lbr_partition":
         edges = [(name, bbox(name), PIN_EDGE.get(design["components"][name][1][2])) for name in srams]
-        if len(edges) != 4 or len({box[1] for _, box, _ in edges}) != 1:
+        # a turned macro stands up to one M4 pitch higher, to put its pins on the tracks
+        lows = [box[1] for _, box, _ in edges]
+        if len(edges) != 4 or max(lows) - min(lows) > round(0.048 * units):
             checker.fail("macros", "the four store SRAMs do not stand in one row")
         if edges and microns(edges[0][1][1] - min(row[0] for row in design["rows"])) > 1.0:
             checker.fail("macros", "the SRAM row does not stand on the south edge")
@@ -343,6 +349,79 @@ def main():
     for name in synchronizers:
         if design["components"][name][0].startswith("SDF"):
             checker.fail("scan", f"synchronizer stage {name} is a scan flop")
+
+    # scan chains from their ports through buffers and inverters
+    chains = re.findall(r"(\w+)\s+\{([^}]*)\}", " ".join(settings.get("scan_chains", [])))
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def loads(net, pin_names):
+        return [(inst, pin) for inst, pin in design["nets"].get(net, []) if pin in pin_names and inst != "PIN"]
+
+    def next_flop(net, depth=0):
+        for inst, pin in loads(net, ("SI",)):
+            return inst
+        if depth < 12:
+            for inst, pin in loads(net, ("A",)):
+                if re.match(r"(BUF|INV)", design["components"].get(inst, ("", None))[0]):
+                    found = next_flop(net_of.get((inst, "Y")), depth + 1)
+                    if found:
+                        return found
+        return None
+
+    def ports_reached(net, depth=0):
+        found = {pin for inst, pin in design["nets"].get(net, []) if inst == "PIN"}
+        if depth < 12:
+            for inst, pin in loads(net, ("A",)):
+                if re.match(r"(BUF|INV)", design["components"].get(inst, ("", None))[0]):
+                    found |= ports_reached(net_of.get((inst, "Y")), depth + 1)
+        return found
+
+    def clock_port(flop):
+        net = net_of.get((flop, "CLK"))
+        for _ in range(32):
+            if net is None:
+                return None
+            ports = [pin for inst, pin in design["nets"].get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0]
+            drivers = [inst for inst, pin in design["nets"].get(net, []) if pin in ("Y", "GCLK") and inst != "PIN"]
+            if not drivers:
+                return None
+            driver = drivers[0]
+            net = net_of.get((driver, "CLK")) or net_of.get((driver, "A"))
+        return None
+
+    chained = set()
+    for clock, indices in chains:
+        for index in indices.split():
+            net = net_of.get(("PIN", f"scan_in[{index}]"))
+            members = []
+            seen = set()
+            while net is not None:
+                flop = next_flop(net)
+                if flop is None or flop in seen:
+                    break
+                seen.add(flop)
+                members.append(flop)
+                net = net_of.get((flop, "QN"))
+            print(f"scan: chain {index} on {clock}, {len(members)} flops")
+            if not members:
+                checker.fail("chains", f"scan_in[{index}] reaches no scan flop")
+                continue
+            if f"scan_out[{index}]" not in ports_reached(net):
+                checker.fail("chains", f"chain {index} does not end at scan_out[{index}]")
+            for flop in members:
+                source = clock_port(flop)
+                if source != clock:
+                    checker.fail("chains", f"{flop} in chain {index} is clocked by {source}, not {clock}")
+            chained |= set(members)
+    if chains:
+        for name in scan:
+            if name not in chained:
+                checker.fail("chains", f"{name} is in no chain")
 
     status = checker.report()
     print("check_floorplan:", "FAIL" if status else "PASS", f"({len(checker.violations)} violations)")

@@ -26,5 +26,25 @@ set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.5}
 set sram_register_reach 4.6
 set signal_layers M2-M6
 set clock_layers M4-M6
+# scan chains of each clock, by scan port index
+set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+# setup slack kept at placement for the tree's skew and leaf slew
+set placed_setup_margin 20
 set place_density 0.70
 set utilization_limit 0.75
+
+# clock tree
+# buffers are LVT from the approved view, and hold buffers come from its
+# plain buffers, since it has no delay cell
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+# clusters of 24 keep the leaf slew well under the 60 ps that sign-off allows at clock pins
+set clock_cluster_size 24
+set clock_skew_limit 25
+set tree_setup_margin 10
+set hold_margin 8
+# inputs and SRAM pins need up to five hold buffers each at the fast corner
+set hold_buffer_percent 40
+
+# global route
+set route_setup_margin 5

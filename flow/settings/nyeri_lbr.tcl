@@ -42,5 +42,25 @@ set supply_volts 0.63
 set sram_register_reach 10.0
 set signal_layers M2-M7
 set clock_layers M4-M7
+# chains 0 to 2 on the core clock and 3 on the fabric clock
+set scan_chains {core_clk {0 1 2} fab_clk {3}}
+# setup slack kept at placement for the tree's skew and leaf slew
+set placed_setup_margin 20
 set place_density 0.65
 set utilization_limit 0.75
+
+# clock tree
+# buffers are LVT from the approved view, and hold buffers come from its
+# plain buffers, since it has no delay cell
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+# clusters of 24 keep the leaf slew well under the 60 ps that sign-off allows at clock pins
+set clock_cluster_size 24
+set clock_skew_limit 25
+set tree_setup_margin 10
+set hold_margin 8
+# inputs and SRAM pins need up to five hold buffers each at the fast corner
+set hold_buffer_percent 40
+
+# global route
+set route_setup_margin 5

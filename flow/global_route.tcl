@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] common.tcl]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# global routes
+# overflow is judged from the reports before any detailed routing
+global_route -congestion_report_file $::env(FLOW_OUTPUT)/congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_slack_by_clock routes
+
+# repair on the routes
+global_route -start_incremental
+repair_in_both_modes -global_routing $route_setup_margin $hold_margin $hold_buffer_percent
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $::env(FLOW_OUTPUT)/congestion_repaired.rpt
+
+# routed timing
+estimate_parasitics -global_routing
+report_design_area
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
+report_slack_by_clock groute
+
+write_db $::env(FLOW_OUTPUT)/groute.odb
+write_def $::env(FLOW_OUTPUT)/groute.def
