@@ -33,9 +33,11 @@ module land (
             reg [431:0] body;
             reg [3:0]   layers;
 
+            // A free slot under the write pointer captures every cycle, so the
+            // gate enable comes from flops alone and not from the bc_valid port.
             lbr_clock_gate u_gate (
                 .clk_in      (core_clk),
-                .enable      (slot_load[slot] | ~rst_n),
+                .enable      ((write_select[slot] & ~slot_valid[slot]) | ~rst_n),
                 .test_enable (scan_en),
                 .clk_out     (slot_clock)
             );

@@ -35,30 +35,26 @@ module out_buf (
     end
 
     // head and skid registers
-    wire head_clock;
+    // set_ready arrives late from the east edge, so it reaches the head
+    // register as a data enable and no clock-gate enable depends on it
     wire skid_clock;
-
-    lbr_clock_gate u_head_gate (
-        .clk_in      (core_clk),
-        .enable      (head_load | ~rst_n),
-        .test_enable (scan_en),
-        .clk_out     (head_clock)
-    );
 
     lbr_clock_gate u_skid_gate (
         .clk_in      (core_clk),
-        .enable      (skid_load | ~rst_n),
+        .enable      (~skid_valid | ~rst_n),
         .test_enable (scan_en),
         .clk_out     (skid_clock)
     );
 
-    always @(posedge head_clock) begin
-        if (skid_valid) begin
-            set_layer <= skid_layer;
-            set_data <= skid_data;
-        end else begin
-            set_layer <= out_layer;
-            set_data <= out_record;
+    always @(posedge core_clk) begin
+        if (head_load) begin
+            if (skid_valid) begin
+                set_layer <= skid_layer;
+                set_data <= skid_data;
+            end else begin
+                set_layer <= out_layer;
+                set_data <= out_record;
+            end
         end
     end
 
