@@ -7,7 +7,11 @@ PART_RTL := $(sort $(wildcard rtl/common/*.v rtl/part/*.v))
 TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/part/lbr_partition.v
 SIZES := 1 2 3
 
-.PHONY: kit synth-part synth-top size audit audit-bad clean FORCE
+.PHONY: ci kit synth-part synth-top size audit audit-bad clean FORCE
+
+# every landing check, as CI runs it
+ci:
+	scripts/ci.sh
 
 kit: $(KIT)/approved_cells.txt
 synth-part: $(BUILD)/lbr_partition/synth/synth.v
