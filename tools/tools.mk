@@ -48,3 +48,4 @@ $(BUILD)/size/table.txt: $(foreach lanes,$(SIZES),$(BUILD)/size/lanes$(lanes)/sy
 	@cat $@
 
 include tools/equiv.mk
+include tools/sim.mk
