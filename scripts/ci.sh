@@ -64,6 +64,9 @@ check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
 check early_lbr_partition signoff_early lbr_partition
 check early_nyeri_lbr signoff_early nyeri_lbr
 check cell_audit make audit
+check credit_loop make credit-loop
+check reset_xcheck make reset-xcheck
+check scan_flush make scan-flush
 check equivalence make equiv
 
 echo
