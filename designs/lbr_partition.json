@@ -67,6 +67,7 @@
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=full",
+      "+test=capacity",
       "+test=config",
       "+test=status",
       "+test=fp",

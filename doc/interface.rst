@@ -341,6 +341,15 @@ every cycle in which one of its layer queues is non-empty, so its
 LAYER_STALLS_k counters stay 0. With fewer lanes it makes a pick every
 ``ceil(3 / LANES)`` cycles.
 
+While the output buffer holds two records, the datapath from P4 to P12 does
+not advance, whether or not its last stage holds a record. Picks stop when the
+read buffer holds four primitive-layers, then the store and the landing buffer
+fill, and the last body spends the link's last credit. A stalled partition
+whose datapath is empty therefore holds 2 + 4 + 128 + 6 = 140 primitives of
+one local layer, or 1 + 2 + 128 + 6 = 137 primitives of two local layers, and
+CREDIT_STALLS_p starts to count only when one more primitive reaches the FIFO
+head.
+
 Credit link
 -----------
 

@@ -1317,6 +1317,134 @@ module nyeri_lbr_tb;
     check_drops();
   endtask
 
+  // exact hold with every port stalled
+  localparam int OUTPUT_SLOTS = 2;
+  localparam int READ_SLOTS = 4;
+  localparam int STORE_ENTRIES = 128;
+  localparam int LANDING_SLOTS = 6;
+
+  // Loops around bus accesses take their bounds from variables. The simulator
+  // unrolls constant loops and would copy every inlined access.
+  int partition_count = 4;
+  int layer_count = 16;
+  int fill_count = 3;
+
+  // local layers of each partition, the same for every primitive of a fill
+  function automatic logic [15:0] capacity_mask(input logic [3:0] local_layers);
+    logic [15:0] mask;
+    mask = '0;
+    for (int part = 0; part < 4; part++)
+      for (int local_layer = 0; local_layer < 4; local_layer++)
+        if (local_layers[local_layer])
+          mask[4 * local_layer + part] = 1'b1;
+    return mask;
+  endfunction
+
+  task automatic send_fixed(input int count, input logic [15:0] mask);
+    logic [447:0] data;
+    for (int index = 0; index < count; index++) begin
+      data = make_primitive();
+      data[447:432] = mask;
+      prepared.push_back(data);
+    end
+    generate_limit = 0;
+    generate_on = 1'b1;
+    for (int waited = 0; prepared.size() > 0 || geo_valid; waited++) begin
+      core_wait(1);
+      if (waited > 4000)
+        fatal("primitives were not accepted while the FIFO had room");
+    end
+  endtask
+
+  task automatic check_credit_stalls(input logic [31:0] expected [4], input string when);
+    logic [31:0] data;
+    for (int part = 0; part < partition_count; part++) begin
+      reg_read(CREDIT_STALLS + 4 * part, data);
+      if (data !== expected[part])
+        fail($sformatf("CREDIT_STALLS_%0d reads %0d %s, expected %0d", part, data, when, expected[part]));
+    end
+  endtask
+
+  // The datapath stops while its output buffer is full, so two records sent
+  // ahead leave P4 to P12 empty and the hold depends only on buffer sizes.
+  task automatic capacity_fill(input logic [3:0] local_layers);
+    logic [15:0] mask;
+    logic [31:0] data;
+    logic [31:0] zeros [4];
+    logic [31:0] first [4];
+    longint first_cycle [4];
+    longint records_start;
+    longint stall_start;
+    int layers;
+    int ahead;
+    int hold;
+    mask = capacity_mask(local_layers);
+    layers = $countones(local_layers);
+    zeros = '{0, 0, 0, 0};
+    records_start = records_total;
+    stall_start = fifo_stall_cycles;
+    set_ready_modes(READY_NEVER);
+    for (int part = 0; part < partition_count; part++)
+      reg_write(CREDIT_STALLS + 4 * part, 0);
+    check_credit_stalls(zeros, "after the clear");
+
+    // output buffer first
+    ahead = OUTPUT_SLOTS / layers;
+    send_fixed(ahead, mask);
+    core_wait(80);
+    for (int part = 0; part < 4; part++)
+      if (set_valid[part] !== 1'b1)
+        fail($sformatf("no record waits on stalled port %0d", part));
+
+    // read buffer, store and landing buffer
+    hold = ahead + READ_SLOTS / layers + STORE_ENTRIES + LANDING_SLOTS;
+    send_fixed(hold - ahead, mask);
+    core_wait(200);
+    reg_expect(FIFO_LEVEL, 0, $sformatf("FIFO_LEVEL with %0d primitives of %0d layers in each stalled partition", hold, layers));
+    check_credit_stalls(zeros, "with every credit spent and nothing waiting");
+    for (int part = 0; part < partition_count; part++)
+      reg_expect(part_address(part, BUSY), 32'(local_layers), $sformatf("BUSY of stalled partition %0d", part));
+    if (records_total != records_start || fifo_stall_cycles != stall_start)
+      fail("records left or geo_ready fell before the stalled partitions were full");
+
+    // one more waits at the head for all four links
+    send_fixed(1, mask);
+    core_wait(100);
+    reg_expect(FIFO_LEVEL, 1, "FIFO_LEVEL with a primitive waiting for credit");
+    for (int part = 0; part < partition_count; part++) begin
+      reg_read(CREDIT_STALLS + 4 * part, first[part]);
+      first_cycle[part] = core_cycle;
+    end
+    core_wait(100);
+
+    // the read is performed a few cycles before the bench sees its end
+    for (int part = 0; part < partition_count; part++) begin
+      reg_read(CREDIT_STALLS + 4 * part, data);
+      if (first[part] == 0 || longint'(data - first[part]) < core_cycle - first_cycle[part] - 10 ||
+          longint'(data - first[part]) > core_cycle - first_cycle[part] + 10)
+        fail($sformatf("CREDIT_STALLS_%0d went from %0d to %0d over %0d cycles of a waiting head", part, first[part], data,
+                       core_cycle - first_cycle[part]));
+    end
+    $display("%0d primitives of %0d layers held in each stalled partition", hold, layers);
+
+    // release in turn and drain
+    for (int port = 0; port < 4; port++) begin
+      ready_mode[port] = port == 2 ? READY_AFTER_VALID : READY_RANDOM;
+      core_wait(50);
+    end
+    drain(4000);
+  endtask
+
+  task automatic run_capacity();
+    mask_mode = MASK_FIXED;
+    vertex_mode = VERTEX_PLAIN;
+
+    // every store entry is used three times, with one and two layers
+    for (int fill = 0; fill < fill_count; fill++)
+      capacity_fill(fill == 1 ? 4'b1010 : 4'b0001 << random_below(4));
+    check_drops();
+  endtask
+
   // layer state written during traffic
   task automatic safe_update(input int layer);
     logic [15:0] saved;
@@ -1713,6 +1841,98 @@ module nyeri_lbr_tb;
     prepared.push_back(data);
   endtask
 
+  // A sparse mantissa has no set bit between its lowest one and the hidden bit,
+  // which is the pattern that a wrong trailing-zero term mistakes for zeros.
+  function automatic logic [23:0] trailing_mantissa(input int zeros, input bit sparse);
+    logic [23:0] mantissa;
+    if (zeros >= 23)
+      return 24'h800000;
+    if (sparse)
+      return 24'h800000 | (24'd1 << zeros);
+    mantissa = 24'(random32()) | 24'h800000;
+    mantissa = (mantissa >> (zeros + 1)) << (zeros + 1);
+    mantissa[zeros] = 1'b1;
+    return mantissa;
+  endfunction
+
+  // Kinds 0 and 1 give a product in [2, 4), kinds 2 and 3 one in [1, 2). Kinds 0
+  // and 2 leave one set bit below the round bit and round up, kinds 1 and 3 are
+  // exact ties above an even mantissa. The exponent puts the product in
+  // [2^15, 2^16), whose unit in the last place is one 16.8 step.
+  function automatic logic [31:0] sticky_operand(input logic [23:0] scale, input int scale_zeros, input int kind);
+    logic [23:0] mantissa;
+    logic [47:0] product;
+    int zeros;
+    bit high;
+    zeros = (kind == 1) ? 23 - scale_zeros : (kind == 2) ? 21 - scale_zeros : 22 - scale_zeros;
+    high = kind < 2;
+    if (zeros >= 0 && zeros <= 23) begin
+      for (int attempt = 0; attempt < (zeros == 23 ? 1 : 200); attempt++) begin
+        mantissa = trailing_mantissa(zeros, attempt == 0);
+        product = 48'(mantissa) * 48'(scale);
+        if (product[47] == high &&
+            (kind == 0 ? product[24:23] == 2'b01 : kind == 1 ? !product[24] : kind == 2 ? product[23:22] == 2'b01 : !product[23]))
+          return {1'b0, 8'(high ? 141 : 142), mantissa[22:0]};
+      end
+    end
+    return {9'h08D, 23'(random32())};
+  endfunction
+
+  // 2^15 plus a fraction whose leading one is bit 'lead' of the field, so that
+  // the offset of -2^15 cancels all bits above it
+  function automatic logic [31:0] cancel_operand(input int lead);
+    logic [22:0] fraction;
+    fraction = 23'(random32()) & ((23'd1 << lead) - 23'd1);
+    fraction[lead] = 1'b1;
+    return {9'h08E, fraction};
+  endfunction
+
+  // Layer 4k + p scales x, y and z by a factor with 4 * round + k trailing zeros
+  // and offsets them by -2^15. A factor of 1.0 carries the cancellation cases.
+  // Factors with 18 or more trailing zeros are sparse, since only these still
+  // give products in [2, 4) with every case.
+  int sweep_rounds = 6;
+
+  task automatic sticky_sweep();
+    logic [23:0] scale [16];
+    int scale_zeros [16];
+    logic [31:0] word;
+    logic [447:0] data;
+    set_ready_modes(READY_ALWAYS);
+    vertex_mode = VERTEX_PLAIN;
+    generate_limit = 0;
+    generate_on = 1'b1;
+    for (int round = 0; round < sweep_rounds; round++) begin
+      for (int layer = 0; layer < layer_count; layer++) begin
+        scale_zeros[layer] = 4 * round + layer / 4;
+        scale[layer] = trailing_mantissa(scale_zeros[layer], scale_zeros[layer] >= 18);
+        word = {9'h07F, scale[layer][22:0]};
+        program_layer(layer, make_state(word, word, word, 32'hC7000000, 32'hC7000000, 32'hC7000000, 32'h7FFF8000, 32'h7FFF8000));
+      end
+
+      // each vertex, and so each lane, meets every case on each axis
+      for (int layer = 0; layer < layer_count; layer++) begin
+        for (int copy = 0; copy < (scale_zeros[layer] < 23 ? 4 : 23); copy++) begin
+          data = make_primitive();
+          for (int vertex = 0; vertex < 3; vertex++)
+            for (int axis = 0; axis < 3; axis++)
+              data[128 * vertex + 32 * axis +: 32] = scale_zeros[layer] < 23 ?
+                  sticky_operand(scale[layer], scale_zeros[layer], (copy + vertex + axis) % 4) :
+                  cancel_operand((copy + vertex + axis) % 23);
+          data[447:432] = 16'(1 << layer);
+          prepared.push_back(data);
+        end
+      end
+      for (int waited = 0; prepared.size() > 0 || geo_valid || pending_entries() > 0; waited += 10) begin
+        core_wait(10);
+        if (waited > 4000)
+          fatal("sticky sweep records did not arrive");
+      end
+    end
+    generate_on = 1'b0;
+    generate_limit = -1;
+  endtask
+
   task automatic run_fp();
     logic [255:0] state;
     int x_min;
@@ -1720,6 +1940,7 @@ module nyeri_lbr_tb;
     int y_min;
     int y_max;
     check_reference();
+    sticky_sweep();
 
     // states with special words, one per layer
     program_layer(0, make_state(32'h3F800000, 32'h3F800000, 32'h3F800000, 0, 0, 0, scissor_word(10, 20), scissor_word(-5, 7)));
@@ -2060,6 +2281,7 @@ module nyeri_lbr_tb;
       "layers": run_layers();
       "stalls": run_stalls();
       "full": run_full();
+      "capacity": run_capacity();
       "config": run_config();
       "status": run_status();
       "fp": run_fp();
