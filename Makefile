@@ -50,3 +50,4 @@ audit-bad: $(KIT)/approved_cells.txt
 
 clean:
 	rm -rf $(BUILD)/*
+-include flow/handoff.mk

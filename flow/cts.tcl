@@ -50,7 +50,29 @@ clock_tree_synthesis {*}$tree_options
 # SRAM clocks on the register tree
 # Each SRAM gets a copy of the leaf buffer of its chip-enable flop, fed from
 # that buffer's own input, so that the macro is clocked with the flops that
-# launch into it.
+# launch into it. Where the settings give an SRAM clock lead, the copy is
+# taken further up that path, until the SRAM is clocked that much ahead of
+# the earliest flop that launches into it. The SRAM's 50 ps hold then needs
+# little padding on its inputs, and the write paths have time to spare.
+if {[info exists sram_clock_lead]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    estimate_parasitics -placement
+}
+
+proc early_arrival {iterm} {
+    return [get_property [sta::db_to_sta_pin $iterm] arrival_min_rise]
+}
+
+proc buffer_pin {inst output} {
+    foreach pin [$inst getITerms] {
+        if {$output ? [$pin isOutputSignal] : [$pin isInputSignal]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
 set hung 0
 foreach sram $srams {
     set clock_pin [$sram findITerm clk]
@@ -65,29 +87,56 @@ foreach sram $srams {
         puts "cts: [$sram getName] on the leaf net [$leaf_net getName]"
         continue
     }
-    set parent_net ""
-    foreach pin [$leaf_buffer getITerms] {
-        if {[$pin isInputSignal]} {
-            set parent_net [$pin getNet]
-        }
-    }
-    set name [string map {. _ [ _ ] _} [$sram getName]]_clock
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+
+    set copied $leaf_buffer
+    set parent_net [[buffer_pin $copied 0] getNet]
+    set name [string map {\\ {} . _ [ _ ] _} [$sram getName]]_clock
+    # the buffer and its net get different names, since a netlist reader
+    # refuses a cell named like a wire
+    set buffer [odb::dbInst_create $block [$copied getMaster] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} {
-            $pin connect $parent_net
-        } elseif {[$pin isOutputSignal]} {
-            $pin connect $net
-        }
-    }
+    [buffer_pin $buffer 0] connect $parent_net
+    [buffer_pin $buffer 1] connect $net
     $clock_pin connect $net
     lassign [$clock_pin getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # The copy moves up one buffer at a time, and stands beside the buffer
+    # that it copies, so that it drives the wire to the SRAM itself.
+    if {[info exists sram_clock_lead]} {
+        set earliest ""
+        foreach iterm [$sram getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+                continue
+            }
+            set launch [launch_register $iterm]
+            if {$launch ne ""} {
+                set arrival [early_arrival [$launch findITerm CLK]]
+                if {$earliest eq "" || $arrival < $earliest} {
+                    set earliest $arrival
+                }
+            }
+        }
+        estimate_parasitics -placement
+        while {[early_arrival $clock_pin] > $earliest - $sram_clock_lead} {
+            set upper [driver_of [[buffer_pin $copied 0] getNet]]
+            if {$upper eq "" || [[$upper getMaster] getName] ni $clock_buffers} {
+                break
+            }
+            set copied $upper
+            [buffer_pin $buffer 0] disconnect
+            [buffer_pin $buffer 0] connect [[buffer_pin $copied 0] getNet]
+            lassign [$copied getLocation] x y
+            $buffer setLocation $x $y
+            estimate_parasitics -placement
+        }
+        puts [format "cts: [$sram getName] clocked at %.1f ps, its launch flops from %.1f ps" \
+            [early_arrival $clock_pin] $earliest]
+    }
     incr hung
-    puts "cts: [$sram getName] on a copy of [$leaf_buffer getName], beside [$register getName]"
+    puts "cts: [$sram getName] on a copy of [$copied getName], beside [$register getName]"
 }
 puts "cts: $hung SRAM clocks hung on the register tree"
 detailed_placement

@@ -337,6 +337,59 @@ if {$level eq "lbr_partition"} {
         incr index
     }
 
+    # partition scan ports
+    # Each partition's scan ports stand on the west edge at the height of its
+    # own scan pins, so that the wires between them stay short. Where that
+    # height lies deep within the SRAM stack, whose obstructions cover M1 to
+    # M4, the ports go on M6 over the SRAMs, between the power straps.
+    set scan_mterm [$partition_master findMTerm "scan_in\[0\]"]
+    set scan_pin_y [microns [[$scan_mterm getBBox] yMin]]
+    set m6_offset [centred_offset $m6_strap $strip_low $strip_high $core_margin]
+    set m6_pair [expr {2 * [dict get $m6_strap width] + [dict get $m6_strap spacing]}]
+    set m6_pitch [dict get $m6_strap pitch]
+    set scan_window 12.0
+    set reach_past_stack 20.0
+    foreach y $partition_y index {0 1 2 3} {
+        set ports {}
+        for {set chain 0} {$chain < 8} {incr chain} {
+            set bit [expr {4 + 8 * $index + $chain}]
+            lappend ports "scan_in\[$bit\]" "scan_out\[$bit\]"
+        }
+        foreach port $ports {
+            set west [lsearch -all -inline -not -exact $west $port]
+        }
+        set target [expr {$y + $scan_pin_y}]
+        if {$target > $sram_low - $reach_past_stack && $target < $sram_high + $reach_past_stack} {
+            if {$target - $sram_low > $reach_past_stack && $sram_high - $target > $reach_past_stack} {
+                set placed_ports 0
+                set track [expr {0.016 + 0.064 * floor(($target - 0.016) / 0.064)}]
+                while {$placed_ports < [llength $ports]} {
+                    set phase [expr {fmod($track - $core_margin - $m6_offset + 2 * $m6_pitch, $m6_pitch)}]
+                    if {$phase > $m6_pair + 0.1 && $phase < $m6_pitch - 0.1} {
+                        place_pin -pin_name [lindex $ports $placed_ports] -layer M6 -location [list 0 $track] \
+                            -force_to_die_boundary
+                        incr placed_ports
+                        set track [expr {$track - 0.128}]
+                    } else {
+                        set track [expr {$track - 0.064}]
+                    }
+                }
+                puts [format "floorplan: scan ports of u_part%d on M6 from %.3f um down" $index $target]
+                continue
+            }
+            if {$target - $sram_low < $sram_high - $target} {
+                set low [expr {$sram_low - $scan_window - 1.0}]
+            } else {
+                set low [expr {$sram_high + 1.0}]
+            }
+        } else {
+            set low [expr {$target - $scan_window / 2}]
+        }
+        set low [expr {min(max($low, $core_margin), $core_top - $scan_window)}]
+        set_io_pin_constraint -pin_names $ports -region left:$low-[expr {$low + $scan_window}]
+        puts [format "floorplan: scan ports of u_part%d at %.3f to %.3f um" $index $low [expr {$low + $scan_window}]]
+    }
+
     set_io_pin_constraint -pin_names $west -region left:*
     set_io_pin_constraint -pin_names $north -region top:$core_margin-[expr {$core_margin + $column_width}]
     foreach group $east_groups y $partition_y {

@@ -45,7 +45,7 @@ PART_VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_ss.lib $(PART
 	$(PART_VIEWS)/power.json
 
 # stages after the clock tree time it from their start
-tree_env = $(if $(filter groute route,$(1)),FLOW_CLOCK_TREE=1)
+tree_env = $(if $(filter groute route eco,$(1)),FLOW_CLOCK_TREE=1)
 
 # scripts that a stage sources beside its own
 stage_scripts_place := flow/scan_stitch.tcl
@@ -80,6 +80,7 @@ $(eval $(call layout_stage,place,pdn,place))
 $(eval $(call layout_stage,cts,place,cts))
 $(eval $(call layout_stage,groute,cts,global_route))
 $(eval $(call layout_stage,route,groute,route))
+$(eval $(call layout_stage,eco,route,eco))
 
 # Partition views for the top: abstract, power and a timing model of each
 # corner, one corner a session so that each model keeps its own delays. The
@@ -89,16 +90,16 @@ PART_VIEW_SDC := $(PART_VIEWS)/$(PART).views.sdc
 view_env = FLOW_SDC=$(PART_VIEW_SDC) $(if $(filter cts groute route,$(PART_VIEW_STAGE)),FLOW_CLOCK_TREE=1) FLOW_CORNERS=$(1)
 view_command = $(call step_env,views,$(PART),$(PART_VIEW_DB),$(PART_VIEWS),$(call view_env,$(1))) $(PNR) flow/views.tcl
 $(PART_VIEWS)/inputs.stamp: $(PART_VIEW_DB)
-$(PART_VIEWS)/inputs.stamp: STAMP_COMMAND = $(foreach corner,ss ff,$(call view_command,$(corner)))
+$(PART_VIEWS)/inputs.stamp: STAMP_COMMAND = $(foreach corner,ss tt ff,$(call view_command,$(corner)))
 $(PART_VIEWS)/inputs.stamp: STAMP_INPUTS = flow/views.tcl $(call level_inputs,$(PART)) $(PART_VIEW_DB)
 $(PART_VIEW_FILES) &: $(PART_VIEWS)/inputs.stamp
 	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(PART).func.sdc > $(PART_VIEW_SDC)
-	$(foreach corner,ss ff,$(call view_command,$(corner)) > $(PART_VIEWS)/views_$(corner).log 2>&1 \
+	$(foreach corner,ss tt ff,$(call view_command,$(corner)) > $(PART_VIEWS)/views_$(corner).log 2>&1 \
 		|| { tail -n 30 $(PART_VIEWS)/views_$(corner).log; exit 1; };)
 
 # targets by level
 .PHONY: floorplan-part floorplan-top scan-part scan-top pdn-part pdn-top place-part place-top cts-part cts-top \
-	groute-part groute-top route-part route-top views-part check-part check-top check-floorplan-bad
+	groute-part groute-top route-part route-top eco-part eco-top views-part check-part check-top check-floorplan-bad
 
 floorplan-part: $(FLOW_BUILD)/$(PART)/floorplan/floorplan.odb
 floorplan-top: $(FLOW_BUILD)/$(TOP)/floorplan/floorplan.odb
@@ -114,6 +115,8 @@ groute-part: $(FLOW_BUILD)/$(PART)/groute/groute.odb
 groute-top: $(FLOW_BUILD)/$(TOP)/groute/groute.odb
 route-part: $(FLOW_BUILD)/$(PART)/route/route.odb
 route-top: $(FLOW_BUILD)/$(TOP)/route/route.odb
+eco-part: $(FLOW_BUILD)/$(PART)/eco/eco.odb
+eco-top: $(FLOW_BUILD)/$(TOP)/eco/eco.odb
 views-part: $(PART_VIEW_FILES)
 
 FLOW_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \

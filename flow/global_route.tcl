@@ -2,6 +2,15 @@ source [file join [file dirname [info script]] common.tcl]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# layer parasitics
+# The technology LEF gives the layers no resistance or capacitance, so the
+# estimates on the global routes would otherwise see no wire at all. The
+# platform's layer values come close to extraction. The level's own wire
+# estimates are set again after them.
+source $platform/setRC.tcl
+set_wire_rc -signal {*}$signal_wire
+set_wire_rc -clock {*}$clock_wire
+
 # global routes
 # overflow is judged from the reports before any detailed routing
 global_route -congestion_report_file $::env(FLOW_OUTPUT)/congestion.rpt -allow_congestion -verbose

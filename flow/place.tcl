@@ -212,8 +212,43 @@ foreach sram [$block getInsts] {
 }
 puts "place: $registers_held SRAM input registers held in the pin channels"
 
+# room beside the FIFO SRAMs
+# The hold buffers of the SRAM inputs and of the ports come after placement
+# and stand next to their pins, so global placement keeps the strip between
+# the SRAM stack and the partitions partly free for them.
+set strip_blockage ""
+if {[info exists sram_strip_density]} {
+    set stack_box ""
+    set partition_left ""
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        switch [[$inst getMaster] getName] {
+            fakeram7_64x256 {
+                if {$stack_box eq ""} {
+                    set stack_box [list [$box xMax] [$box yMin] [$box yMax]]
+                } else {
+                    lassign $stack_box right low high
+                    set stack_box [list [expr {max($right, [$box xMax])}] [expr {min($low, [$box yMin])}] \
+                        [expr {max($high, [$box yMax])}]]
+                }
+            }
+            lbr_partition {
+                if {$partition_left eq "" || [$box xMin] < $partition_left} {
+                    set partition_left [$box xMin]
+                }
+            }
+        }
+    }
+    lassign $stack_box right low high
+    set strip_blockage [odb::dbBlockage_create $block $right $low $partition_left $high]
+    $strip_blockage setMaxDensity $sram_strip_density
+}
+
 # placement
 global_placement -timing_driven -routability_driven -density $place_density
+if {$strip_blockage ne ""} {
+    odb::dbBlockage_destroy $strip_blockage
+}
 foreach inst [dict keys $held] {
     $inst setPlacementStatus PLACED
 }

@@ -26,7 +26,12 @@ write_db $::env(FLOW_OUTPUT)/route.odb
 write_def $::env(FLOW_OUTPUT)/route.def
 
 # routed timing on extracted wires
+# Timing sees the extraction only once it is read back, one corner at a time.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUTPUT)/route.spef
+foreach corner $corners {
+    read_spef -corner $corner $::env(FLOW_OUTPUT)/route.spef
+}
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 report_slack_by_clock route

@@ -56,7 +56,7 @@ check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutant
 check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants
 
 # full-size flow, through detailed routing where a level routes
-check flow_lbr_partition make route-part
+check flow_lbr_partition make eco-part
 check flow_nyeri_lbr make $top_stage-top
 check floorplan_lbr_partition make check-part
 check floorplan_nyeri_lbr make check-top

@@ -5,9 +5,9 @@ import pathlib
 import re
 import sys
 
-STAGES = ["route", "groute", "cts", "place"]
+STAGES = ["eco", "route", "groute", "cts", "place"]
 SLACK = re.compile(r"^(\w+): (\S+) (hold )?at (\w+) wns (-?[0-9.]+) ps tns (-?[0-9.]+) ps, (\d+) failing endpoints$")
-MARKERS = re.compile(r"^route: call \d+ leaves (\d+) markers$")
+MARKERS = re.compile(r"^(?:route|eco): (?:round \d+, )?call \d+ leaves (\d+) markers$")
 
 
 def pending_keys(path):
@@ -44,7 +44,7 @@ def check_level(level, build, listed):
             good = good and key in listed
         print(f"{level} {stage} {match.group(2)} {kind} at {match.group(4)}: wns {worst:.1f} ps, "
               f"tns {float(match.group(6)):.1f} ps, {match.group(7)} failing endpoints: {verdict}")
-    if stage == "route":
+    if stage in ("route", "eco"):
         markers = [int(m.group(1)) for m in (MARKERS.match(text) for text in lines) if m]
         if not markers:
             print(f"{level}: no marker count in {log}")
@@ -54,7 +54,7 @@ def check_level(level, build, listed):
         if markers[-1] > 0:
             verdict = "listed in signoff/pending" if key in listed else "FAIL"
             good = good and key in listed
-        print(f"{level} route: {markers[-1]} router markers: {verdict}")
+        print(f"{level} {stage}: {markers[-1]} router markers: {verdict}")
     return good
 
 

@@ -1,7 +1,7 @@
 # wire estimates in kohm and fF per um
-# horizontal signals take the mean of M4 and M6, vertical ones that of M5 and
-# M7, which carry the long wires over the partitions, and clocks that of M5
-set signal_wire {-h_resistance 0.016 -h_capacitance 0.183 -v_resistance 0.016 -v_capacitance 0.159}
+# horizontal signals take the mean of M2, M4 and M6, vertical ones that of
+# M3, M5 and M7, as the global routes use them all, and clocks that of M5
+set signal_wire {-h_resistance 0.0261 -h_capacitance 0.183 -v_resistance 0.0227 -v_capacitance 0.158}
 set clock_wire {-resistance 0.0193 -capacitance 0.172}
 
 # floorplan
@@ -47,6 +47,9 @@ set scan_chains {core_clk {0 1 2} fab_clk {3}}
 # setup slack kept at placement for the tree's skew and leaf slew
 set placed_setup_margin 20
 set place_density 0.65
+# the strip beside the SRAM stack is held to this density (percent) through
+# global placement, which leaves room for the hold buffers that come later
+set sram_strip_density 45
 set utilization_limit 0.75
 
 # clock tree
@@ -58,7 +61,12 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_skew_limit 25
 set tree_setup_margin 10
-set hold_margin 8
+# the routed partitions lost 3 to 4 ps of hold from the global route's
+# estimate to extraction, which 5 ps covers
+set hold_margin 5
+# each FIFO SRAM is clocked this far (ps, fast corner) ahead of the earliest
+# flop that launches into it, which covers most of its 50 ps hold
+set sram_clock_lead 25
 # inputs and SRAM pins need up to five hold buffers each at the fast corner
 set hold_buffer_percent 40
 

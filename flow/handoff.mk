@@ -1,0 +1,157 @@
+HANDOFF := $(FLOW_BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
+# Recipes call make through this name, so that make -n prints them and runs
+# nothing, where a recipe naming MAKE would run whole.
+SUBMAKE = $(MAKE)
+
+# fillers on the routed layout
+$(eval $(call layout_stage,final,eco,final))
+$(FLOW_BUILD)/%/final/final.def: $(FLOW_BUILD)/%/final/final.odb ;
+
+# GDS of each level, streamed with the platform's layer map, cells kept as
+# instances and their layout merged in; the SRAM has no layout and stays a
+# black box
+LAYER_TECH := $(FLOW_PLATFORM)/KLayout/asap7.lyt
+CELL_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_PLATFORM)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLACK_BOXES := fakeram7_64x256
+stream_lefs_$(PART) := $(CELL_LEFS)
+stream_lefs_$(TOP) := $(CELL_LEFS) $(PART_VIEWS)/$(PART).lef
+stream_blocks_$(TOP) := $(FLOW_BUILD)/$(PART)/final/final.gds
+
+stream_command = $(STREAM_PYTHON) scripts/stream_gds.py --def $(FLOW_BUILD)/$(1)/final/final.def --lyt $(LAYER_TECH) \
+	$(addprefix --lef ,$(stream_lefs_$(1))) $(addprefix --gds ,$(CELL_GDS) $(stream_blocks_$(1))) \
+	$(addprefix --black-box ,$(BLACK_BOXES)) --out $(FLOW_BUILD)/$(1)/final/final.gds
+
+define stream_rules
+$(FLOW_BUILD)/$(1)/final/gds/inputs.stamp: $(FLOW_BUILD)/$(1)/final/final.def $(stream_blocks_$(1))
+$(FLOW_BUILD)/$(1)/final/gds/inputs.stamp: STAMP_COMMAND = $(call stream_command,$(1))
+$(FLOW_BUILD)/$(1)/final/gds/inputs.stamp: STAMP_INPUTS = scripts/stream_gds.py $(LAYER_TECH) \
+	$(FLOW_BUILD)/$(1)/final/final.def $(stream_lefs_$(1)) $(CELL_GDS) $(stream_blocks_$(1))
+$(FLOW_BUILD)/$(1)/final/final.gds: $(FLOW_BUILD)/$(1)/final/gds/inputs.stamp
+	$(call stream_command,$(1)) > $(FLOW_BUILD)/$(1)/final/gds/log.txt 2>&1 \
+		|| { tail -n 20 $(FLOW_BUILD)/$(1)/final/gds/log.txt; exit 1; }
+	@tail -n 1 $(FLOW_BUILD)/$(1)/final/gds/log.txt
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call stream_rules,$(level))))
+
+# The views rule writes the typical model beside the slow and fast ones. Its
+# stamp is dropped if the model is missing, so that the rule runs again.
+$(PART_VIEWS)/$(PART)_tt.lib: $(PART_VIEW_FILES)
+	@test -f $@ || { rm -f $(PART_VIEWS)/inputs.stamp; $(SUBMAKE) --no-print-directory views-part; }
+
+# Hand-off views of each level: GDS, abstract, a timing model of each corner,
+# netlist, parasitics and constraints. Each model is written in a session of
+# its own from the constraints without their driving cells, and the slow
+# corner's session comes first, since it extracts the parasitics.
+model_sdc = $(FLOW_BUILD)/$(1)/final/model.sdc
+handoff_command = $(call step_env,handoff,$(1),$(FLOW_BUILD)/$(1)/final/final.odb,$(HANDOFF)/$(1),\
+	FLOW_SDC=$(call model_sdc,$(1)) FLOW_CLOCK_TREE=1 FLOW_CORNERS=$(2)) $(PNR) flow/handoff.tcl
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef .func.sdc .shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+define handoff_rules
+$(HANDOFF)/$(1)/inputs.stamp: $(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
+	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
+$(HANDOFF)/$(1)/inputs.stamp: STAMP_COMMAND = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)))
+$(HANDOFF)/$(1)/inputs.stamp: STAMP_INPUTS = flow/handoff.tcl $(call level_inputs,$(1)) \
+	$(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
+	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
+$(call handoff_files,$(1)) &: $(HANDOFF)/$(1)/inputs.stamp
+	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(1).func.sdc > $(call model_sdc,$(1))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)) \
+		> $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log; exit 1; };)
+	cp $(FLOW_BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(FLOW_CONSTRAINTS)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).func.sdc
+	cp $(FLOW_CONSTRAINTS)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# cell libraries of one corner, as the flow reads them
+corner_liberty = $(foreach vt,RVT LVT SLVT,$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+		$(foreach group,SIMPLE AO OA,$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz)) \
+	$(foreach vt,RVT LVT,$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+	$(FLOW_PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+corner_tag_ss := SS
+corner_tag_tt := TT
+corner_tag_ff := FF
+
+# Flat timing of the top with each partition instance linked to the
+# partition's netlist and parasitics, one session a corner and mode.
+# FLAT_SLACK_LIMIT (ps) raises the slack that passes.
+FLAT := $(FLOW_BUILD)/flat_timing
+FLAT_CORNERS := ss ff
+FLAT_MODES := func shift
+flat_command = FLAT_CORNER=$(2) FLAT_MODE=$(1) FLAT_TOP=$(TOP) FLAT_BLOCK=$(PART) \
+	FLAT_LIBERTY="$(call corner_liberty,$(corner_tag_$(2)))" \
+	FLAT_TOP_NETLIST=$(HANDOFF)/$(TOP)/$(TOP).v FLAT_TOP_SPEF=$(HANDOFF)/$(TOP)/$(TOP).spef \
+	FLAT_BLOCK_NETLIST=$(HANDOFF)/$(PART)/$(PART).v FLAT_BLOCK_SPEF=$(HANDOFF)/$(PART)/$(PART).spef \
+	FLAT_SDC=$(FLOW_CONSTRAINTS)/$(TOP).$(1).sdc FLAT_REPORT=$(3)/$(1)_$(2).txt \
+	$(if $(FLAT_SLACK_LIMIT),FLAT_SLACK_LIMIT=$(FLAT_SLACK_LIMIT)) $(PNR) scripts/flat_timing.tcl
+FLAT_INPUTS = $(foreach level,$(FLOW_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).spef)
+
+# clock arrival at the registers of each level and corner
+CLOCK := $(FLOW_BUILD)/clock_report
+clock_liberty = $(call corner_liberty,$(corner_tag_$(2))) $(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_$(2).lib)
+clock_command = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBERTY="$(call clock_liberty,$(1),$(2))" \
+	CLOCK_DATABASE=$(FLOW_BUILD)/$(1)/final/final.odb CLOCK_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	CLOCK_SDC=$(FLOW_CONSTRAINTS)/$(1).func.sdc CLOCK_REPORT=$(3)/$(1)_$(2).txt \
+	$(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) $(PNR) scripts/clock_report.tcl
+
+.PHONY: final-part final-top gds-part gds-top handoff flat-timing flat-timing-bad clock-report clock-report-bad signoff
+
+final-part: $(FLOW_BUILD)/$(PART)/final/final.odb
+final-top: $(FLOW_BUILD)/$(TOP)/final/final.odb
+gds-part: $(FLOW_BUILD)/$(PART)/final/final.gds
+gds-top: $(FLOW_BUILD)/$(TOP)/final/final.gds
+handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)))
+
+# each session runs even after one has failed, and prints its verdict
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT); failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+		$(call flat_command,$(mode),$(corner),$(FLAT)) > $(FLAT)/$(mode)_$(corner).log 2>&1 || failed=1; \
+		grep '^flat:' $(FLAT)/$(mode)_$(corner).log || tail -n 5 $(FLAT)/$(mode)_$(corner).log;)) \
+	test $$failed -eq 0
+
+# the check must fail where the slack that passes is raised past the design's
+flat-timing-bad: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT)/bad
+	@FLAT_SLACK_LIMIT=1000 $(call flat_command,func,ss,$(FLAT)/bad) > $(FLAT)/bad/log.txt 2>&1; test $$? -eq 1 \
+		&& grep -q '^flat: func ss .*FAIL' $(FLAT)/bad/log.txt \
+		&& echo "flat timing fails at a slack limit of 1000 ps as it must"
+
+clock-report: $(foreach level,$(FLOW_LEVELS),$(HANDOFF)/$(level)/$(level).spef)
+	@mkdir -p $(CLOCK); failed=0; \
+	$(foreach level,$(FLOW_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call clock_command,$(level),$(corner),$(CLOCK)) > $(CLOCK)/$(level)_$(corner).log 2>&1 || failed=1; \
+		grep '^clock:' $(CLOCK)/$(level)_$(corner).log || tail -n 5 $(CLOCK)/$(level)_$(corner).log;)) \
+	test $$failed -eq 0
+
+# the check must fail where the skew limit is cut to 1 ps
+clock-report-bad: $(HANDOFF)/$(PART)/$(PART).spef
+	@mkdir -p $(CLOCK)/bad
+	@CLOCK_SKEW_LIMIT=1 $(call clock_command,$(PART),ss,$(CLOCK)/bad) > $(CLOCK)/bad/log.txt 2>&1; test $$? -eq 1 \
+		&& grep -q '^clock: .*FAIL' $(CLOCK)/bad/log.txt \
+		&& echo "the clock report fails at a skew limit of 1 ps as it must"
+
+# Every level from the checkout to GDS, the sign-off command on each level
+# whole, the partition first, then the project's own checks. One whole run
+# takes most of the machine's memory, so nothing runs beside it. Each step
+# runs even when one before it failed, and the target fails at the end.
+.NOTPARALLEL: signoff
+signoff: eco-part eco-top $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.gds) handoff
+	@failed=""; \
+	for level in $(FLOW_LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+	done; \
+	for check in flat-timing flat-timing-bad clock-report clock-report-bad audit equiv scan-flush reset-xcheck credit-loop; do \
+		$(SUBMAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"
