@@ -54,6 +54,8 @@ check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --buil
 # function at both levels
 check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants
 check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants
+check coverage make coverage
+check coverage_rejects_bad make coverage-bad
 
 # full-size flow, through detailed routing where a level routes
 check flow_lbr_partition make eco-part
