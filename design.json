@@ -81,7 +81,8 @@
       "+test=fp",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

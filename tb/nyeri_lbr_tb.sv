@@ -1802,6 +1802,9 @@ module nyeri_lbr_tb;
     check_known("inf - inf", lbr_ref_pkg::fp_add(32'h7F800000, 32'hFF800000), 32'h7FC00000);
     check_known("denormal + 1", lbr_ref_pkg::fp_add(32'h00000001, 32'h3F800000), 32'h3F800000);
     check_known("max + max", lbr_ref_pkg::fp_add(32'h7F7FFFFF, 32'h7F7FFFFF), 32'h7F800000);
+    check_known("1.5 * 2^-126 - 2^-126 flushes", lbr_ref_pkg::fp_add(32'h00C00000, 32'h80800000), 32'h00000000);
+    check_known("-1.5 * 2^-126 + 2^-126 flushes to -0", lbr_ref_pkg::fp_add(32'h80C00000, 32'h00800000), 32'h80000000);
+    check_known("-2^-125 + 2^-126 stays normal", lbr_ref_pkg::fp_add(32'h81000000, 32'h00800000), 32'h80800000);
     check_known("snap 1", 32'(lbr_ref_pkg::snap(32'h3F800000)), 32'h000100);
     check_known("snap -1", 32'(lbr_ref_pkg::snap(32'hBF800000)), 32'hFFFF00);
     check_known("snap 0.5/256", 32'(lbr_ref_pkg::snap(32'h3B000000)), 32'h000000);
@@ -1933,6 +1936,40 @@ module nyeri_lbr_tb;
     generate_limit = -1;
   endtask
 
+  // A sum of normals below 2^-126 is flushed to a zero of the larger operand's
+  // sign. Layer 10 takes positive products less 2^-126 on x and negative values
+  // plus 2^-126 on y and z, and layer 11 the mirror image. The third vertex
+  // lands on 2^-126 itself, which is kept.
+  task automatic underflow_case(input int layer, input bit mirror);
+    logic [31:0] flip;
+    logic [31:0] vertex_x [3];
+    logic [31:0] vertex_y [3];
+    logic [31:0] vertex_z [3];
+    logic [31:0] expected_z [3];
+    logic [447:0] data;
+    logic [383:0] record;
+    flip = {mirror, 31'd0};
+    vertex_x = '{32'h3FC00000, 32'h3F800000, 32'h40000000};
+    vertex_y = '{32'h80C00000, 32'h80FFFFFF, 32'h80800000};
+    vertex_z = '{32'h80C00000, 32'h80FFFFFF, 32'h81000000};
+    expected_z = '{32'h80000000, 32'h80000000, 32'h80800000};
+    data = make_primitive();
+    for (int vertex = 0; vertex < 3; vertex++) begin
+      data[128 * vertex +: 32] = vertex_x[vertex] ^ flip;
+      data[128 * vertex + 32 +: 32] = vertex_y[vertex] ^ flip;
+      data[128 * vertex + 64 +: 32] = vertex_z[vertex] ^ flip;
+    end
+    data[447:432] = 16'(1 << layer);
+    if (!lbr_ref_pkg::transform(data[431:0], versions[layer][$], record))
+      fail($sformatf("reference model: the underflow primitive of layer %0d is dropped", layer));
+    for (int vertex = 0; vertex < 3; vertex++)
+      if (record[112 * vertex +: 48] !== 48'd0 || record[112 * vertex + 48 +: 32] !== (expected_z[vertex] ^ flip))
+        fail($sformatf("reference model: underflow vertex %0d of layer %0d gives x %h y %h z %h, expected 0 0 %h", vertex, layer,
+                       record[112 * vertex +: 24], record[112 * vertex + 24 +: 24], record[112 * vertex + 48 +: 32],
+                       expected_z[vertex] ^ flip));
+    prepared.push_back(data);
+  endtask
+
   task automatic run_fp();
     logic [255:0] state;
     int x_min;
@@ -1953,7 +1990,9 @@ module nyeri_lbr_tb;
     program_layer(7, make_state(32'hBF800000, 32'hBF800000, 32'hBF800000, 32'h80000000, 32'h00000000, 32'h80000000, scissor_word(-3, -1), scissor_word(2, 900)));
     program_layer(8, make_state(32'h3F7FFFFF, 32'h3F800001, 32'h3F000000, 32'h3B000000, 32'hBBC00000, 32'h33800000, 32'h7FFF8000, 32'h7FFF8000));
     program_layer(9, make_state(32'h3F800000, 32'h3F800000, 32'h3F800000, 0, 0, 0, scissor_word(5, 3), scissor_word(0, 0)));
-    for (int layer = 0; layer < 10; layer++)
+    program_layer(10, make_state(32'h00800000, 32'h3F800000, 32'h3F800000, 32'h80800000, 32'h00800000, 32'h00800000, 32'h7FFF8000, 32'h7FFF8000));
+    program_layer(11, make_state(32'h00800000, 32'h3F800000, 32'h3F800000, 32'h00800000, 32'h80800000, 32'h80800000, 32'h7FFF8000, 32'h7FFF8000));
+    for (int layer = 0; layer < 12; layer++)
       check_layer_words(layer);
     set_ready_modes(READY_RANDOM);
     generate_limit = 0;
@@ -1986,6 +2025,8 @@ module nyeri_lbr_tb;
     scissor_case(1023, 1279, 0, 0, 1'b0, 9);
     scissor_case(8388000, 8388607, 8388000, 8388607, 1'b0, 9);
     scissor_case(0, 0, 0, 0, 1'b0, 9);
+    underflow_case(10, 1'b0);
+    underflow_case(11, 1'b1);
     while (prepared.size() > 0 || geo_valid)
       core_wait(20);
     generate_limit = -1;
@@ -2259,6 +2300,198 @@ module nyeri_lbr_tb;
     check_drops();
   endtask
 
+  // Test mode with scan_en low. The reset synchronizers pass the pins straight
+  // through, so each reset event comes two edges earlier than in func mode, and
+  // geo_ready and ahb_hreadyout fall at the pin itself. The bench's reset
+  // monitors assume the synchronizers, so they pause while the pins are bypassed.
+  function automatic int synchronizer_edges();
+    return test_mode ? 0 : 2;
+  endfunction
+
+  function automatic string level(input bit low);
+    return low ? "low" : "high";
+  endfunction
+
+  task automatic core_reset_edges();
+    logic [447:0] data;
+    realtime fall_time;
+    bit ready_at_pin;
+    int ready_fall;
+    int valid_fall;
+    int ready_rise;
+    int lag;
+    lag = synchronizer_edges();
+
+    // a record held on setup port 0
+    ready_mode[0] = READY_NEVER;
+    data = make_primitive();
+    data[447:432] = 16'h0001;
+    generate_limit = 0;
+    prepared.push_back(data);
+    generate_on = 1'b1;
+    for (int waited = 0; set0_valid !== 1'b1; waited++) begin
+      core_wait(1);
+      if (waited > 200)
+        fatal("no record reached setup port 0");
+    end
+    generate_on = 1'b0;
+    generate_limit = -1;
+    core_wait(4);
+
+    // assertion, a quarter period after a falling edge
+    @(negedge core_clk);
+    #((core_period_ps / 4) * 1ps);
+    leave_edges();
+    if (test_mode)
+      core_checks = 1'b0;
+    core_rst_n = 1'b0;
+    fall_time = $realtime;
+    #1ps;
+    ready_at_pin = geo_ready === 1'b0;
+    ready_fall = -1;
+    valid_fall = -1;
+    while ($realtime - fall_time < minimum_reset_ps() * 1ps) begin
+      @(negedge core_clk);
+      if (ready_fall < 0 && geo_ready === 1'b0)
+        ready_fall = core_fall_edges;
+      if (valid_fall < 0 && set0_valid === 1'b0)
+        valid_fall = core_fall_edges;
+    end
+
+    // release
+    #((core_period_ps / 4) * 1ps);
+    leave_edges();
+    core_rst_n = 1'b1;
+    ready_rise = -1;
+    for (int waited = 0; ready_rise < 0 && waited < 20; waited++) begin
+      @(negedge core_clk);
+      if (geo_ready === 1'b1)
+        ready_rise = core_release_edges;
+    end
+    $display("core reset, test_mode %b: geo_ready %s at the pin, low after A%0d, set0_valid low after A%0d, geo_ready back after R%0d",
+             test_mode, level(ready_at_pin), ready_fall, valid_fall, ready_rise);
+
+    if (ready_at_pin != test_mode)
+      fail($sformatf("geo_ready is %s at the fall of core_rst_n with test_mode %b", level(ready_at_pin), test_mode));
+    if (!test_mode && ready_fall != 2)
+      fail($sformatf("geo_ready fell after A%0d instead of A2", ready_fall));
+    if (valid_fall != 3 + lag)
+      fail($sformatf("set0_valid fell after A%0d instead of A%0d with test_mode %b", valid_fall, 3 + lag, test_mode));
+    if (ready_rise != 1 + lag)
+      fail($sformatf("geo_ready rose after R%0d instead of R%0d with test_mode %b", ready_rise, 1 + lag, test_mode));
+    ready_mode[0] = READY_ALWAYS;
+    core_wait(4);
+    core_checks = 1'b1;
+    wait_bus_ready();
+  endtask
+
+  task automatic fab_reset_edges();
+    realtime fall_time;
+    bit ready_at_pin;
+    bit error_at_pin;
+    int ready_fall;
+    int bus_fall;
+    int error_start;
+    int bus_start;
+    int lag;
+    lag = synchronizer_edges();
+    while (bus_queue.size() > 0 || address_valid || data_valid)
+      fab_wait(1);
+
+    // assertion, a quarter period after a falling edge
+    @(negedge fab_clk);
+    #((FAB_PERIOD_PS / 4) * 1ps);
+    leave_edges();
+    if (test_mode)
+      fab_checks = 1'b0;
+    fab_rst_n = 1'b0;
+    fall_time = $realtime;
+    #1ps;
+    ready_at_pin = ahb_hreadyout === 1'b0;
+    ready_fall = -1;
+    bus_fall = -1;
+    while ($realtime - fall_time < minimum_reset_ps() * 1ps) begin
+      @(negedge fab_clk);
+      if (ready_fall < 0 && ahb_hreadyout === 1'b0)
+        ready_fall = fab_fall_edges;
+      if (bus_fall < 0 && mfs_data === '0)
+        bus_fall = fab_fall_edges;
+    end
+
+    // Release in the high phase, so that the sample at the next falling edge
+    // sees the first ERROR cycle in test mode, which ends at R1.
+    @(posedge fab_clk);
+    #150ps;
+    leave_edges();
+    fab_rst_n = 1'b1;
+    #1ps;
+    error_at_pin = ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1;
+    error_start = -1;
+    bus_start = -1;
+    for (int waited = 0; bus_start < 0 && waited < 20; waited++) begin
+      @(negedge fab_clk);
+      if (error_start < 0 && ahb_hreadyout === 1'b0 && ahb_hresp === 1'b1)
+        error_start = fab_release_edges;
+      if (mfs_data !== '0)
+        bus_start = fab_release_edges;
+    end
+    $display("fabric reset, test_mode %b: ahb_hreadyout %s at the pin, low after A%0d, mfs_data 0 after A%0d, ERROR at the release %0d, first ERROR cycle seen %0d edges after the release, mfs_data back after R%0d",
+             test_mode, level(ready_at_pin), ready_fall, bus_fall, error_at_pin, error_start, bus_start);
+
+    if (ready_at_pin != test_mode)
+      fail($sformatf("ahb_hreadyout is %s at the fall of fab_rst_n with test_mode %b", level(ready_at_pin), test_mode));
+    if (!test_mode && ready_fall != 2)
+      fail($sformatf("ahb_hreadyout fell after A%0d instead of A2", ready_fall));
+    if (bus_fall != 1 + lag)
+      fail($sformatf("mfs_data cleared after A%0d instead of A%0d with test_mode %b", bus_fall, 1 + lag, test_mode));
+    if (error_at_pin != test_mode)
+      fail($sformatf("ERROR at the release of fab_rst_n is %0d with test_mode %b", error_at_pin, test_mode));
+    if (error_start != lag)
+      fail($sformatf("the first ERROR cycle was seen %0d edges after the release instead of %0d with test_mode %b", error_start, lag, test_mode));
+    if (bus_start != 2 + lag)
+      fail($sformatf("mfs_data returned after R%0d instead of R%0d with test_mode %b", bus_start, 2 + lag, test_mode));
+    fab_wait(4);
+    fab_checks = 1'b1;
+    wait_bus_ready();
+  endtask
+
+  task automatic short_traffic();
+    program_layer(1, random_view());
+    program_layer(6, random_view());
+    set_ready_modes(READY_RANDOM);
+    generate_on = 1'b1;
+    core_wait(300);
+    drain(6000);
+    check_drops();
+  endtask
+
+  task automatic run_test_mode();
+    mask_mode = MASK_RANDOM;
+    mask_density = 25;
+    vertex_mode = VERTEX_MIXED;
+    generate_percent = 70;
+
+    // func mode
+    short_traffic();
+    core_reset_edges();
+    fab_reset_edges();
+
+    // pins bypassed, with traffic before and after the resets
+    leave_edges();
+    test_mode = 1'b1;
+    short_traffic();
+    core_reset_edges();
+    fab_reset_edges();
+    short_traffic();
+
+    // back to func mode
+    leave_edges();
+    test_mode = 1'b0;
+    core_reset_edges();
+    fab_reset_edges();
+    short_traffic();
+  endtask
+
   // watchdog
   initial begin
     #(20us);
@@ -2288,6 +2521,7 @@ module nyeri_lbr_tb;
       "core_reset": run_core_reset();
       "fab_reset": run_fab_reset();
       "resets": run_resets();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d primitives accepted, %0d records checked, drops %0d %0d %0d %0d, %0d core cycles",
