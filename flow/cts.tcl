@@ -37,6 +37,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# partition clock pins off the tree
+# The builder would balance the pins against the top's flops through strings
+# of buffers below its trunk, which slowed by half on routed wires. The pins
+# get a tree of their own after it, and the top's tree a delay line at its
+# root.
+set partitions {}
+if {$level eq "nyeri_lbr"} {
+    source [file join [file dirname [info script]] top_clock.tcl]
+    set partitions [partition_clocks_off $block]
+}
+
 # Clock gates keep to the plain ICG sizes. The DC variants need about 80 ps
 # of enable setup at the slow corner, against 45 ps for ICGx1 to ICGx5, and
 # some gate enables come straight from input ports.
@@ -46,6 +57,10 @@ set_dont_use [get_lib_cells */ICGx*DC_*]
 set tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size $clock_cluster_size]
 run_hook cts_options
 clock_tree_synthesis {*}$tree_options
+
+if {[llength $partitions] > 0} {
+    partition_clock_tree $block $partitions $tree_options
+}
 
 # SRAM clocks on the register tree
 # Each SRAM gets a copy of the leaf buffer of its chip-enable flop, fed from

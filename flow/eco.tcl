@@ -22,6 +22,12 @@ proc cell_states {} {
     return $states
 }
 
+# the top's delay line is set again on the extracted wires in the second
+# round, once the first has repaired the paths at both ends
+if {$level eq "nyeri_lbr"} {
+    source [file join [file dirname [info script]] top_clock.tcl]
+}
+
 # routed timing
 read_extraction routed
 report_slack_by_clock routed
@@ -37,11 +43,24 @@ report_slack_by_clock routed
 set rounds 3
 set markers_file $::env(FLOW_OUTPUT)/drc.rpt
 for {set round 1} {$round <= $rounds} {incr round} {
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+    set slews [sta::max_slew_violation_count]
+    puts "eco: round $round starts with $slews pins over their slew limit"
+    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slews == 0} {
         break
     }
     set before [cell_states]
     global_route -start_incremental
+    set moved_nets {}
+    if {$round == 2 && $level eq "nyeri_lbr"} {
+        set moved_nets [balance_partition_ports $block [[ord::get_db] findMaster $clock_root_buffer]]
+    }
+
+    # Slew is repaired on the extracted wires too. A margin of 20% on the
+    # limit, meant for sign-off's extraction, which reads slews about 10%
+    # higher, added 54 buffers in the first round and cost 118 ps of setup.
+    if {$slews > 0} {
+        repair_design
+    }
     set moves {size vt_swap}
     if {$round > 1} {
         lappend moves unbuffer
@@ -82,6 +101,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
     }
+    foreach net $moved_nets {
+        if {![catch {$net getName} name]} {
+            dict set touched $name $net
+        }
+    }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -112,3 +136,4 @@ write_def $::env(FLOW_OUTPUT)/eco.def
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 report_slack_by_clock eco
+puts "eco: [sta::max_slew_violation_count] pins over their slew limit"

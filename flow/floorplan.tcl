@@ -74,7 +74,7 @@ if {$level eq "lbr_partition"} {
     lassign [apply {{file} {
         source $file
         list $column_width $east_strip_width $middle_strip_rows $channel
-    }} [file join [file dirname $::env(FLOW_SETTINGS)] nyeri_lbr.tcl]] top_column top_east_strip top_strip_rows top_channel
+    }} [file join [file dirname $::env(FLOW_SETTINGS)] die.tcl]] top_column top_east_strip top_strip_rows top_channel
     set core_area [expr {($cell_area + $scan_area + $sram_area) / $core_utilization}]
     set strip_height [expr {$top_strip_rows * $row_height}]
     set offset [expr {2 * $top_channel + $strip_height - $top_column - $top_east_strip + 6 * $core_margin}]
@@ -235,7 +235,7 @@ if {$level eq "lbr_partition"} {
     # square die
     # the partitions set the height, and width left over widens the column
     set stack_height [expr {4 * $partition_height + 4 * $channel}]
-    set row_width [expr {$column_width + 2 * $channel + $partition_width + $east_strip_width}]
+    set row_width [expr {$column_width + $column_extra + 2 * $channel + $partition_width + $east_strip_width}]
     set strip_height [expr {$strip_rows * $row_height}]
     if {$row_width > $stack_height + $strip_height} {
         set strip_rows [expr {int(ceil(($row_width - $stack_height) / $row_height))}]

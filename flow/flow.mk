@@ -11,8 +11,9 @@ PART := lbr_partition
 TOP := nyeri_lbr
 FLOW_LEVELS := $(PART) $(TOP)
 PART_VIEWS := $(FLOW_BUILD)/$(PART)/views
-# the top is built on views of the partition's clocked layout
-PART_VIEW_STAGE ?= cts
+# the top is built on views of the partition's routed layout, timed on its
+# extracted wires
+PART_VIEW_STAGE ?= eco
 
 # environment of every layout step; $(1) is the level
 flow_env = FLOW_LEVEL=$(1) \
@@ -38,7 +39,7 @@ run_step = mkdir -p $(4) && \
 # changes. The level of a stamp is the name of the folder above its stage.
 stamp_level = $(notdir $(abspath $(dir $@)/..))
 stamps_of = $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/$(1)/inputs.stamp)
-level_inputs = flow/common.tcl flow/settings/$(1).tcl $(FLOW_CONSTRAINTS)/$(1).func.sdc \
+level_inputs = flow/common.tcl flow/settings/$(1).tcl flow/settings/die.tcl $(FLOW_CONSTRAINTS)/$(1).func.sdc \
 	$(FLOW_CONSTRAINTS)/$(1).shift.sdc /opt/signoff/sdc.tcl \
 	$(FLOW_KIT)/dont_use.txt $(wildcard $(FLOW_HOOKS)/*.tcl) $(if $(filter $(TOP),$(1)),$(PART_VIEW_FILES))
 PART_VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_ss.lib $(PART_VIEWS)/$(PART)_ff.lib \
@@ -49,6 +50,10 @@ tree_env = $(if $(filter groute route eco,$(1)),FLOW_CLOCK_TREE=1)
 
 # scripts that a stage sources beside its own
 stage_scripts_place := flow/scan_stitch.tcl
+# the top's own clock plan, read by its clock tree, global route and ECO stages
+top_scripts_cts := flow/top_clock.tcl
+top_scripts_groute := flow/top_clock.tcl
+top_scripts_eco := flow/top_clock.tcl
 
 # stage: name, stage before it (none for the floorplan), script
 define layout_stage
@@ -57,7 +62,8 @@ $(call stamps_of,$(1)): $(FLOW_BUILD)/%/$(1)/inputs.stamp: $(if $(2),$(FLOW_BUIL
 $(FLOW_BUILD)/$(TOP)/$(1)/inputs.stamp: $(PART_VIEW_FILES)
 $(FLOW_BUILD)/%/$(1)/inputs.stamp: STAMP_COMMAND = $$(call step_command,$(3),$$(stamp_level),$(if $(2),$(FLOW_BUILD)/$$(stamp_level)/$(2)/$(2).odb),$$(@D),$(call tree_env,$(1)))
 $(FLOW_BUILD)/%/$(1)/inputs.stamp: STAMP_INPUTS = flow/$(3).tcl $(stage_scripts_$(1)) $$(call level_inputs,$$(stamp_level)) \
-	$(if $(2),$(FLOW_BUILD)/$$(stamp_level)/$(2)/$(2).odb,$(FLOW_BUILD)/$$(stamp_level)/synth/synth.v flow/settings/$(TOP).tcl)
+	$$(if $$(filter $(TOP),$$(stamp_level)),$(top_scripts_$(1))) \
+	$(if $(2),$(FLOW_BUILD)/$$(stamp_level)/$(2)/$(2).odb,$(FLOW_BUILD)/$$(stamp_level)/synth/synth.v)
 $(FLOW_BUILD)/%/$(1)/$(1).odb: $(FLOW_BUILD)/%/$(1)/inputs.stamp
 	$$(call run_step,$(3),$$*,$(if $(2),$(FLOW_BUILD)/$$*/$(2)/$(2).odb),$$(@D),$(call tree_env,$(1)))
 
@@ -87,11 +93,13 @@ $(eval $(call layout_stage,eco,route,eco))
 # models are written from the constraints without their driving cells.
 PART_VIEW_DB := $(FLOW_BUILD)/$(PART)/$(PART_VIEW_STAGE)/$(PART_VIEW_STAGE).odb
 PART_VIEW_SDC := $(PART_VIEWS)/$(PART).views.sdc
-view_env = FLOW_SDC=$(PART_VIEW_SDC) $(if $(filter cts groute route,$(PART_VIEW_STAGE)),FLOW_CLOCK_TREE=1) FLOW_CORNERS=$(1)
+PART_VIEW_SPEF := $(if $(filter eco,$(PART_VIEW_STAGE)),$(FLOW_BUILD)/$(PART)/eco/eco.spef)
+view_env = FLOW_SDC=$(PART_VIEW_SDC) $(if $(filter cts groute route eco,$(PART_VIEW_STAGE)),FLOW_CLOCK_TREE=1) \
+	$(if $(PART_VIEW_SPEF),FLOW_SPEF=$(PART_VIEW_SPEF)) FLOW_CORNERS=$(1)
 view_command = $(call step_env,views,$(PART),$(PART_VIEW_DB),$(PART_VIEWS),$(call view_env,$(1))) $(PNR) flow/views.tcl
 $(PART_VIEWS)/inputs.stamp: $(PART_VIEW_DB)
 $(PART_VIEWS)/inputs.stamp: STAMP_COMMAND = $(foreach corner,ss tt ff,$(call view_command,$(corner)))
-$(PART_VIEWS)/inputs.stamp: STAMP_INPUTS = flow/views.tcl $(call level_inputs,$(PART)) $(PART_VIEW_DB)
+$(PART_VIEWS)/inputs.stamp: STAMP_INPUTS = flow/views.tcl $(call level_inputs,$(PART)) $(PART_VIEW_DB) $(PART_VIEW_SPEF)
 $(PART_VIEW_FILES) &: $(PART_VIEWS)/inputs.stamp
 	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(PART).func.sdc > $(PART_VIEW_SDC)
 	$(foreach corner,ss tt ff,$(call view_command,$(corner)) > $(PART_VIEWS)/views_$(corner).log 2>&1 \

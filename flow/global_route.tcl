@@ -18,7 +18,17 @@ estimate_parasitics -global_routing
 report_slack_by_clock routes
 
 # repair on the routes
+# The delay line before the top's tree is set again on the routed clock
+# wires first.
 global_route -start_incremental
+if {$level eq "nyeri_lbr"} {
+    source [file join [file dirname [info script]] top_clock.tcl]
+    set block [ord::get_db_block]
+    level_partition_clocks $block [[ord::get_db] findMaster $clock_root_buffer] {estimate_parasitics -global_routing}
+    detailed_placement
+    estimate_parasitics -global_routing
+    report_slack_by_clock leveled
+}
 repair_in_both_modes -global_routing $route_setup_margin $hold_margin $hold_buffer_percent
 detailed_placement
 check_placement

@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] common.tcl]
 # timing view, one corner a session
 # The constraints come without their driving cells, which the model would
 # otherwise count into every arc from the clock pin.
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_SPEF)]} {
+    read_spef $::env(FLOW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 write_timing_model -corner $corners -cell_name $level -library_name ${level}_$corners $::env(FLOW_OUTPUT)/${level}_$corners.lib
 
 # abstract and power, taken once at the slow corner

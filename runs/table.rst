@@ -42,6 +42,10 @@ T12  top        global route    -364.8    -29,577.1 (614)    -10.9      28      
 T13  top        global route    -293.5    -21,388.3 (588)    -25.7      874       not run  130,667     top_global_route
 T14  top        global route    -364.8    -29,577.1 (614)    -10.9      28        not run  130,679     top_global_route
 T15  top        global route    -493.3    -60,410.0 (826)    -40.5      45        not run  130,867     top_global_route
+P16  partition  ECO             +1.2      0                  +4.8       0         0        20,144      partition_extraction
+T16  top        global route    -495.5    -307,790 (3,453)   -136.5     not kept  not run  not kept    top_closure
+T17  top        ECO             -19.9     -149.9 (16)        +3.8       0         0        129,952     top_closure
+T18  top        ECO             -7.7      -17.6 (5)          +4.4       0         0        129,952     top_closure
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -56,4 +60,8 @@ alone; the P13 row gives its routed database timed on the extraction. From
 P14 and T11 on, the global route estimates use the platform's layer values,
 and P14 and P15 are timed on the extraction read back as SPEF. P15 is P14
 after the ECO stage. T2 stopped in the clock tree step on a fault of the
-script and has no figures.
+script and has no figures. P16 is P15 with the ECO stage's slew repair,
+which left two pins over their limit in the flow's own count. T16 is timed
+on the first global routes before any repair, and was stopped there. T17 and
+T18 are on the widened column (die 403.92 um), and their ECO rows are timed
+on the extraction.

@@ -5,14 +5,16 @@ set signal_wire {-h_resistance 0.0261 -h_capacitance 0.183 -v_resistance 0.0227 
 set clock_wire {-resistance 0.0193 -capacitance 0.172}
 
 # floorplan
+# The column is widened beyond the die plan's for the routes between the
+# SRAM stack, the broadcast register and the partition pins, and the middle
+# strip grows with it to keep the die square. The partition outline follows
+# the die plan alone.
+source [file join [file dirname [info script]] die.tcl]
+set column_extra 24.0
 set core_margin 1.08
 set macro_halo {2.0 2.0}
-set column_width 46.0
-set east_strip_width 3.0
-set middle_strip_rows 9
 set strip_utilization 0.55
 set port_buffer BUFx4_ASAP7_75t_R
-set channel 2.0
 set sram_gap 1.92
 set pin_layer M4
 set column_pin_layer M5

@@ -1,0 +1,265 @@
+set delay_line_prefix core_clk_delay_
+
+proc partition_pins {block} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "lbr_partition"} {
+            lappend pins [$inst findITerm core_clk]
+        }
+    }
+    return $pins
+}
+
+# mean insertion delay of the partition at the slow corner, from its model,
+# at the table's 20 ps input slew
+proc partition_insertion {} {
+    set file [open $::env(FLOW_PARTITION_VIEWS)/lbr_partition_ss.lib]
+    set text [read $file]
+    close $file
+    set delays {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \x7b\s*values\("([^"]+)"\)} $kind]
+        if {![regexp $pattern $text -> values]} {
+            error "partition clock: no ${kind}_clock_tree_path in the partition's slow model"
+        }
+        lappend delays [lindex [split $values ,] 3]
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+}
+
+# flops behind a clock net, through buffers, inverters and clock gates;
+# blocks and SRAMs are left out
+proc clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets current]
+        foreach pin [$current getITerms] {
+            if {![$pin isInputSignal] && [$pin getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$pin getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                continue
+            }
+            if {[regexp {^(ICG|BUF|INV|CKINV|HB)} [$master getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } elseif {[[$pin getMTerm] getName] eq "CLK"} {
+                lappend sinks $pin
+            }
+        }
+    }
+    return $sinks
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# how far the top's flops lead (negative) or trail the partitions' flops
+proc partition_clock_offset {block} {
+    set pins [partition_pins $block]
+    set root [[$block findBTerm core_clk] getNet]
+    set line [delay_line_output $block]
+    set top [mean_arrival [clock_sinks $line]]
+    set partitions [expr {[mean_arrival $pins] + [partition_insertion]}]
+    return [list [expr {$top - $partitions}] $top $partitions]
+}
+
+proc delay_line_buffers {block} {
+    set buffers {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match ${::delay_line_prefix}* $name]} {
+            lappend buffers [list [string range $name [string length $::delay_line_prefix] end] $inst]
+        }
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 $buffers] {
+        lappend ordered [lindex $item 1]
+    }
+    return $ordered
+}
+
+proc buffer_output {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+}
+
+proc buffer_input {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal]} {
+            return $pin
+        }
+    }
+}
+
+# net that drives the top's tree: the line's last net, or the port's net
+proc delay_line_output {block} {
+    set buffers [delay_line_buffers $block]
+    if {[llength $buffers] == 0} {
+        return [[$block findBTerm core_clk] getNet]
+    }
+    return [[buffer_output [lindex $buffers end]] getNet]
+}
+
+# loads of the line's output other than the partition tree
+proc tree_loads {net} {
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && ![string match core_clk_partition_* [[$pin getInst] getName]]} {
+            lappend loads $pin
+        }
+    }
+    return $loads
+}
+
+proc delay_line_add {block master} {
+    set index [llength [delay_line_buffers $block]]
+    set last [delay_line_output $block]
+    set loads [tree_loads $last]
+    set buffer [odb::dbInst_create $block $master ${::delay_line_prefix}$index]
+    set net [odb::dbNet_create $block ${::delay_line_prefix}net_$index]
+    $net setSigType CLOCK
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $net
+    }
+    [buffer_input $buffer] connect $last
+    [buffer_output $buffer] connect $net
+    set anchor [[lindex $loads 0] getInst]
+    lassign [$anchor getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+proc delay_line_remove {block} {
+    set buffer [lindex [delay_line_buffers $block] end]
+    set input [[buffer_input $buffer] getNet]
+    set net [[buffer_output $buffer] getNet]
+    set loads [tree_loads $net]
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    return $loads
+}
+
+# The partitions' pins are fed from the clock port by a tree of their own,
+# and the top's tree hangs behind a delay line at its root, common to every
+# top flop and built of buffers that stand side by side, so that routed wires
+# change it little. Its length sets the top's flops level with the
+# partitions' flops, which the partition's timing model puts its insertion
+# delay behind the pin. Stages are added while the top's flops lead by more
+# than 10 ps, and taken off while they trail by more. The estimate is redone by the caller's
+# command after each change.
+proc level_partition_clocks {block master estimate} {
+    set step ""
+    for {set round 0} {$round < 60} {incr round} {
+        eval $estimate
+        lassign [partition_clock_offset $block] offset top partitions
+        puts [format "partition clock: %d line stages, top flops at %.1f ps, partition flops at %.1f ps" \
+            [llength [delay_line_buffers $block]] $top $partitions]
+        set stages [llength [delay_line_buffers $block]]
+        if {$offset < -10.0} {
+            if {$step eq "remove"} {
+                break
+            }
+            set step add
+            delay_line_add $block $master
+        } elseif {$offset > 10.0 && $stages > 0} {
+            if {$step eq "add"} {
+                break
+            }
+            set step remove
+            delay_line_remove $block
+        } else {
+            break
+        }
+    }
+}
+
+proc partition_clocks_off {block} {
+    set pins [partition_pins $block]
+    foreach pin $pins {
+        $pin disconnect
+    }
+    return $pins
+}
+
+# A buffer beside the top tree's root drives the partition pins through a
+# tree of their own, balanced among themselves.
+proc partition_clock_tree {block pins tree_options} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set master [[ord::get_db] findMaster $::clock_root_buffer]
+    set port_net [[$block findBTerm core_clk] getNet]
+    set anchor [[lindex [tree_loads $port_net] 0] getInst]
+    set root_buffer [odb::dbInst_create $block $master core_clk_partition_root]
+    set root_net [odb::dbNet_create $block core_clk_partitions]
+    $root_net setSigType CLOCK
+    [buffer_input $root_buffer] connect $port_net
+    [buffer_output $root_buffer] connect $root_net
+    foreach pin $pins {
+        $pin connect $root_net
+    }
+    lassign [$anchor getLocation] x y
+    $root_buffer setLocation $x $y
+    $root_buffer setPlacementStatus PLACED
+    clock_tree_synthesis {*}$tree_options -clk_nets [$root_net getName]
+    level_partition_clocks $block $master {estimate_parasitics -placement}
+}
+
+# worst setup slack into the partitions' inputs and out of their outputs
+proc partition_port_slacks {} {
+    set partitions [get_cells -filter "ref_name == lbr_partition" *]
+    set slacks {}
+    foreach {option direction} {-to input -from output} {
+        set pins [get_pins -of_objects $partitions -filter "direction == $direction"]
+        set path [lindex [find_timing_paths -path_delay max -corner ss $option $pins -group_path_count 1] 0]
+        lappend slacks [expr {$path eq "" ? 1e6 : [$path slack] * 1e12}]
+    }
+    return $slacks
+}
+
+# On the extracted wires the delay line is set again so that the worst paths
+# into and out of the partitions miss or meet by about as much, one stage
+# (16 ps at SS) being the step. Returns the nets whose pins changed.
+proc balance_partition_ports {block master} {
+    set nets {}
+    set step ""
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [partition_port_slacks] into outof
+        set stages [llength [delay_line_buffers $block]]
+        puts [format "partition clock: %d line stages, worst slack %.1f ps into the partitions, %.1f ps out of them" \
+            $stages $into $outof]
+        if {$outof - $into > 16.0 && $stages > 0 && $step ne "add"} {
+            set step remove
+            set input [[buffer_input [lindex [delay_line_buffers $block] end]] getNet]
+            delay_line_remove $block
+            lappend nets $input
+        } elseif {$into - $outof > 16.0 && $step ne "remove"} {
+            set step add
+            set previous [delay_line_output $block]
+            lappend nets $previous [delay_line_add $block $master]
+        } else {
+            break
+        }
+    }
+    return $nets
+}
