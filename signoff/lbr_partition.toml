@@ -30,6 +30,11 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset is bypassed at the top in test mode, so the partition has no use for the pin"
 
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "registers are 32-bit words at word-aligned offsets (the interface description, section AHB behaviour), so the two low offset bits carry no information"
+
 # port budgets derived from the top's floorplan, counted from the mean register clock arrival
 [[timing.port]]
 name = "bc_*"  # broadcast register at mid-height in the west column, about 180 um of repeated wire
