@@ -37,9 +37,6 @@ signoff_early() {
     signoff run signoff/$level.toml --early build/$level/place/place.def -j 4
 }
 
-# the furthest stage that the top has reached in its recorded runs
-top_stage=groute
-
 expect_failure() {
     ! "$@"
 }
@@ -59,7 +56,7 @@ check coverage_rejects_bad make coverage-bad
 
 # full-size flow, through detailed routing where a level routes
 check flow_lbr_partition make eco-part
-check flow_nyeri_lbr make $top_stage-top
+check flow_nyeri_lbr make eco-top
 check floorplan_lbr_partition make check-part
 check floorplan_nyeri_lbr make check-top
 check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
