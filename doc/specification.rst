@@ -410,6 +410,16 @@ the top's mean register arrival, would lose the partition's tree latency
 checks the alignment at SS and FF. The SRAM clock pins hang on the register
 tree of their level.
 
+In the layout the four partition pins are fed from the ``core_clk`` pin by a
+small balanced tree of their own, built apart from the top's register tree.
+The top's tree hangs behind a delay line of buffers that stand side by side
+at its root, common to every top flop. Its length sets the mean arrival at
+the top's flops equal to the partitions' pin arrival plus the mean of the
+partition model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS
+(301 ps). The line is set again on the global routes, and once more on the
+extraction, where it balances the worst paths into and out of the
+partitions.
+
 The fabric tree starts at the ``fab_clk`` pin on the north edge and serves the
 north end of the column (AHB slave and bridge) and the middle strip.
 
@@ -464,13 +474,39 @@ total                                            370.4 um
 
 West to east the die holds the 45 um column, a 2 um channel, the 323 um
 partition, a 2 um channel and the east strip, about 372 um, so the die is
-about 372 um square. The partition width is trimmed at the first synthesis to
+about 372 um square. As built, the column is 24 um wider than this plan, 70.4
+um, because the routes between the FIFO SRAMs' pins, the broadcast register
+and the partition pins overflowed the 10 um of rows beside the SRAM stack.
+The middle strip then grows to 96 rows (25.9 um) to keep the die square, at
+403.92 um, while the partition's outline stays as the plan gives it. The partition width is trimmed at the first synthesis to
 keep the die square.
 
 The column holds 45 x 370 - 6,224 = about 10,400 um2 of rows beside the FIFO
 macros, for an estimated 4,500 um2 of top cells (under 50% utilization). The
 middle strip (323 x 2.43 um, 785 um2) holds 1,152 pass-through flops (420 um2)
 and their buffers (about 85 um2), about 64%.
+
+RTL freeze and outlines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of both levels is frozen at commit ``bbb31e7``, the last change to
+``rtl/``. The runs since then called for no RTL change. The outlines, with
+63% starting utilization over the first synthesis with scan flops counted,
+are:
+
+============== =============================================== ================ ==============
+Level          Derivation                                      Outline          die_area_um2
+============== =============================================== ================ ==============
+lbr_partition  (10,836.5 + 1,400.6 + 6,224.4 um2) / 0.63       324.108 x 91.800  29,753
+               for the core, with 1.08 um margins
+nyeri_lbr      four partitions, channels and the middle        403.92 square    163,151
+               strip north to south, the widened column, the
+               partition and the east strip west to east
+============== =============================================== ================ ==============
+
+The plan's own column of 45 um gives a die of about 372 um square (138,400
+um2). The as-built die is the one that the layout reached, and is the figure
+offered as the goal on ``die_area_um2``.
 
 Stage budget
 ~~~~~~~~~~~~
