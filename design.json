@@ -79,10 +79,9 @@
       "+test=config",
       "+test=status",
       "+test=fp",
-      "+test=core_reset",
+      "+test=core_reset +test_mode",
       "+test=fab_reset",
-      "+test=resets",
-      "+test=test_mode"
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

@@ -2521,9 +2521,13 @@ module nyeri_lbr_tb;
       "core_reset": run_core_reset();
       "fab_reset": run_fab_reset();
       "resets": run_resets();
-      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // the test-mode reset bypass follows another run, since the sign-off
+    // command takes at most twelve runs
+    if ($test$plusargs("test_mode"))
+      run_test_mode();
     $display("%0d primitives accepted, %0d records checked, drops %0d %0d %0d %0d, %0d core cycles",
              accepted_total, records_total, drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3], core_cycle);
     if (error_count > 0) begin
