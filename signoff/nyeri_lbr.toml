@@ -31,6 +31,41 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]"]
+reason = "the slave decodes ahb_haddr[11:2] and the fabric's decoder uses bits [31:12] to drive ahb_hsel (the interface description, section Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]", "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "bursts are taken beat by beat and protection is not used (the interface description, section Top-level ports); a transfer is accepted on ahb_htrans[1] alone, which tells NONSEQ and SEQ from IDLE and BUSY"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_level", "u_bridge.ack_level", "u_bridge.core_reset_flag"]
+reason = "the bridge's request and acknowledge toggles and the core reset flag, each into a two-stage lbr_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.req_addr", "u_bridge.req_wdata", "u_bridge.req_write", "u_bridge.ack_rdata"]
+reason = "held by the bridge's handshake while sampled, and captured on enables that follow the synchronized toggles"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "fab_rst_n"]
+to = ["u_core_reset.stage1", "u_fab_reset.stage1", "u_fab_reset_core.stage1"]
+reason = "each reset pin enters only its lbr_reset_sync chains"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "fab_rst_n"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, so the pins reach the flops directly; they are held static while the chains shift"
+
 # bump array: feed points where a 16 um pad on the 50 um lattice of each rail
 # covers an M9 strap of its net, as the power grid stage writes them
 # (flow/pdn.tcl, sources.toml beside its database)
