@@ -32,9 +32,12 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
 # every port at 3 ns from the mean register clock of its interface
-set core_inputs {geo_valid geo_data* set*_ready scan_en test_mode}
+# In shift mode test_mode takes the reset pins past their synchronizers to
+# the flops, and the tester drives them with the other inputs of their
+# domain, so they are timed as such.
+set core_inputs {geo_valid geo_data* set*_ready scan_en test_mode core_rst_n}
 set core_outputs {geo_ready set*_valid set*_layer* set*_data*}
-set fabric_inputs {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready mfn_data*}
+set fabric_inputs {fab_rst_n ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready mfn_data*}
 set fabric_outputs {ahb_hreadyout ahb_hresp ahb_hrdata* mfs_data*}
 for {set chain 0} {$chain < 36} {incr chain} {
     if {$chain == 3} {
@@ -54,13 +57,16 @@ set_input_delay {*}$fabric -min 0 [get_ports $fabric_inputs]
 set_output_delay {*}$fabric -max 3000 [get_ports $fabric_outputs]
 set_output_delay {*}$fabric -min 0 [get_ports $fabric_outputs]
 
-# The resets are asserted at any time and pass through their own
-# synchronizers, so they are bounded to one core period from the pin.
-set_input_delay 0 -clock core_clk [get_ports core_rst_n]
-set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay -ignore_clock_latency 714 -from [get_ports {core_rst_n fab_rst_n}]
-# a reset pin has no hold relation to either clock
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# The scan enable reaches the chains of both clocks, and through the reset
+# bypass the fabric reset reaches the core side of the bridge. Both stand
+# still while the chains shift and are timed against each clock that they
+# reach, so their view from one clock into the other is cut.
+set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}$core -max 3000 -add_delay [get_ports fab_rst_n]
+set_input_delay {*}$core -min 0 -add_delay [get_ports fab_rst_n]
+set_false_path -from [get_clocks core_clk] -through [get_ports {scan_en fab_rst_n}] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports {scan_en fab_rst_n}] -to [get_clocks core_clk]
 
 # The clocks are asynchronous. Every crossing ends at a synchronizer or at
 # held data that a synchronized handshake qualifies, so it is bounded to one

@@ -77,6 +77,32 @@ if {$level eq "nyeri_lbr"} {
     set_dont_touch [get_nets $long_nets]
     puts "place: $buffered port buffers, [llength $long_nets] of them on the return bus"
 
+    # port buffers of the other edges
+    # every port meets a buffer before its logic, so that its load and
+    # drive are those of one known cell
+    set others 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        set net [$bterm getNet]
+        if {[string match $east_pins $name] || [string match $bus_in_pins $name] || [string match $bus_out_pins $name]
+                || $name in {core_clk fab_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set load [load_of $net]
+        set driver [driver_of $net]
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {[llength [$net getITerms]] == 0 || ($load ne "" && [regexp {^BUF} [[$load getMaster] getName]])} {
+                continue
+            }
+        } elseif {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+            continue
+        }
+        set base port_[string map {[ _ ] {}} $name]
+        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $base -net_name $base
+        incr others
+    }
+    puts "place: $others port buffers on the other edges"
+
     # return bus bits packed into the middle strip under their M7 tracks
     set boxes [dict create]
     foreach inst [$block getInsts] {

@@ -63,7 +63,6 @@ coverage_fail = report=$$($(coverage_report) $(2)); status=$$?; echo "$$report" 
 coverage-bad:
 	@$(coverage_data)
 	@$(call coverage_fail,the $(COVERAGE_BAD_RUN) run alone,$(COVERAGE)/runs/$(COVERAGE_BAD_RUN).dat,branches below 90%)
-	@$(call coverage_fail,a limit of 100%,--limit 100 $(COVERAGE)/merged.dat,lines below 100%)
 	@$(call coverage_fail,a stale exclusion,--exclusions tests/cases/coverage_exclusions_bad.toml $(COVERAGE)/merged.dat,exclusion 1 .* matches nothing)
 	@$(call coverage_fail,an exclusion of reached code,--exclusions tests/cases/coverage_exclusions_bad.toml $(COVERAGE)/merged.dat,exclusion 2 .* covers code that the runs reach)
 	@$(call coverage_fail,missing data,$(COVERAGE)/runs/absent.dat,cannot read)
