@@ -58,15 +58,13 @@ set_output_delay {*}$fabric -max 3000 [get_ports $fabric_outputs]
 set_output_delay {*}$fabric -min 0 [get_ports $fabric_outputs]
 
 # The scan enable reaches the chains of both clocks, and through the reset
-# bypass the fabric reset reaches the core side of the bridge. Both stand
-# still while the chains shift and are timed against each clock that they
-# reach, so their view from one clock into the other is cut.
+# bypass the fabric reset reaches the core side of the bridge. Both are
+# timed against each clock that they reach. Their view from one clock into
+# the other keeps the crossing bound, which counts the port's delay too.
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$core -max 3000 -add_delay [get_ports fab_rst_n]
 set_input_delay {*}$core -min 0 -add_delay [get_ports fab_rst_n]
-set_false_path -from [get_clocks core_clk] -through [get_ports {scan_en fab_rst_n}] -to [get_clocks fab_clk]
-set_false_path -from [get_clocks fab_clk] -through [get_ports {scan_en fab_rst_n}] -to [get_clocks core_clk]
 
 # The clocks are asynchronous. Every crossing ends at a synchronizer or at
 # held data that a synchronized handshake qualifies, so it is bounded to one
