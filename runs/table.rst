@@ -46,6 +46,8 @@ P16  partition  ECO             +1.2      0                  +4.8       0       
 T16  top        global route    -495.5    -307,790 (3,453)   -136.5     not kept  not run  not kept    top_closure
 T17  top        ECO             -19.9     -149.9 (16)        +3.8       0         0        129,952     top_closure
 T18  top        ECO             -7.7      -17.6 (5)          +4.4       0         0        129,952     top_closure
+T19  top        ECO             -14.5     -70.1 (11)         +6.6       0         0        129,830     top_closure
+T20  top        ECO             -9.0      -18.3 (6)          +6.6       0         0        129,866     top_closure
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -62,6 +64,6 @@ and P14 and P15 are timed on the extraction read back as SPEF. P15 is P14
 after the ECO stage. T2 stopped in the clock tree step on a fault of the
 script and has no figures. P16 is P15 with the ECO stage's slew repair,
 which left two pins over their limit in the flow's own count. T16 is timed
-on the first global routes before any repair, and was stopped there. T17 and
-T18 are on the widened column (die 403.92 um), and their ECO rows are timed
+on the first global routes before any repair, and was stopped there. T17 to
+T20 are on the widened column (die 403.92 um), and their ECO rows are timed
 on the extraction.

@@ -1,7 +1,7 @@
 Top closure
 ===========
 
-Runs T16 to T18 take the top from the clock tree to the routed and repaired
+Runs T16 to T20 take the top from the clock tree to the routed and repaired
 database, on views of the routed partition (P16), timed on its extraction
 and written one corner a session.
 
@@ -79,6 +79,11 @@ T17     global route        -49.2 (20)    +5.4          +98.9         +14.7
 T17     detailed route      -71.1 (25)    +4.4          +92.3         +15.5
 T17     ECO                 -19.9 (16)    +3.8          +92.3         +15.5
 T18     ECO with balancing  -7.7 (5)      +4.4          +92.3         +15.5
+T19     ECO, every port     -14.5 (11)    +6.6          +124.1        +13.6
+        buffered
+T20     ECO, shift          -9.0 (6)      +6.6          +82.2         +10.1
+        constraints as
+        committed
 ======  ==================  ============  ============  ============  =========
 
 Slack is in ps from the flow's own reports, with failing ends in brackets;
@@ -94,3 +99,25 @@ period: ``scan_out[16]`` (-7.7 ps), ``scan_out[24]`` (-4.8 ps),
 ``scan_out`` takes 512 ps from its clock pin, and the worst paths into and
 out of the partitions add up to -10.9 ps, so the delay line can not close
 both. Buffers allowed in the ECO's setup moves changed nothing.
+
+Port buffers and sign-off (T19)
+-------------------------------
+
+The whole sign-off run on T18 passed setup and hold in the functional mode
+at every corner, and found 207 ports on the west and north edges that met
+logic with no buffer between. T19 gives each of them a buffer at the
+placement stage, as the strips' ports had, and times the reset pins in shift
+mode as inputs of their domains (the test-mode bypass takes them straight to
+the flops). The buffers cost setup at the ports: T19 ends at -14.5 ps at 11
+ends after the ECO, with the delay line back to 13 stages, the worst being
+``scan_out[24]`` (-14.5 ps), ``set0_ready`` into ``u_part0`` (-12.6 ps) and
+``scan_out[16]`` (-12.4 ps). The paths into the partitions and out of them
+add up to -29 ps at the balance.
+
+T19 was built with shift-mode constraints that cut the other clock's view of
+``scan_en`` and ``fab_rst_n``. Sign-off's ``constrained`` check found those
+crossings without a bound, so the false paths were taken back; T20 is the
+same flow on the constraints as committed, which the shift-mode hold repair
+reads, and ends at -9.0 ps at six ends (``set0_ready`` into ``u_part0``, and
+the scan ports ``scan_out[16]``, ``scan_out[17]``, ``scan_in[33]`` and
+``scan_in[25]``), with hold met at both clocks. T20 was not signed off whole.

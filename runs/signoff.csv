@@ -1,0 +1,31 @@
+name,figure,value
+lbr_partition,bench_accept_per_kcycle,500
+lbr_partition,bench_stated_per_kcycle,500
+lbr_partition,cell_area_um2,13851.6
+lbr_partition,core_area_um2,29305.1
+lbr_partition,die_area_um2,29753.1
+lbr_partition,excepted_endpoints,0
+lbr_partition,exceptions,2
+lbr_partition,hold_slack_ns,0.005525
+lbr_partition,period_ns,0.714
+lbr_partition,power_mw,77.7998
+lbr_partition,setup_slack_ns,0.01357
+lbr_partition,synth_cells,68263
+lbr_partition,timed_endpoints,100098
+lbr_partition,wire_length_um,572396
+nyeri_lbr,bench_accept_per_kcycle,500
+nyeri_lbr,bench_stated_per_kcycle,500
+nyeri_lbr,cell_area_um2,4445.94
+nyeri_lbr,core_area_um2,161411
+nyeri_lbr,die_area_um2,163151
+nyeri_lbr,excepted_endpoints,22647
+nyeri_lbr,exceptions,14
+nyeri_lbr,hold_slack_ns,0.006702
+nyeri_lbr,max_delays_ns,0.714
+nyeri_lbr,period_ns,0.714
+nyeri_lbr,power_mw,366.29
+nyeri_lbr,setup_slack_ns,-0.017819
+nyeri_lbr,synth_cells,16605
+nyeri_lbr,throughput_ratio,1
+nyeri_lbr,timed_endpoints,41511
+nyeri_lbr,wire_length_um,737245
