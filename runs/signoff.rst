@@ -87,8 +87,8 @@ Top
 ---
 
 ``signoff run signoff/nyeri_lbr.toml`` on the routed top T19 (commit
-0af10dc, on the partition P16), with the pending rows of ``signoff/pending``
-as they then stood:
+0af10dc, on the partition P16), 4,773 s, with the
+pending rows of ``signoff/pending`` as they then stood:
 
 ::
 
@@ -121,6 +121,12 @@ as they then stood:
     PASS  routing      6 of 6 items passed, 1772 s
     PASS  gatesim      24 of 24 items passed, 1835 s
     PASS  mutants      2 of 2 items passed, 3775 s
+    PASS  drc          3 of 3 items passed, 4762 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.c
+    SIGNOFF FAIL nyeri_lbr (not signed off): 24 passed; failed: ir, slack, electrical, constrained, levels
 
 The failing items:
 
@@ -131,6 +137,7 @@ The failing items:
     fail crossings/shift: core_clk to fab_clk: no bound on the paths to u_ahb.data_q$_DFF_P_/D, ... fab_clk to core_clk: no bound on the paths to part_rst_n$_DFF_P_/SE, ...
     fail drop/VDD: 7.795 % (at most 2), 54.6 mV at u_part0 (235.494, 355.664)
     fail drop/VSS: 6.0161 % (at most 2), 42.1 mV at u_part3 (235.494, 45.872)
+    fail lbr_partition: build/signoff/full_lbr_partition/report.json says FAIL
 
 Setup and hold in the functional mode pass at every corner but for the three
 ``set0_ready`` ends, and hold passes in both modes. The ``constrained``

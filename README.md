@@ -63,7 +63,8 @@ Open (each listed in `signoff/pending` where a check measures it):
 - The partition's whole clock tree spreads 49.2 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
   30.3 ps and pass. The top's trees pass (19.8 ps core, 32.1 ps fabric at SS).
-- The top's whole sign-off run (on T19) passes 22 checks and fails
+- The top's whole sign-off run (on T19) passes 24 checks, DRC and LVS
+  among them, and fails levels (the partition's run fails), and
   electrical (18 AHB and west-edge ports still meet logic unbuffered),
   slack (three `set0_ready` ends at SS, -17.8 ps, and in shift mode the
   crossing bound on `scan_en` and `fab_rst_n`, -3.7 ns), constrained (taken
