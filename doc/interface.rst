@@ -447,8 +447,8 @@ partition flops cleared     A5: every ``setN_valid`` = 0,
 top leaves reset            R3, the first edge at which      R3
                             the flops see the release
 partition leaves reset      R5
-first cycle after reset     the cycle after R3 (top), after  the cycle after R3
-                            R5 (partition)
+first cycle after reset     the cycle after R3 (top), after  the cycle after R2, the first
+                            R5 (partition)                   ERROR cycle
 =========================== ================================ =================================
 
 The partition registers its reset input once more, because that input
@@ -470,16 +470,17 @@ A transfer offered in the first cycle after reset is handled correctly:
 accepted when ``geo_ready`` is 1 or held off until it is. The credit counters
 start at 6 and the partitions are empty.
 
-In the fabric domain the first cycle after reset is the first cycle of an
-ERROR response (``ahb_hreadyout`` = 0, ``ahb_hresp`` = 1):
+In the fabric domain the slave's outputs follow the synchronized reset, so the
+first cycle after reset is the cycle after R2, and it is the first cycle of an
+ERROR response (``ahb_hreadyout`` = 0, ``ahb_hresp`` = 1). The slave's flops
+see the release at R3, where they sample ``ahb_hready``:
 
-* If ``ahb_hready`` is 0 in that cycle, the bus is waiting for this slave (a
-  data phase was interrupted by the reset, or an address phase was sampled at
-  R3 or during the reset), and the second ERROR cycle follows
-  (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 1).
-* If ``ahb_hready`` is 1 in that cycle, the response is cancelled. The slave is
-  idle from the next cycle (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0), and an
-  address phase offered in that cycle is accepted normally.
+* If ``ahb_hready`` is 0 at R3, the bus is still waiting for this slave (a
+  data phase was interrupted by the reset), and the second ERROR cycle follows
+  in the cycle after R3 (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 1).
+* If ``ahb_hready`` is 1 at R3, the response is cancelled. The slave is idle
+  from the cycle after R3 (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0), and an
+  address phase sampled at R3 is accepted normally.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
