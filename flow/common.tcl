@@ -71,6 +71,31 @@ proc report_slack_by_clock {stage} {
     }
 }
 
+# Each mode holds some test and reset ports by case analysis, which the
+# other mode's constraints do not undo.
+proc free_held_ports {} {
+    foreach name {scan_en test_mode core_rst_n fab_rst_n} {
+        set port [get_ports -quiet $name]
+        if {$port ne ""} {
+            catch {unset_case_analysis $port}
+        }
+    }
+}
+
+# The scan enable is freed again after the shift constraints, since the
+# timer passes no clock edge through a clock gate whose test enable is held
+# at 1, and the gated registers' chains would get no hold repair.
+proc read_shift_mode {} {
+    free_held_ports
+    read_sdc $::env(FLOW_SHIFT_SDC)
+    catch {unset_case_analysis [get_ports scan_en]}
+}
+
+proc read_functional_mode {} {
+    free_held_ports
+    read_sdc $::env(FLOW_SDC)
+}
+
 # Setup and hold repair in the functional mode, then hold repair of the scan
 # chains. The functional mode cuts the path from each flop to the next in its
 # chain, so the shift constraints are read over the functional ones for the
@@ -80,12 +105,11 @@ proc repair_in_both_modes {wires setup_margin hold_margin buffer_percent} {
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
 
-    unset_case_analysis [get_ports scan_en]
-    read_sdc $::env(FLOW_SHIFT_SDC)
+    read_shift_mode
     estimate_parasitics $wires
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent
 
-    read_sdc $::env(FLOW_SDC)
+    read_functional_mode
     estimate_parasitics $wires
     repair_timing -setup -setup_margin $setup_margin
 }

@@ -60,12 +60,6 @@ from = ["core_rst_n", "fab_rst_n"]
 to = ["u_core_reset.stage1", "u_fab_reset.stage1", "u_fab_reset_core.stage1"]
 reason = "each reset pin enters only its lbr_reset_sync chains"
 
-[[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["core_rst_n", "fab_rst_n"]
-reason = "test_mode bypasses the reset synchronizers in shift mode, so the pins reach the flops directly; they are held static while the chains shift"
-
 # bump array: feed points where a 16 um pad on the 50 um lattice of each rail
 # covers an M9 strap of its net, as the power grid stage writes them
 # (flow/pdn.tcl, sources.toml beside its database)
