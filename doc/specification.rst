@@ -134,7 +134,8 @@ func  0             0              core_clk 0.714 ns, fab_clk 1.111 ns
 shift 1             1              both 10 ns, each on its own pin
 ===== ============= ============== ==============================================
 
-In shift mode the reset synchronizers pass the raw reset pins.
+In shift mode the reset synchronizers pass the raw reset pins, and the tester
+holds both reset pins high while the chains shift.
 
 Data flow
 ---------
@@ -345,6 +346,13 @@ insertion. Clock gates are ``ICGx*`` cells (not SLVT) behind
 ``lbr_clock_gate``, with the test enable on ``scan_en`` and the enable forced
 on while the domain is in reset.
 
+``scan_en`` reaches every scan flop and clock gate through a buffer tree that
+the placement stage builds once the chains are stitched. The placed cells are
+split by location into clusters of at most 32 pins, each driven by a
+``BUFx4f`` at its centre, and these buffers are clustered again by eight under
+``BUFx6f`` buffers until at most eight remain on the port's net. The buffers
+that the timing-driven placement had put on the net are taken out first.
+
 Floorplan
 ---------
 
@@ -396,6 +404,9 @@ south       ``mfs_data``
 
 The east edge carries 1,552 setup-port pins on 370 um, one pin per 0.24 um,
 which the M4 and M6 track pitches (48 and 64 nm) hold with room to spare.
+Every west and north port that has a load meets a ``BUFx6f`` of its own, which
+repair may neither resize nor remove, so that the port's load and drive are
+those of one known cell.
 
 Clocking
 --------

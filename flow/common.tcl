@@ -33,6 +33,16 @@ proc run_hook {name} {
     }
 }
 
+# the net that a cell drives
+proc output_net {inst} {
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            return [$pin getNet]
+        }
+    }
+    return "NULL"
+}
+
 # the cell that drives a net, or empty
 proc driver_of {net} {
     foreach pin [$net getITerms] {

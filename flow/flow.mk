@@ -49,7 +49,7 @@ PART_VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_ss.lib $(PART
 tree_env = $(if $(filter groute route eco,$(1)),FLOW_CLOCK_TREE=1)
 
 # scripts that a stage sources beside its own
-stage_scripts_place := flow/scan_stitch.tcl
+stage_scripts_place := flow/scan_stitch.tcl flow/scan_enable_tree.tcl
 # the top's own clock plan, read by its clock tree, global route and ECO stages
 top_scripts_cts := flow/top_clock.tcl
 top_scripts_groute := flow/top_clock.tcl

@@ -37,15 +37,6 @@ proc load_of {net} {
     return [expr {[llength $loads] == 1 ? [lindex $loads 0] : ""}]
 }
 
-proc output_net {inst} {
-    foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal]} {
-            return [$pin getNet]
-        }
-    }
-    return "NULL"
-}
-
 if {$level eq "nyeri_lbr"} {
 
     # port buffers of the strips
@@ -78,9 +69,12 @@ if {$level eq "nyeri_lbr"} {
     puts "place: $buffered port buffers, [llength $long_nets] of them on the return bus"
 
     # port buffers of the other edges
-    # every port meets a buffer before its logic, so that its load and
-    # drive are those of one known cell
+    # every port meets a buffer of its own before its logic, so that its load
+    # and drive are those of one known cell, and repair may not take it out
+    # as it did a synthesized buffer that a port drove; scan ports are left
+    # to the chains, which are stitched to them after placement
     set others 0
+    set port_buffers {}
     foreach bterm [$block getBTerms] {
         set name [$bterm getName]
         set net [$bterm getNet]
@@ -88,19 +82,14 @@ if {$level eq "nyeri_lbr"} {
                 || $name in {core_clk fab_clk} || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
             continue
         }
-        set load [load_of $net]
-        set driver [driver_of $net]
-        if {[$bterm getIoType] eq "INPUT"} {
-            if {[llength [$net getITerms]] == 0 || ($load ne "" && [regexp {^BUF} [[$load getMaster] getName]])} {
-                continue
-            }
-        } elseif {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+        if {[llength [$net getITerms]] == 0 || [string match scan_in* $name] || [string match scan_out* $name]} {
             continue
         }
         set base port_[string map {[ _ ] {}} $name]
-        insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name $base -net_name $base
+        lappend port_buffers [insert_buffer -buffer_cell $edge_port_buffer -net [$net getName] -buffer_name $base -net_name $base]
         incr others
     }
+    set_dont_touch $port_buffers
     puts "place: $others port buffers on the other edges"
 
     # return bus bits packed into the middle strip under their M7 tracks
@@ -279,8 +268,9 @@ foreach inst [dict keys $held] {
     $inst setPlacementStatus PLACED
 }
 
-# scan chains by location
+# scan chains by location, and the enable's tree
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
 
 # design rules and legal placement
 estimate_parasitics -placement

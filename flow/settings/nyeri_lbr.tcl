@@ -15,6 +15,9 @@ set core_margin 1.08
 set macro_halo {2.0 2.0}
 set strip_utilization 0.55
 set port_buffer BUFx4_ASAP7_75t_R
+# the west and north ports' buffers are held against repair, so they come
+# in a fast flavour
+set edge_port_buffer BUFx6f_ASAP7_75t_L
 set sram_gap 1.92
 set pin_layer M4
 set column_pin_layer M5
