@@ -9,8 +9,15 @@ set_wire_rc -clock {*}$clock_wire
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::env(FLOW_OUTPUT)/$name.spef
+    set ::extraction $::env(FLOW_OUTPUT)/$name.spef
+    read_last_extraction
+}
+
+# loads set by constraints read after the wires are timed wrongly until the
+# wires are read again
+proc read_last_extraction {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::env(FLOW_OUTPUT)/$name.spef
+        read_spef -corner $corner $::extraction
     }
 }
 
@@ -21,6 +28,183 @@ proc cell_states {} {
     }
     return $states
 }
+
+# drive strength from a cell name: x1p5 is 1.5, xp33 is 0.33
+proc drive_of {name} {
+    if {![regexp {x([0-9]*)p?([0-9]*)f?_ASAP7_75t_} $name -> whole fraction]} {
+        return ""
+    }
+    return [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.$fraction"))}]
+}
+
+# family of a cell name: function and threshold voltage
+proc family_of {name} {
+    regsub {x[0-9]*p?[0-9]*f?_ASAP7_75t_} $name {_} family
+    return $family
+}
+
+proc approved_masters {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {[$master getType] ne "CORE" || [drive_of $name] eq ""} {
+                continue
+            }
+            set barred 0
+            foreach pattern $::dont_use {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                    break
+                }
+            }
+            if {!$barred} {
+                lappend masters $name
+            }
+        }
+    }
+    return $masters
+}
+
+# Sign-off's extraction reads slews about 12% over this one's, so drivers of
+# pins above a tighter limit are sized up, at least doubling their drive. A
+# slew margin in repair_design instead buffered every net near the limit and
+# cost setup on the critical ones.
+# The functional mode's constant scan enable reads slews of about half on
+# its tree, so the shift mode, with the enable free, is read too.
+proc size_slow_drivers {limit} {
+    set block [ord::get_db_block]
+    set report $::env(FLOW_OUTPUT)/slow_pins.rpt
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators > $report
+    read_shift_mode
+    set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators >> $report
+    read_functional_mode
+    read_last_extraction
+    set_max_transition $::slew_limit [current_design]
+    set file [open $report]
+    set drivers [dict create]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set driver [driver_of [$iterm getNet]]
+        if {$driver ne "" && [[$driver getMaster] getType] eq "CORE"} {
+            dict set drivers [$driver getName] $driver
+        }
+    }
+    close $file
+    set sized 0
+    dict for {name driver} $drivers {
+        set master [[$driver getMaster] getName]
+        set best ""
+        foreach candidate $::approved {
+            if {[family_of $candidate] eq [family_of $master]
+                    && [drive_of $candidate] >= 2 * [drive_of $master]
+                    && ($best eq "" || [drive_of $candidate] < [drive_of $best])} {
+                set best $candidate
+            }
+        }
+        if {$best ne ""} {
+            replace_cell $name $best
+            incr sized
+        }
+    }
+    puts "eco: [dict size $drivers] drivers of pins over [format %.0f $limit] ps, $sized sized up"
+}
+# A port path can carry more hold buffers than the fast corner needs once
+# the clocks are balanced, and each costs twice its fast delay at the slow
+# corner. Hold buffers on failing setup paths are taken out while the fast
+# corner's hold slack through them stays above the margin, counting 8 ps
+# for each. Returns the names of the cells that they drove.
+proc trim_hold_buffers {margin} {
+    set loads {}
+    set candidates {}
+    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+        foreach pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} {
+                continue
+            }
+            set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+            if {$inst ne "NULL" && [regexp {^hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]
+                    && [regexp {^BUF} [[$inst getMaster] getName]] && [lsearch -exact $candidates $inst] < 0} {
+                lappend candidates $inst
+            }
+        }
+    }
+    set removed 0
+    foreach inst $candidates {
+        set name [$inst getName]
+        set worst ""
+        foreach end [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner ff -group_path_count 20] {
+            if {$worst eq "" || [$end slack] < $worst} {
+                set worst [$end slack]
+            }
+        }
+        if {$worst eq "" || $worst * 1e12 - 8.0 < $margin} {
+            continue
+        }
+        foreach pin [[output_net $inst] getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend loads [[$pin getInst] getName]
+            }
+        }
+        set cells [get_cells $name]
+        if {[llength $cells] == 1} {
+            remove_buffers $cells
+            incr removed
+        }
+    }
+    puts "eco: [llength $candidates] hold buffers on failing setup paths, $removed taken out"
+    return $loads
+}
+
+# Hold is mended only where it fails. A few failing ends each get buffers
+# next to their pins, about 8 ps each at the fast corner, up to the margin:
+# the repair padded some 370 scan inputs in an SRAM pin channel to mend one
+# end 0.3 ps short, and the router then left markers there.
+proc mend_hold {margin} {
+    set block [ord::get_db_block]
+    set ends [find_timing_paths -path_delay min -corner ff -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        return
+    }
+    if {[llength $ends] > 20} {
+        repair_timing -hold -hold_margin 0 -max_buffer_percent $::hold_buffer_percent
+        return
+    }
+    set inserted 0
+    foreach end $ends {
+        set pin [$end pin]
+        set name [get_full_name $pin]
+        set slash [string last / $name]
+        set iterm [[$block findInst [string range $name 0 $slash-1]] findITerm [string range $name $slash+1 end]]
+        lassign [$iterm getAvgXY] found x y
+        set location [list [microns $x] [microns $y]]
+        set count [expr {int(ceil(($margin - [$end slack] * 1e12) / 8.0))}]
+        for {set step 0} {$step < $count} {incr step} {
+            insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [get_pins $name] -location $location \
+                -buffer_name eco_hold -net_name eco_hold
+            incr inserted
+        }
+    }
+    puts "eco: [llength $ends] ends short of hold, $inserted buffers beside their pins"
+}
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+
+set approved [approved_masters]
+set slew_limit 320
+set slew_target [expr {0.85 * $slew_limit}]
 
 # the top's delay line is set again on the extracted wires in the second
 # round, once the first has repaired the paths at both ends
@@ -61,14 +245,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {$slews > 0} {
         repair_design
     }
+    size_slow_drivers $slew_target
     set moves {size vt_swap}
     if {$round > 1} {
         lappend moves unbuffer
     }
     repair_timing -setup -setup_margin $route_setup_margin -sequence $moves
-    if {[worst_slack -min] < 0} {
-        repair_timing -hold -hold_margin 0 -max_buffer_percent $hold_buffer_percent
+    set trimmed_loads {}
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set loads [trim_hold_buffers $hold_margin]
+        if {[llength $loads] == 0} {
+            break
+        }
+        lappend trimmed_loads {*}$loads
     }
+    mend_hold $hold_margin
 
     # only resized cells move
     set locked {}
@@ -101,6 +292,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
             }
         }
     }
+    foreach name $trimmed_loads {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
     foreach net $moved_nets {
         if {![catch {$net getName} name]} {
             dict set touched $name $net
@@ -114,15 +317,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts "eco: round $round routes [dict size $touched] nets again"
     global_route -end_incremental -congestion_report_file $::env(FLOW_OUTPUT)/congestion.rpt
 
+    # Markers that a call leaves are mostly between nets that the router
+    # packed into one congested spot, so those nets lose their wires and are
+    # routed afresh along their guides by the next call.
     for {set call 1} {$call <= 3} {incr call} {
         detailed_route -output_drc $markers_file -verbose 1
         set report [open $markers_file]
-        set markers [regexp -all {violation type} [read $report]]
+        set text [read $report]
         close $report
+        set markers [regexp -all {violation type} $text]
         puts "eco: round $round, call $call leaves $markers markers"
         if {$markers == 0} {
             break
         }
+        set ripped 0
+        foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] {
+            set net [$block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr ripped
+            }
+        }
+        puts "eco: round $round, call $call rips up $ripped nets at the markers"
     }
 
     read_extraction eco
