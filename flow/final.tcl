@@ -9,5 +9,19 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement
 
+# netlist names
+# A netlist reader refuses a net named like a cell, as the stage that builds
+# a tree may name a buffer and the net that it drives alike, so such nets
+# take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from cells"
+
 write_db $::env(FLOW_OUTPUT)/final.odb
 write_def $::env(FLOW_OUTPUT)/final.def
