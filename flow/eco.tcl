@@ -202,6 +202,47 @@ proc mend_hold {margin} {
 }
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 
+# A scan output that shares the last flop's output of its chain with logic
+# meets that logic at the port. The last round therefore moves those loads
+# behind a buffer beside the flop, and the port keeps the flop to itself.
+proc isolate_scan_outputs {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$bterm getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        set driver [driver_of $net]
+        if {[llength $loads] == 0 || $driver eq ""} {
+            continue
+        }
+        set name scan_output_[string map {[ _ ] {}} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        set load_net [odb::dbNet_create $block $name]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $load_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $load_net
+        lassign [$driver getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    global_connect
+    puts "eco: $count scan outputs keep their flops to themselves"
+    return $count
+}
+
 set approved [approved_masters]
 set slew_limit 320
 set slew_target [expr {0.85 * $slew_limit}]
@@ -226,40 +267,49 @@ report_slack_by_clock routed
 # pads ends that meet narrowly, which takes setup slack on the port paths.
 set rounds 3
 set markers_file $::env(FLOW_OUTPUT)/drc.rpt
-for {set round 1} {$round <= $rounds} {incr round} {
+for {set round 1} {$round <= $rounds + 1} {incr round} {
+    set patch [expr {$round > $rounds}]
     set slews [sta::max_slew_violation_count]
     puts "eco: round $round starts with $slews pins over their slew limit"
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slews == 0} {
-        break
+    if {!$patch && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slews == 0} {
+        set round $rounds
+        continue
     }
     set before [cell_states]
     global_route -start_incremental
     set moved_nets {}
-    if {$round == 2 && $level eq "nyeri_lbr"} {
-        set moved_nets [balance_partition_ports $block [[ord::get_db] findMaster $clock_root_buffer]]
-    }
-
-    # Slew is repaired on the extracted wires too. A margin of 20% on the
-    # limit, meant for sign-off's extraction, which reads slews about 10%
-    # higher, added 54 buffers in the first round and cost 118 ps of setup.
-    if {$slews > 0} {
-        repair_design
-    }
-    size_slow_drivers $slew_target
-    set moves {size vt_swap}
-    if {$round > 1} {
-        lappend moves unbuffer
-    }
-    repair_timing -setup -setup_margin $route_setup_margin -sequence $moves
     set trimmed_loads {}
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set loads [trim_hold_buffers $hold_margin]
-        if {[llength $loads] == 0} {
+    if {$patch} {
+        if {[isolate_scan_outputs] == 0} {
+            global_route -end_incremental
             break
         }
-        lappend trimmed_loads {*}$loads
+    } else {
+        if {$round == 2 && $level eq "nyeri_lbr"} {
+            set moved_nets [balance_partition_ports $block [[ord::get_db] findMaster $clock_root_buffer]]
+        }
+
+        # Slew is repaired on the extracted wires too. A margin of 20% on the
+        # limit, meant for sign-off's extraction, which reads slews about 10%
+        # higher, added 54 buffers in the first round and cost 118 ps of setup.
+        if {$slews > 0} {
+            repair_design
+        }
+        size_slow_drivers $slew_target
+        set moves {size vt_swap}
+        if {$round > 1} {
+            lappend moves unbuffer
+        }
+        repair_timing -setup -setup_margin $route_setup_margin -sequence $moves
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set loads [trim_hold_buffers $hold_margin]
+            if {[llength $loads] == 0} {
+                break
+            }
+            lappend trimmed_loads {*}$loads
+        }
+        mend_hold $hold_margin
     }
-    mend_hold $hold_margin
 
     # only resized cells move
     set locked {}
@@ -343,6 +393,30 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
     read_extraction eco
     report_slack_by_clock "eco round $round"
+}
+
+# last setup misses: thresholds alone
+# A cell swapped to another threshold voltage keeps its footprint and pins,
+# so the routed wires and their extraction stand, and the misses that the
+# last round's routing left are mended without routing again.
+if {[worst_slack -max] < 0} {
+    set before [cell_states]
+    repair_timing -setup -setup_margin 0 -sequence vt_swap
+    set after [cell_states]
+    if {[dict size $after] != [dict size $before]} {
+        error "eco: the threshold pass added or removed cells"
+    }
+    set swapped 0
+    dict for {name state} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 1 end] ne [lrange $state 1 end]} {
+            error "eco: the threshold pass added or moved $name"
+        }
+        if {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+            incr swapped
+        }
+    }
+    puts "eco: $swapped cells swapped to another threshold voltage on the routed wires"
+    report_slack_by_clock "eco thresholds"
 }
 
 write_db $::env(FLOW_OUTPUT)/eco.odb

@@ -24,6 +24,7 @@ name = "lbr_partition"
 lef = "build/lbr_partition/views/lbr_partition.lef"
 gds = "build/lbr_partition/final/final.gds"
 lib = { slow = "build/lbr_partition/views/lbr_partition_ss.lib", typical = "build/lbr_partition/views/lbr_partition_tt.lib", fast = "build/lbr_partition/views/lbr_partition_ff.lib" }
+report = "build/signoff/lbr_partition/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
