@@ -202,10 +202,10 @@ proc mend_hold {margin} {
 }
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 
-# A scan output that shares the last flop's output of its chain with logic
-# meets that logic at the port. The last round therefore moves those loads
-# behind a buffer beside the flop, and the port keeps the flop to itself.
-proc isolate_scan_outputs {} {
+# Sign-off wants each output port driven by a buffer. A scan output that
+# comes straight from the last flop of its chain, whose output often feeds
+# logic as well, therefore gets a buffer beside that flop in a last round.
+proc buffer_scan_outputs {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
     set count 0
@@ -214,32 +214,24 @@ proc isolate_scan_outputs {} {
             continue
         }
         set net [$bterm getNet]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
         set driver [driver_of $net]
-        if {[llength $loads] == 0 || $driver eq ""} {
+        if {$driver eq "" || [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
             continue
         }
         set name scan_output_[string map {[ _ ] {}} [$bterm getName]]
         set buffer [odb::dbInst_create $block $master ${name}_buffer]
-        set load_net [odb::dbNet_create $block $name]
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $load_net
-        }
+        set port_net [odb::dbNet_create $block $name]
+        $bterm disconnect
+        $bterm connect $port_net
         [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $load_net
+        [$buffer findITerm Y] connect $port_net
         lassign [$driver getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr count
     }
     global_connect
-    puts "eco: $count scan outputs keep their flops to themselves"
+    puts "eco: $count scan outputs buffered after their last flops"
     return $count
 }
 
@@ -280,7 +272,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set moved_nets {}
     set trimmed_loads {}
     if {$patch} {
-        if {[isolate_scan_outputs] == 0} {
+        if {[buffer_scan_outputs] == 0} {
             global_route -end_incremental
             break
         }
