@@ -202,10 +202,11 @@ proc mend_hold {margin} {
 }
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 
-# Sign-off wants each output port driven by a buffer, or by a hardened
-# block, which buffers its own ports. A scan output that comes straight from
-# the last flop of its chain, whose output often feeds logic as well,
-# therefore gets a buffer beside that flop in a last round.
+# Sign-off wants each output port driven by a buffer. A scan output that
+# comes straight from the last flop of its chain, whose output often feeds
+# logic as well, or from a partition's pin, therefore gets a buffer beside
+# that flop or pin in a last round. Placed at the partition's origin, such
+# buffers had cost 90 ps.
 proc buffer_scan_outputs {} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
@@ -216,7 +217,7 @@ proc buffer_scan_outputs {} {
         }
         set net [$bterm getNet]
         set driver [driver_of $net]
-        if {$driver eq "" || [[$driver getMaster] isBlock] || [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+        if {$driver eq "" || [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
             continue
         }
         set name scan_output_[string map {[ _ ] {}} [$bterm getName]]
@@ -226,7 +227,15 @@ proc buffer_scan_outputs {} {
         $bterm connect $port_net
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $port_net
-        lassign [$driver getLocation] x y
+        if {[[$driver getMaster] isBlock]} {
+            foreach pin [$net getITerms] {
+                if {[$pin isOutputSignal]} {
+                    lassign [$pin getAvgXY] found x y
+                }
+            }
+        } else {
+            lassign [$driver getLocation] x y
+        }
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         incr count
