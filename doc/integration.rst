@@ -96,6 +96,7 @@ macros                       20 ``fakeram7_64x256`` (4 in the top, 4 in each
                              partition)
 scan                         36 chains on ``scan_in``/``scan_out``, shift at
                              100 MHz with ``scan_en`` = ``test_mode`` = 1
+                             and both reset pins held high
 ============================ ==============================================
 
 The chip routes no signal over the block, because the block uses every layer

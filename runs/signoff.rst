@@ -8,80 +8,74 @@ writes with ``--record``.
 Partition
 ---------
 
-``signoff run signoff/lbr_partition.toml`` on the routed partition P16
-(commit 25323df, with the allowance for the two low ``cfg_addr`` bits that
-the next commit added), 3,033 s:
+``signoff run signoff/lbr_partition.toml`` on the routed partition P19
+(commit 3b54260, whose partition commit b24134a rebuilds bit for bit), 2,936 s:
 
 ::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 35 s
-    PASS  structure    7 of 7 items passed, 48 s
-    PASS  design       14 of 14 items passed, 67 s
-    PASS  grid         7 of 7 items passed, 70 s
-    PASS  crossings    4 of 4 items passed, 105 s
-    PASS  lvs          7 of 7 items passed, 267 s
-    PASS  macros       7 of 7 items passed, 426 s
-    PASS  equiv        6 of 6 items passed, 559 s
-    PASS  placement    4 of 4 items passed, 562 s
-    PASS  rtl          6 of 6 items passed, 745 s
-    PASS  routing      6 of 6 items passed, 1426 s
-    PASS  power        3 of 3 items passed, 1544 s
-    PASS  parasitics   3 of 3 items passed, 1611 s
-    FAIL  electrical   7 of 13 items passed, 1611 s
-    PASS  slack        36 of 36 items passed, 1615 s
-    PASS  corners      11 of 11 items passed, 1615 s
-    PASS  bench        15 of 15 items passed, 1615 s
-    PASS  coverage     3 of 3 items passed, 1663 s
-    PASS  ir           2 of 2 items passed, 1900 s
-    PASS  gatesim      24 of 24 items passed, 2258 s
-    PASS  exceptions   3 of 3 items passed, 2765 s
-    PASS  constrained  19 of 19 items passed, 2766 s
-    PASS  clocks       10 of 10 items passed, 2766 s
-    PASS  sdc          20 of 20 items passed, 2767 s
-    PASS  drc          3 of 3 items passed, 2913 s
-    PASS  mutants      2 of 2 items passed, 3026 s
-    N/A   levels       no macro is a hardened block with a gds a
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 45 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  design       14 of 14 items passed, 59 s
+    PASS  crossings    4 of 4 items passed, 110 s
+    PASS  grid         7 of 7 items passed, 124 s
+    PASS  lvs          7 of 7 items passed, 214 s
+    PASS  macros       7 of 7 items passed, 852 s
+    PASS  rtl          6 of 6 items passed, 1335 s
+    PASS  equiv        6 of 6 items passed, 1345 s
+    PASS  power        3 of 3 items passed, 1464 s
+    PASS  parasitics   3 of 3 items passed, 1534 s
+    PASS  electrical   13 of 13 items passed, 1535 s
+    PASS  slack        36 of 36 items passed, 1540 s
+    PASS  corners      11 of 11 items passed, 1540 s
+    PASS  coverage     3 of 3 items passed, 1547 s
+    PASS  routing      6 of 6 items passed, 1653 s
+    PASS  ir           2 of 2 items passed, 1837 s
+    PASS  bench        15 of 15 items passed, 1841 s
+    PASS  gatesim      24 of 24 items passed, 2484 s
+    PASS  exceptions   3 of 3 items passed, 2785 s
+    PASS  constrained  19 of 19 items passed, 2786 s
+    PASS  clocks       10 of 10 items passed, 2786 s
+    PASS  sdc          20 of 20 items passed, 2787 s
+    PASS  drc          3 of 3 items passed, 2858 s
+    PASS  mutants      2 of 2 items passed, 2936 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       14 figures were written to runs/signoff.c
-    SIGNOFF FAIL lbr_partition (not signed off): 26 passed; failed: electrical
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lbr_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
-The one failing check, electrical, is listed in ``signoff/pending``:
-
-::
-
-    fail slew/func/SS: 26 pins over; worst _086868_/B2 0.4523 ns (at most 0.32), load_slew24012/A 0.385 ns (at most 0.32)
-    fail slew/func/TT: 2 pins over; worst _086868_/B2 0.4432 ns (at most 0.32), load_slew24012/A 0.3778 ns (at most 0.32)
-    fail slew/func/FF: 2 pins over; worst _086868_/B2 0.4387 ns (at most 0.32), load_slew24012/A 0.3742 ns (at most 0.32)
-
-The same three lines stand for the shift mode. Figures of the run:
+Figures of the run:
 
 ===================================  ============
 Figure                               Value
 ===================================  ============
-setup slack, func, SS                +13.6 ps
-hold slack, func, FF                 +5.5 ps
-clock latency at SS                  300.8 ps
-clock skew                           47.5 ps
-port skew                            32.6 ps
+setup slack, func, SS                +7.6 ps
+hold slack, func, FF                 +7.1 ps
+clock latency at SS                  323.8 ps
+clock skew                           48.9 ps
+port skew                            34.4 ps
+clock slew at clock pins             46.1 ps
 synthesized cells                    68,263
-placed cells                         85,150
+placed cells                         84,957
 die                                  324.108 x 91.800 um (29,753 um2)
-utilization                          68.7%
-power on the workload                77.8 mW
-static IR drop                       0.25% (1.76 mV)
+utilization                          68.6%
+power on the workload                77.2 mW
+static IR drop                       0.26% (1.83 mV)
 line and branch coverage             100% and 99.5%
 mutants caught                       100%, control 100%
-router markers, DRC                  0, 0 (65,303 stock markers not judged)
+router markers                       0
 ===================================  ============
 
-An earlier whole run on P15, before the ECO's slew repair and the
-``cfg_addr`` allowance, failed the same slews and the structure check's two
-unread inputs, with setup +14.1 ps and hold +5.4 ps.
+Earlier whole runs: on P16 (commit 25323df, 3,033 s) the run failed
+electrical alone, on 26 slew pins (worst ``_086868_/B2``, 0.452 ns at SS),
+with setup +13.6 ps and hold +5.5 ps. On P15 it failed the same slews and
+the structure check's two unread inputs. Runs on P17 and P18 were stopped
+once their timing checks had reported (see the record of P17 to T23).
 
 Top
 ---

@@ -48,6 +48,12 @@ T17  top        ECO             -19.9     -149.9 (16)        +3.8       0       
 T18  top        ECO             -7.7      -17.6 (5)          +4.4       0         0        129,952     top_closure
 T19  top        ECO             -14.5     -70.1 (11)         +6.6       0         0        129,830     top_closure
 T20  top        ECO             -9.0      -18.3 (6)          +6.6       0         0        129,866     top_closure
+P17  partition  ECO             -8.1      -8.1 (1)           +5.4       6         0        20,113      signoff_closure
+P18  partition  ECO             +4.8      0                  +5.4       6         0        20,113      signoff_closure
+T21  top        ECO             +1.1      0                  +3.8       1         0        129,947     signoff_closure
+T22  top        ECO             +0.1      0                  +6.5       3         0        129,958     signoff_closure
+P19  partition  ECO             +4.8      0                  +5.4       6         0        20,113      signoff_closure
+T23  top        ECO             +1.0      0                  +4.6       1         0        130,039     signoff_closure
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -66,4 +72,8 @@ script and has no figures. P16 is P15 with the ECO stage's slew repair,
 which left two pins over their limit in the flow's own count. T16 is timed
 on the first global routes before any repair, and was stopped there. T17 to
 T20 are on the widened column (die 403.92 um), and their ECO rows are timed
-on the extraction.
+on the extraction. From P17 and T21 on, the placement stage builds the scan
+enable tree, and the ECO stage is the one described in the P17 record. T21
+is built on the views of P17, T22 on those of P18. P19 is P18 with a buffer
+driving each scan output, and T23 the top on its views. Placement slack: P17
+to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23 +63.6 ps.

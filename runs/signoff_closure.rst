@@ -1,0 +1,136 @@
+Closing the sign-off misses (P17 to P19, T21 to T23)
+====================================================
+
+The whole sign-off runs on P16 and T19 left these misses: slews at 26
+partition pins, 18 top ports without a buffer, three ``set0_ready`` ends at
+the top (-17.8 ps), and in the top's shift mode the crossing bound on
+``scan_en`` and ``fab_rst_n`` (-3.7 ns). These runs take each in turn. All are
+on four threads, from the floorplan on, and repeat exactly.
+
+Shift mode
+----------
+
+The shift mode is ``scan_en`` = 1 and ``test_mode`` = 1, and the tester keeps
+both reset pins high while the chains shift. The top's shift constraints had
+left ``scan_en`` free and timed the reset pins through the test-mode bypass,
+so both reached the flops of the other clock, where the crossing bound of one
+core period counted the port's 3 ns. Both are now held by case analysis in
+that mode. A sign-off run of the timing and crossing checks on T20 with the
+new constraints (``--only timing,crossings``) found no shift-mode failure
+and asked for the pending row to go. The flow still frees ``scan_en`` for its
+shift-mode hold repair, since the timer passes no edge through a clock gate
+whose test enable is held, and flat timing does the same.
+
+Slews and the scan enable tree
+------------------------------
+
+Of the partition's 26 slew misses in sign-off, 24 were ``SE`` pins of clock
+gates and flops on the tree that repair had built for ``scan_en``. The flow
+read them at about half of sign-off's figure (181 ps against 362 ps at
+``u_land.g_slot[0].u_gate.u_icg/SE``), because the functional mode holds
+``scan_en`` constant. The placement stage now builds the tree itself (the
+specification, section Scan and clock gating): 1,170 buffers over 19,912 pins
+in the partition, 292 over 6,275 at the top, after taking out the 1,336 and
+283 buffers that the timing-driven placement had put on the net. The ECO
+stage sizes up the drivers of pins above 85% of the slew limit in either
+mode, since sign-off's extraction reads about 12% higher than the flow's.
+
+The sign-off run on P17 (stopped after its timing checks, see below) found
+no slew over the limit at any corner in either mode.
+
+ECO stage
+---------
+
+The first P17 ECO stopped in its second round: a hold repair of one end
+0.3 ps short had padded 368 scan inputs in the pin channel of an SRAM, and the
+router left 64 markers there after three calls (shorts between SRAM read
+nets on M6 at the SRAM's pin edge), on which the extraction stops. The stage
+now mends a few failing hold ends with buffers beside their pins, and takes
+the wires off the nets named in a call's markers before the next call.
+
+The SRAM read nets make the stage's result depend on routing. Each round
+repairs on estimated wires, and the nets that it touches come back from the
+router up to 65 ps slower:
+
+======  ================  ================  ================  ================
+Run     Round 1           Round 2           Round 3           Round 4
+======  ================  ================  ================  ================
+P17     -144.4 (10)       -44.7 (5)         -8.1 (1)
+P17'    -144.4 (10)       -44.7 (5)         -8.1 (1)          -72.8 (5)
+P17''   -117.2 (10)       -70.6 (9)         stopped
+======  ================  ================  ================  ================
+
+Setup slack at SS in ps after each round's routing, with failing ends in
+brackets. P17' ran a fourth round; P17'' also kept the wires of cells that
+only changed threshold voltage, and its third round left 57 markers, so it
+was stopped. The stage keeps three rounds.
+
+The remaining miss of P17 is an SRAM read path,
+``u_store.g_bank[0].u_low.u_macro/rd_out[200]`` to
+``u_read_sel.in_body[200]``, whose 46 fF wire goes into an ``AO32x2``. The
+stage now ends with a repair by threshold swaps alone, which keeps every
+footprint, pin and wire, so the extraction stands. It swapped one cell and
+took P18 to +4.8 ps.
+
+The P17 sign-off run, stopped once its timing checks had reported, also
+found five partition scan outputs that meet logic with no buffer
+(``scan_out[0]``, ``[1]``, ``[2]``, ``[6]`` and ``[7]``), and the T21 timing
+run one at the top (``scan_out[0]``). Each comes straight from the last flop
+of its chain, whose output also feeds logic. P18 moved that logic behind a
+buffer, and its sign-off run still found the same five ports: the check
+wants a buffer to drive the port, as at the three other chains, where the
+repair had put one. The stage's last round now puts a buffer between each
+such flop and its port (P19).
+
+Hold buffers on port paths
+--------------------------
+
+At the top, ``set0_ready`` carried seven hold buffers into ``u_part0``
+(108 ps at SS) with 21.8 ps of hold slack left at FF. The ECO stage takes
+hold buffers off failing setup paths while the fast corner keeps the hold
+margin (5 ps at the top), counting 8 ps for each. On T21 it took out 10 of
+15, and the top met setup after its first round.
+
+Results
+-------
+
+======  =========  ==========  =========  =======  =============================
+Run     Level      Setup (ps)  Hold (ps)  Markers  Notes
+======  =========  ==========  =========  =======  =============================
+P17     partition  -8.1 (1)    +5.4       0        scan enable tree, new ECO
+P18     partition  +4.8        +5.4       0        P17 with the scan-output round
+                                                   and the threshold pass
+T21     top        +1.1        +3.8       0        on P17's views
+T22     top        +0.1        +6.5       0        on P18's views
+P19     partition  +4.8        +5.4       0        P18 with a buffer driving
+                                                   each scan output
+T23     top        +1.0        +4.6       0        on P19's views
+======  =========  ==========  =========  =======  =============================
+
+Flow figures at SS (setup) and FF (hold) on the flow's extraction after the
+ECO stage; fab_clk on T21: +157.8 ps setup, +12.8 ps hold. The timing and
+crossing checks of sign-off on T21 (``--only timing,crossings``) passed setup
+(+2.7 ps) and hold (+1.2 ps) and everything else but the partition's minimum
+period at its clock pin (-8.1 ps, the P17 miss carried by its timing view)
+and ``scan_out[0]``.
+
+T22 buffered every top scan output that no buffer drove, and so also the 17
+that come from the partitions' own buffered ports, which sign-off accepts.
+Its last round took it from +0.1 ps to -89.6 ps, and the threshold pass to
+-53.7 ps; it was not kept. The stage now leaves outputs that a hardened block
+drives alone. Rerun on the new stage, the partition's ECO repeated bit for
+bit, and T23 is the top's run on P19's views (fab_clk +92.7 ps setup, +13.2 ps
+hold).
+
+The whole sign-off run on P19 passed (SIGNOFF PASS, ``runs/signoff.rst``):
+setup +7.6 ps at SS, hold +7.1 ps at FF, no slew over its limit.
+
+The whole sign-off run on T23 (``runs/signoff.rst``) found 17 top scan
+outputs that come straight from the partitions' ``scan_out`` pins with no
+buffer at the top; in T21 the repair had put a buffer on each, and on T23 it
+did not. The stage's last round now buffers them too, placing each buffer at
+the partition's pin instead of at its origin, which is what had cost T22 its
+90 ps. Run by hand on T23's routed database with that change (outside
+``build/``), the round buffered 18 outputs and the stage ended at core setup
++1.0 ps and hold +4.6 ps with no marker, as T23 did. That layout has not been
+through the final stage or a sign-off run.
