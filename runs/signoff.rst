@@ -80,70 +80,88 @@ once their timing checks had reported (see the record of P17 to T23).
 Top
 ---
 
-``signoff run signoff/nyeri_lbr.toml`` on the routed top T19 (commit
-0af10dc, on the partition P16), 4,773 s, with the
-pending rows of ``signoff/pending`` as they then stood:
+``signoff run signoff/nyeri_lbr.toml`` on the routed top T23 (commit
+b24134a, on the partition P19), 4,812 s, with the pending rows of
+``signoff/pending`` as they then stood (the IR row alone):
 
 ::
 
     N/A   frozen       the configuration freezes nothing
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  size         2 of 2 items passed, 38 s
-    PASS  structure    7 of 7 items passed, 39 s
-    PASS  design       14 of 14 items passed, 45 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 32 s
+    PASS  structure    7 of 7 items passed, 34 s
+    PASS  design       14 of 14 items passed, 59 s
     N/A   antenna      the kit has no antenna rules
-    PASS  rtl          6 of 6 items passed, 191 s
-    PASS  equiv        6 of 6 items passed, 374 s
-    PASS  crossings    8 of 8 items passed, 559 s
-    PASS  placement    4 of 4 items passed, 623 s
-    PASS  bench        16 of 16 items passed, 811 s
-    PASS  lvs          7 of 7 items passed, 846 s
-    PASS  parasitics   3 of 3 items passed, 915 s
-    FAIL  electrical   12 of 13 items passed, 915 s
-    FAIL  slack        35 of 36 items passed, 916 s
-    PASS  corners      11 of 11 items passed, 916 s
-    PASS  power        4 of 4 items passed, 1005 s
-    PASS  grid         7 of 7 items passed, 1057 s
-    PASS  coverage     3 of 3 items passed, 1336 s
-    PASS  macros       11 of 11 items passed, 1428 s
-    PASS  clocks       16 of 16 items passed, 1591 s
-    FAIL  constrained  18 of 19 items passed, 1592 s
-    PASS  exceptions   3 of 3 items passed, 1592 s
-    PASS  sdc          23 of 23 items passed, 1594 s
-    FAIL  ir           0 of 2 items passed, 1617 s
-    PASS  routing      6 of 6 items passed, 1772 s
-    PASS  gatesim      24 of 24 items passed, 1835 s
-    PASS  mutants      2 of 2 items passed, 3775 s
-    PASS  drc          3 of 3 items passed, 4762 s
-    FAIL  levels       0 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  crossings    5 of 5 items passed, 82 s
+    PASS  rtl          6 of 6 items passed, 126 s
+    PASS  placement    4 of 4 items passed, 539 s
+    PASS  parasitics   3 of 3 items passed, 683 s
+    FAIL  electrical   12 of 13 items passed, 684 s
+    PASS  slack        36 of 36 items passed, 684 s
+    PASS  corners      11 of 11 items passed, 686 s
+    PASS  grid         7 of 7 items passed, 692 s
+    PASS  lvs          7 of 7 items passed, 825 s
+    PASS  bench        16 of 16 items passed, 894 s
+    PASS  power        4 of 4 items passed, 896 s
+    PASS  exceptions   3 of 3 items passed, 1185 s
+    PASS  clocks       16 of 16 items passed, 1185 s
+    PASS  constrained  19 of 19 items passed, 1186 s
+    PASS  sdc          23 of 23 items passed, 1189 s
+    PASS  macros       11 of 11 items passed, 1234 s
+    OPEN  ir           0 of 2 items passed, 1246 s
+    PASS  coverage     3 of 3 items passed, 1302 s
+    PASS  routing      6 of 6 items passed, 1713 s
+    PASS  gatesim      24 of 24 items passed, 1975 s
+    PASS  mutants      2 of 2 items passed, 3782 s
+    PASS  drc          3 of 3 items passed, 4812 s
+    PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       16 figures were written to runs/signoff.c
-    SIGNOFF FAIL nyeri_lbr (not signed off): 24 passed; failed: ir, slack, electrical, constrained, levels
+    FAIL  record       13 of 18 items passed, 0 s
+            fail cell_area_um2: 4654.3, recorded as 4445.9 (within 88.9)
+            fail excepted_endpoints: 324, recorded as 22647 (within 0.02)
+            fail exceptions: 12, recorded as 14 (within 0.02)
+            fail setup_slack_ns: 0.005011, recorded as -0.017819 (within 0.0143)
+            fail timed_endpoints: 35235, recorded as 41511 (within 830)
+    SIGNOFF FAIL nyeri_lbr (not signed off): 27 passed; failed: electrical, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
 
 The failing items:
 
 ::
 
-    fail port_buffers: 18 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[1], ahb_hready, ahb_hsel, ahb_hsize[0] and 13 more
-    fail setup/func/SS: -0.017819 ns (at least 0), set0_ready to u_part0/set_ready; 3 of 15426 endpoints miss, by 0.02735 ns in all
-    fail crossings/shift: core_clk to fab_clk: no bound on the paths to u_ahb.data_q$_DFF_P_/D, ... fab_clk to core_clk: no bound on the paths to part_rst_n$_DFF_P_/SE, ...
-    fail drop/VDD: 7.795 % (at most 2), 54.6 mV at u_part0 (235.494, 355.664)
-    fail drop/VSS: 6.0161 % (at most 2), 42.1 mV at u_part3 (235.494, 45.872)
-    fail lbr_partition: build/signoff/full_lbr_partition/report.json says FAIL
+    fail port_buffers: 17 ports meet logic with no buffer or pad between: scan_out[10], scan_out[11], scan_out[13], scan_out[14], scan_out[18] and 12 more
+    fail drop/VDD: 7.7324 % (at most 2), 54.1 mV at u_part0 (235.494, 355.664)
+    fail drop/VSS: 5.9679 % (at most 2), 41.8 mV at u_part3 (235.494, 45.872)
 
-Setup and hold in the functional mode pass at every corner but for the three
-``set0_ready`` ends, and hold passes in both modes. The ``constrained``
-failure came from false paths that cut the other clock's view of ``scan_en``
-and ``fab_rst_n`` in shift mode; the commit after the run takes them back,
-which brings back the shift-mode slack miss that the run on T18 showed
-(-3,727.6 ps from ``scan_en`` to a fabric chain flop against the
-714 ps crossing bound). The drop analysis draws each partition's whole
-current at one point in its middle (``signoff/pending`` gives the rest).
+The record check compares with the top's figures in ``runs/signoff.csv``,
+which are still those of T19; they were not renewed, since the build had
+moved on to T24 by the end of the run. During the run, after the checks that
+read the DEF had finished, the flow rewrote the top's DEF as T24; the GDS
+that DRC read was T23's. Figures of the run:
 
-The run on T18 before it, with the configuration of commit 38afd44, also
-failed structure (28 unread AHB inputs, since listed), design (13
-bench runs, since 12), crossings (since listed), 207 unbuffered ports, the
-shift-mode slack above and the same drop; its functional setup and hold
-passed at every corner.
+===================================  ============
+Figure                               Value
+===================================  ============
+setup slack, func, SS                +5.0 ps
+hold slack, func, FF                 +4.5 ps
+clock latency at SS                  471.3 ps
+clock skew                           22.2 ps
+port skew                            14.4 ps
+synthesized cells (top)              16,605
+cells at all levels                  288,420
+placed cells (top)                   32,263
+die                                  403.92 x 403.92 um (163,151 um2)
+utilization                          80.6%
+power on the workload                364.3 mW
+static IR drop                       7.7% (VDD), 6.0% (VSS)
+line and branch coverage             100% and 100%
+mutants caught                       96.7%
+router markers                       0
+===================================  ============
+
+Earlier whole run: on T19 (commit 0af10dc, 4,773 s) the run failed
+electrical (18 west and north ports unbuffered), slack (three ``set0_ready``
+ends at -17.8 ps, and the shift-mode crossing bound on ``scan_en`` and
+``fab_rst_n``), constrained, IR and levels.

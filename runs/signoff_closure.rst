@@ -133,4 +133,11 @@ the partition's pin instead of at its origin, which is what had cost T22 its
 90 ps. Run by hand on T23's routed database with that change (outside
 ``build/``), the round buffered 18 outputs and the stage ended at core setup
 +1.0 ps and hold +4.6 ps with no marker, as T23 did. That layout has not been
-through the final stage or a sign-off run.
+through the final stage or a sign-off run. T24 is the same change built by
+the flow (commit ad14559) through the final stage, with the same figures; its
+GDS was not streamed and it was not signed off.
+
+The whole sign-off run on T23 passed 27 checks, setup +5.0 ps and hold
++4.5 ps among them, with levels passing on P19's run, and failed electrical
+(the 17 scan outputs above) and record (the top's figures on file are still
+T19's); IR stays open (7.7% on VDD, 6.0% on VSS).

@@ -54,6 +54,7 @@ T21  top        ECO             +1.1      0                  +3.8       1       
 T22  top        ECO             +0.1      0                  +6.5       3         0        129,958     signoff_closure
 P19  partition  ECO             +4.8      0                  +5.4       6         0        20,113      signoff_closure
 T23  top        ECO             +1.0      0                  +4.6       1         0        130,039     signoff_closure
+T24  top        ECO             +1.0      0                  +4.6       1         0        130,041     signoff_closure
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -75,5 +76,6 @@ T20 are on the widened column (die 403.92 um), and their ECO rows are timed
 on the extraction. From P17 and T21 on, the placement stage builds the scan
 enable tree, and the ECO stage is the one described in the P17 record. T21
 is built on the views of P17, T22 on those of P18. P19 is P18 with a buffer
-driving each scan output, and T23 the top on its views. Placement slack: P17
+driving each scan output, and T23 the top on its views. T24 is T23's routed
+database through the ECO stage of commit ad14559. Placement slack: P17
 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23 +63.6 ps.

@@ -17,18 +17,20 @@ four copies of the hardened partition `lbr_partition`, each with four SRAMs.
 
 ![Routed top level](doc/images/nyeri_lbr_final.png)
 
-The routed partition, with its store SRAMs along the south edge of its
-western half:
+The routed top above is run T24 (commit ad14559), which is T23 with a buffer
+on each partition-driven scan output. The routed partition (run P19, signed
+off), with its store SRAMs along the south edge of its western half:
 
 ![Routed partition](doc/images/lbr_partition_final.png)
 
 ## Status
 
-Nothing is signed off yet: no level has reached SIGNOFF PASS. The figures
-below come from commits 25323df (partition, run P16), 0af10dc (top, run
-T19, signed off whole) and bb2700e (top, run T20, flow figures) and
-the runs named in
-`runs/table.rst` and `runs/signoff.rst`.
+The partition `lbr_partition` is signed off: its whole sign-off run on P19
+ends in SIGNOFF PASS (`runs/signoff.rst`). The top level is not signed off
+yet. The figures below come from commit 3b54260 (partition, run P19, signed
+off whole), commit b24134a (top, run T23, signed off whole, which rebuilds
+P19 bit for bit), commit ad14559 (top, run T24, flow figures) and the runs
+named in `runs/table.rst` and `runs/signoff.rst`.
 
 Closed:
 - The RTL of both levels at full size (LANES = 2, by the sizing rule in
@@ -39,65 +41,60 @@ Closed:
   (`make coverage`), the mutant bars at both levels, the scan flush,
   four-state reset and credit-loop checks, equivalence of each level's
   netlists with its RTL, the approved-cell audit.
-- The partition from floorplan to GDS (run P16): setup +1.2 ps at SS and hold
-  +4.8 ps at FF on the flow's extraction, no router marker. Its whole
-  sign-off run passes 26 checks, with setup +13.6 ps and hold +5.5 ps, and
-  fails one: electrical (slew, see Open).
-- The top from floorplan to GDS (run T19) on views of the routed partition,
+- The partition from floorplan to GDS (run P19), with its own `scan_en`
+  buffer tree: setup +4.8 ps at SS and hold +5.4 ps at FF on the flow's
+  extraction, no router marker, no slew over its limit. Its whole sign-off
+  run passes all 28 checks that apply, with setup +7.6 ps and hold +7.1 ps.
+- The top from floorplan to GDS (run T23) on views of the routed partition,
   with its own clock plan for the partitions (`runs/top_closure.rst`), every
-  port buffered, no router marker, hold met at both clocks in the flow and
-  in flat timing.
+  port buffered: core setup +1.0 ps and hold +4.6 ps, fabric +92.7 ps and
+  +13.2 ps, no router marker (`runs/signoff_closure.rst`).
+- The top's shift mode holds `scan_en` and both resets, as the mode defines
+  them, and no longer meets the crossing bound.
+- The interface description's reset table now places the fabric's first
+  ERROR cycle after R2, as the RTL and the bench have it.
 
 Open (each listed in `signoff/pending` where a check measures it):
-- Partition slew: 26 pins over the 0.32 ns limit at SS in the sign-off run
-  (worst 0.452 ns on one detoured net), two at TT and FF. The flow's own
-  extraction reads about 10% lower and counts two.
-- Top setup: -9.0 ps at six ends after the ECO stage (run T20), on the
-  partitions' scan ports in the functional mode, whose budget is half the
-  period, and on `set0_ready`. Flat timing across the levels misses setup at
-  SS by 36.1 ps at 1,296 ends (`set0_ready` and `set1_ready` into the
-  partitions' output buffers, and scan inputs); hold at SS and FF and the
-  shift mode pass. The hierarchical view, on the partition's timing model,
-  reads these paths about 20 ps better than flat timing does. Flat timing
-  ran on the hand-off views of T19.
-- The partition's whole clock tree spreads 49.2 ps at SS, over the project's
+- The top's whole sign-off run on T23 (`runs/signoff.rst`) passes 27
+  checks, among them setup (+5.0 ps) and hold (+4.5 ps) at every corner in
+  both modes, clocks, crossings, constraints, routing, DRC, LVS, levels and
+  mutants. It fails electrical: 17 scan outputs come straight from the
+  partitions' pins with no buffer at the top. Commit ad14559 buffers them at
+  the partition's pin (run T24: setup +1.0 ps, hold +4.6 ps in the flow);
+  T24 has not been signed off. It also fails record, since the top's
+  figures in `runs/signoff.csv` are still T19's and were not renewed.
+- The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%, at
+  the middle of a partition, where the analysis draws the partition's whole
+  current at one point; the top's own cells read up to 2.0% (T19). The drop
+  of the top grid with each partition's current spread over its pins is not
+  measured.
+- Flat timing across the levels (T23 with P19) misses setup at SS by 6.2 ps
+  at five ends, all `scan_in` ports into the partitions' first chain flops
+  in the functional mode, whose budget is half the period. Hold at SS and
+  FF and the shift mode pass (hold +1.6 ps at FF).
+- The partition's whole clock tree spreads 50.1 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
-  30.3 ps and pass. The top's trees pass (19.8 ps core, 32.1 ps fabric at SS).
-- The top's whole sign-off run (on T19) passes 24 checks, DRC and LVS
-  among them, and fails levels (the partition's run fails), and
-  electrical (18 AHB and west-edge ports still meet logic unbuffered),
-  slack (three `set0_ready` ends at SS, -17.8 ps, and in shift mode the
-  crossing bound on `scan_en` and `fab_rst_n`, -3.7 ns), constrained (taken
-  back since, see `runs/signoff.rst`) and IR drop: 7.8% on VDD and 6.0% on
-  VSS at the middle of a partition, where the analysis draws the partition's
-  whole current at one point; the top's own cells read up to 2.0%. The
-  drop of the top grid with each partition's current spread over its pins
-  is not measured.
-- The interface description's reset table places the fabric's first cycle
-  after reset after R3, while the RTL and the bench show the first ERROR
-  cycle after R2; one of the two is to be corrected.
-- `scan_en` is buffered by the flow's repair of long nets, not by a tree of
-  its own.
-
+  34.6 ps and pass, and sign-off's clock checks pass. The top's trees pass
+  (21.2 ps core, 13.0 ps fabric at SS).
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
-| core clock at SS, partition | 714 ps, setup and hold met | +13.6 ps setup, +5.5 ps hold (sign-off); +1.2 and +4.8 ps in the flow | partition sign-off run, run P16 |
-| core clock at SS, top | 714 ps | -9.0 ps setup at six port ends, +6.6 ps hold (flow, extracted); -17.8 ps at three ends in the sign-off run on T19 | runs T20 and T19, open |
-| fabric clock, top | 1,111 ps | +82.2 ps setup, +10.1 ps hold (flow, extracted) | run T20 |
-| flat timing across the levels | met at SS and FF, both modes | -36.1 ps setup at SS in the functional mode; the rest met | `make flat-timing`, open |
+| core clock at SS, partition | 714 ps, setup and hold met | +7.6 ps setup, +7.1 ps hold (sign-off); +4.8 and +5.4 ps in the flow | partition sign-off run, run P19 |
+| core clock at SS, top | 714 ps | +1.0 ps setup, +4.6 ps hold (flow, extracted); sign-off on T23: +5.0 ps setup, +4.5 ps hold | run T23 |
+| fabric clock, top | 1,111 ps | +92.7 ps setup, +13.2 ps hold (flow, extracted) | run T23 |
+| flat timing across the levels | met at SS and FF, both modes | -6.2 ps setup at SS at five `scan_in` ends in the functional mode; the rest met | `make flat-timing` on T23, open |
 | sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | bench `workload` |
 | credit round trip | 6 core cycles at most | 5 cycles on every link | `make credit-loop` |
 | partition cells | 144,000 at most (estimate 72,000) | 68,263 synthesized | partition sign-off run |
 | top cells | 56,000 at most (estimate 28,000) | 16,613 synthesized | `make audit` |
-| unapproved cells, SLVT share | none, 25% at most | none; 5.1% in the routed partition, 9.9% in the routed top | `make audit` |
+| unapproved cells, SLVT share | none, 25% at most | none; 6.3% in the routed partition, 14.2% in the routed top | `make audit` on P19 and T23 |
 | line and branch coverage | 90% each | 100% and 100% (sign-off's count in the partition: 100% and 99.5%) | `make coverage` |
-| static IR drop | 1% partition, 2% top | 0.25% in the partition (sign-off); top 7.8% (VDD) and 6.0% (VSS) with each partition's current at one point, 2.0% at the top's own cells (sign-off) | sign-off runs |
-| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 19.8 ps core and 32.1 ps fabric, partition 49.2 ps at SS | `make clock-report`, open |
+| static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 7.7% (VDD) and 6.0% (VSS) with each partition's current at one point (sign-off on T23) | sign-off runs |
+| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.2 ps core and 13.0 ps fabric, partition 50.1 ps at SS | `make clock-report` on T23, open |
 | die area at RTL freeze | outline from 63% utilization | partition 29,753 um2, top 163,151 um2 | the specification, section RTL freeze and outlines |
-| whole sign-off | SIGNOFF PASS at every level | not reached | see Open |
+| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: FAIL on T23 (electrical: 17 scan outputs unbuffered; record: figures not renewed), IR open | `runs/signoff.rst` |
 
 ## Layout of the repository
 
