@@ -23,5 +23,19 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed apart from cells"
 
+# A netlist writer names a port's wire after the port, so a net that bears a
+# port's name but no longer reaches that port, as where the stage before put
+# a buffer between a partition's pin and the port, would be joined to the
+# port's own net. Such a net takes the suffix too.
+set renamed 0
+foreach net [$block getNets] {
+    set port [$block findBTerm [$net getName]]
+    if {$port ne "NULL" && [$port getNet] ne $net} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from ports"
+
 write_db $::env(FLOW_OUTPUT)/final.odb
 write_def $::env(FLOW_OUTPUT)/final.def
