@@ -103,7 +103,23 @@ clock_command = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBERTY="$(call clock_l
 	CLOCK_SDC=$(FLOW_CONSTRAINTS)/$(1).func.sdc CLOCK_REPORT=$(3)/$(1)_$(2).txt \
 	$(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) $(PNR) scripts/clock_report.tcl
 
-.PHONY: final-part final-top gds-part gds-top handoff flat-timing flat-timing-bad clock-report clock-report-bad signoff
+# Static drop of the top grid with each partition's current spread along its
+# supply straps, in pieces of the partition's M5 strap pitch, against the
+# top's share of the drop; a second session keeps the straps whole, as the
+# sign-off command models a hardened block, for comparison only. The powers
+# are those of the last sign-off runs of both levels.
+IR := $(FLOW_BUILD)/ir_spread
+IR_SEGMENT := $(shell sed -n 's/^set m5_strap .*pitch \([0-9.]*\).*/\1/p' flow/settings/$(PART).tcl)
+IR_LIMIT ?= $(shell sed -n 's/^ir_drop_pct *= *\([0-9.]*\).*/\1/p' signoff/$(TOP).limits.toml)
+IR_VOLTS := 0.70
+ir_command = IR_DEF=$(FLOW_BUILD)/$(TOP)/final/final.def IR_LEFS="$(CELL_LEFS)" \
+	IR_BLOCK_LEF=$(PART_VIEWS)/$(PART).lef IR_BLOCK_REPORT=$(FLOW_BUILD)/signoff/$(PART)/report.json \
+	IR_POWER=$(FLOW_BUILD)/signoff/$(TOP)/power/instances.tsv \
+	IR_VSRC_VDD=$(FLOW_BUILD)/$(TOP)/pdn/bumps_VDD.vsrc IR_VSRC_VSS=$(FLOW_BUILD)/$(TOP)/pdn/bumps_VSS.vsrc \
+	IR_SEGMENT=$(1) IR_LIMIT=$(2) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(3) $(PNR) scripts/ir_spread.tcl
+
+.PHONY: final-part final-top gds-part gds-top handoff flat-timing flat-timing-bad clock-report clock-report-bad \
+	ir-spread ir-spread-bad signoff
 
 final-part: $(FLOW_BUILD)/$(PART)/final/final.odb
 final-top: $(FLOW_BUILD)/$(TOP)/final/final.odb
@@ -140,6 +156,20 @@ clock-report-bad: $(HANDOFF)/$(PART)/$(PART).spef
 		&& grep -q '^clock: .*FAIL' $(CLOCK)/bad/log.txt \
 		&& echo "the clock report fails at a skew limit of 1 ps as it must"
 
+ir-spread: $(FLOW_BUILD)/$(TOP)/final/final.def
+	@mkdir -p $(IR)/spread $(IR)/whole
+	@$(call ir_command,0,$(IR_LIMIT),$(IR)/whole) > $(IR)/whole/log.txt 2>&1; \
+		grep '^ir:' $(IR)/whole/log.txt | sed 's/^ir:/ir (straps whole, not judged):/' || tail -n 5 $(IR)/whole/log.txt
+	@$(call ir_command,$(IR_SEGMENT),$(IR_LIMIT),$(IR)/spread) > $(IR)/spread/log.txt 2>&1; status=$$?; \
+		grep '^ir:' $(IR)/spread/log.txt || tail -n 5 $(IR)/spread/log.txt; exit $$status
+
+# the check must fail where the limit is cut to 0.01% of the supply
+ir-spread-bad: $(FLOW_BUILD)/$(TOP)/final/final.def
+	@mkdir -p $(IR)/bad
+	@$(call ir_command,$(IR_SEGMENT),0.01,$(IR)/bad) > $(IR)/bad/log.txt 2>&1; test $$? -eq 1 \
+		&& grep -q '^ir: VDD .*FAIL' $(IR)/bad/log.txt \
+		&& echo "the spread drop check fails at a limit of 0.01% as it must"
+
 # Every level from the checkout to GDS, the sign-off command on each level
 # whole, the partition first, then the project's own checks. One whole run
 # takes most of the machine's memory, so nothing runs beside it. Each step
@@ -150,7 +180,7 @@ signoff: eco-part eco-top $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/
 	for level in $(FLOW_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
 	done; \
-	for check in flat-timing flat-timing-bad clock-report clock-report-bad audit equiv scan-flush reset-xcheck credit-loop; do \
+	for check in flat-timing flat-timing-bad clock-report clock-report-bad ir-spread ir-spread-bad audit equiv scan-flush reset-xcheck credit-loop; do \
 		$(SUBMAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
