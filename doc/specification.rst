@@ -447,6 +447,12 @@ levels because their drops add: 1% (6.3 mV) inside a partition and 2% (12.6
 mV) at the top. Each SRAM is taken at 2.5 mW (about 4.0 mA at 0.63 V), 50 mW
 for the 20 macros, which is an estimate since the macro has no power model.
 
+A partition's current enters its M6 straps through its M5 straps all along
+their length, and the top's drop is judged with that current spread along
+the straps (``make ir-spread``). The sign-off analysis draws it at the middle
+of each strap instead, which puts most of its figure in the M6 beside those
+points.
+
 Sizes and margins
 -----------------
 

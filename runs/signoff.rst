@@ -80,88 +80,96 @@ once their timing checks had reported (see the record of P17 to T23).
 Top
 ---
 
-``signoff run signoff/nyeri_lbr.toml`` on the routed top T23 (commit
-b24134a, on the partition P19), 4,812 s, with the pending rows of
-``signoff/pending`` as they then stood (the IR row alone):
+``signoff run signoff/nyeri_lbr.toml --record`` on the routed top T24 (the
+ECO stage of commit ad14559 and the final stage of commit 29c43e7, on the
+partition P19), 4,905 s, with the IR row of ``signoff/pending``:
 
 ::
 
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 32 s
+    PASS  size         2 of 2 items passed, 34 s
     PASS  structure    7 of 7 items passed, 34 s
-    PASS  design       14 of 14 items passed, 59 s
+    PASS  design       14 of 14 items passed, 38 s
     N/A   antenna      the kit has no antenna rules
-    PASS  equiv        6 of 6 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 63 s
     PASS  crossings    5 of 5 items passed, 82 s
-    PASS  rtl          6 of 6 items passed, 126 s
-    PASS  placement    4 of 4 items passed, 539 s
-    PASS  parasitics   3 of 3 items passed, 683 s
-    FAIL  electrical   12 of 13 items passed, 684 s
-    PASS  slack        36 of 36 items passed, 684 s
-    PASS  corners      11 of 11 items passed, 686 s
-    PASS  grid         7 of 7 items passed, 692 s
-    PASS  lvs          7 of 7 items passed, 825 s
-    PASS  bench        16 of 16 items passed, 894 s
-    PASS  power        4 of 4 items passed, 896 s
-    PASS  exceptions   3 of 3 items passed, 1185 s
-    PASS  clocks       16 of 16 items passed, 1185 s
-    PASS  constrained  19 of 19 items passed, 1186 s
-    PASS  sdc          23 of 23 items passed, 1189 s
-    PASS  macros       11 of 11 items passed, 1234 s
-    OPEN  ir           0 of 2 items passed, 1246 s
-    PASS  coverage     3 of 3 items passed, 1302 s
-    PASS  routing      6 of 6 items passed, 1713 s
-    PASS  gatesim      24 of 24 items passed, 1975 s
-    PASS  mutants      2 of 2 items passed, 3782 s
-    PASS  drc          3 of 3 items passed, 4812 s
+    PASS  placement    4 of 4 items passed, 655 s
+    PASS  rtl          6 of 6 items passed, 688 s
+    PASS  coverage     3 of 3 items passed, 724 s
+    PASS  bench        16 of 16 items passed, 729 s
+    PASS  grid         7 of 7 items passed, 747 s
+    PASS  parasitics   3 of 3 items passed, 797 s
+    PASS  electrical   13 of 13 items passed, 798 s
+    PASS  slack        36 of 36 items passed, 798 s
+    PASS  corners      11 of 11 items passed, 798 s
+    PASS  lvs          7 of 7 items passed, 888 s
+    PASS  macros       11 of 11 items passed, 958 s
+    PASS  power        4 of 4 items passed, 979 s
+    PASS  exceptions   3 of 3 items passed, 1417 s
+    PASS  clocks       16 of 16 items passed, 1417 s
+    PASS  constrained  19 of 19 items passed, 1418 s
+    PASS  sdc          23 of 23 items passed, 1421 s
+    OPEN  ir           0 of 2 items passed, 1578 s
+    PASS  routing      6 of 6 items passed, 1838 s
+    PASS  gatesim      24 of 24 items passed, 1938 s
+    PASS  mutants      2 of 2 items passed, 3672 s
+    PASS  drc          3 of 3 items passed, 4905 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    FAIL  record       13 of 18 items passed, 0 s
-            fail cell_area_um2: 4654.3, recorded as 4445.9 (within 88.9)
-            fail excepted_endpoints: 324, recorded as 22647 (within 0.02)
-            fail exceptions: 12, recorded as 14 (within 0.02)
-            fail setup_slack_ns: 0.005011, recorded as -0.017819 (within 0.0143)
-            fail timed_endpoints: 35235, recorded as 41511 (within 830)
-    SIGNOFF FAIL nyeri_lbr (not signed off): 27 passed; failed: electrical, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN nyeri_lbr (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
-The failing items:
+The open items:
 
 ::
 
-    fail port_buffers: 17 ports meet logic with no buffer or pad between: scan_out[10], scan_out[11], scan_out[13], scan_out[14], scan_out[18] and 12 more
     fail drop/VDD: 7.7324 % (at most 2), 54.1 mV at u_part0 (235.494, 355.664)
     fail drop/VSS: 5.9679 % (at most 2), 41.8 mV at u_part3 (235.494, 45.872)
 
-The record check compares with the top's figures in ``runs/signoff.csv``,
-which are still those of T19; they were not renewed, since the build had
-moved on to T24 by the end of the run. During the run, after the checks that
-read the DEF had finished, the flow rewrote the top's DEF as T24; the GDS
-that DRC read was T23's. Figures of the run:
+The analysis draws each partition's current at the middle of each of its M6
+supply straps; the record of the sign-off closure, section Static drop at
+the top, gives the drop with that current spread along the straps (1.30% on
+VDD, 0.98% on VSS, ``make ir-spread``). The run wrote the top's figures to
+``runs/signoff.csv``. Figures of the run:
 
 ===================================  ============
 Figure                               Value
 ===================================  ============
 setup slack, func, SS                +5.0 ps
 hold slack, func, FF                 +4.5 ps
+setup slack, shift, SS               +151.7 ps
 clock latency at SS                  471.3 ps
 clock skew                           22.2 ps
 port skew                            14.4 ps
+clock slew at clock pins             35.6 ps
 synthesized cells (top)              16,605
 cells at all levels                  288,420
-placed cells (top)                   32,263
+placed cells (top)                   32,280
 die                                  403.92 x 403.92 um (163,151 um2)
 utilization                          80.6%
 power on the workload                364.3 mW
 static IR drop                       7.7% (VDD), 6.0% (VSS)
 line and branch coverage             100% and 100%
-mutants caught                       96.7%
+mutants caught                       96.7%, control 85.0%
 router markers                       0
 ===================================  ============
 
-Earlier whole run: on T19 (commit 0af10dc, 4,773 s) the run failed
-electrical (18 west and north ports unbuffered), slack (three ``set0_ready``
-ends at -17.8 ps, and the shift-mode crossing bound on ``scan_en`` and
-``fab_rst_n``), constrained, IR and levels.
+The mutant check passed its bar with four survivors: a store SRAM's chip
+enable held at 1 in ``u_part3``, ``direct_odd`` held at 1 in the term that
+drives ``u_fifo.odd_write``, and the reset term of two index-queue slot
+gates held at 0 (``rtl/part/index_queue.v``, line 28).
+
+Earlier whole runs: on T23 (commit b24134a, 4,812 s) the run passed 27
+checks, setup +5.0 ps and hold +4.5 ps among them, and failed electrical (17
+scan outputs driven straight from the partitions' pins) and record (the
+figures on file were T19's). A first run on T24 was stopped after its
+structure check found 17 combinational loops and 17 nets with fighting
+drivers on those scan outputs, where the netlist joined each partition's net
+to its port's net (mended in the final stage, commit 29c43e7). On T19
+(commit 0af10dc, 4,773 s) the run failed electrical (18 west and north ports
+unbuffered), slack (three ``set0_ready`` ends at -17.8 ps, and the
+shift-mode crossing bound on ``scan_en`` and ``fab_rst_n``), constrained, IR
+and levels.

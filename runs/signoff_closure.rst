@@ -141,3 +141,68 @@ The whole sign-off run on T23 passed 27 checks, setup +5.0 ps and hold
 +4.5 ps among them, with levels passing on P19's run, and failed electrical
 (the 17 scan outputs above) and record (the top's figures on file are still
 T19's); IR stays open (7.7% on VDD, 6.0% on VSS).
+
+T24 sign-off
+------------
+
+The first whole run on T24 stopped at its structure check: 17 combinational
+loops and 17 nets with fighting drivers, one for each scan output that the
+ECO stage had buffered at a partition's pin. The stage left the partition's
+net with the port's name, and a netlist writer names a port's wire after the
+port, so the two nets became one, through the buffer. The final stage now
+renames such a net with the suffix that it already gives to nets named like
+cells (17 at the top, none in the partition, whose final database stayed the
+same bit for bit). The second whole run, with ``--record``, passed 28 checks
+and left IR open (SIGNOFF OPEN, ``runs/signoff.rst``).
+
+Static drop at the top
+----------------------
+
+Sign-off reads 7.7% on VDD and 6.0% on VSS at the middle of ``u_part0`` and
+``u_part3``. Its current file shows why. Each partition's 77.2 mW enters the
+top grid at one node on each of its 17 VDD straps (and 17 VSS straps), at
+the strap's middle (x = 235.494 um), and the highest currents of the net are
+the 3.6 to 4.5 mA in the 4.2 um pieces of M6 beside those nodes. At
+1.32 ohm/um for a 0.288 um strap, one such piece drops about 25 mV, half
+the total. In the partition the current reaches each M6 strap through the
+vias of the M5 straps every 1.62 um along its whole length.
+
+``make ir-spread`` solves the top grid with that spread: it cuts each supply
+strap of the partition's abstract into pieces of 1.62 um (6,800 pieces), so
+that the solver takes the same current in at every piece, and keeps the
+rest as sign-off has it (the sign-off run's instance powers, 77.2 mW for
+each partition from its own run, 354.3 mW in all, the bump array of the
+power grid stage at 0.70 V, the kit's resistances). A second session keeps
+the straps whole for comparison. On T24:
+
+=================================  ============  ============
+Analysis                           VDD           VSS
+=================================  ============  ============
+sign-off (straps whole)            7.73%         5.97%
+open solver, straps whole          7.35%         5.53%
+open solver, straps cut            0.73%         0.81%
+``make ir-spread``, straps whole   1.30%         0.98%
+``make ir-spread``, straps cut     1.30%         0.98%
+=================================  ============  ============
+
+The two open-solver rows are the same script run by hand under the open
+flow's OpenROAD, whose power grid analysis is the one that sign-off runs;
+its worst point with the straps cut is a top cell (VDD) and a FIFO SRAM
+(VSS), and the partitions' pins read 0.43% and 0.31%. The router's own
+analysis, which ``make ir-spread`` uses, spreads a block's current over its
+pins itself and gives the same figure either way. Adding the partition's own
+0.26% keeps the rail within its 3%. The IR row of ``signoff/pending`` states
+this, with a reason that starts with 'tool:', and the check stands in for
+it. ``make ir-spread-bad`` fails the check at a limit of 0.01%, as it must.
+
+Own checks on T24
+-----------------
+
+Flat timing on T24 with P19 (``make flat-timing``) gives the same figures as
+on T23: in the functional mode at SS, setup misses by 6.2 ps at five
+``scan_in`` ends, each the first flop of a partition chain, whose clock
+arrives 68 ps before the top's mean register arrival; hold at FF is +2.1 ps,
+and the shift mode passes at both corners (+139.0 ps setup at SS). The
+clock report gives the partition's tree 50.1 ps of spread at SS, against the
+project's own limit of 35.7 ps, and 39.4 ps at TT; at FF it passes (34.0 ps).
+Both stay open.

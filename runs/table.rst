@@ -77,5 +77,6 @@ on the extraction. From P17 and T21 on, the placement stage builds the scan
 enable tree, and the ECO stage is the one described in the P17 record. T21
 is built on the views of P17, T22 on those of P18. P19 is P18 with a buffer
 driving each scan output, and T23 the top on its views. T24 is T23's routed
-database through the ECO stage of commit ad14559. Placement slack: P17
+database through the ECO stage of commit ad14559, and its final stage is
+that of commit 29c43e7, which renames 17 nets. Placement slack: P17
 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23 +63.6 ps.

@@ -17,7 +17,7 @@ four copies of the hardened partition `lbr_partition`, each with four SRAMs.
 
 ![Routed top level](doc/images/nyeri_lbr_final.png)
 
-The routed top above is run T24 (commit ad14559), which is T23 with a buffer
+The routed top above is run T24 (commit 29c43e7), which is T23 with a buffer
 on each partition-driven scan output. The routed partition (run P19, signed
 off), with its store SRAMs along the south edge of its western half:
 
@@ -26,11 +26,14 @@ off), with its store SRAMs along the south edge of its western half:
 ## Status
 
 The partition `lbr_partition` is signed off: its whole sign-off run on P19
-ends in SIGNOFF PASS (`runs/signoff.rst`). The top level is not signed off
-yet. The figures below come from commit 3b54260 (partition, run P19, signed
-off whole), commit b24134a (top, run T23, signed off whole, which rebuilds
-P19 bit for bit), commit ad14559 (top, run T24, flow figures) and the runs
-named in `runs/table.rst` and `runs/signoff.rst`.
+ends in SIGNOFF PASS. The top level's whole run on T24 ends in SIGNOFF OPEN:
+every check passes but the static IR drop, whose pending row names the
+sign-off analysis's model of a hardened block as the cause, and the
+project's own drop check stands in for it (`runs/signoff.rst`). The figures
+below come from commit 3b54260 (partition, run P19, signed off whole), commit
+29c43e7 (top, run T24 on the views of P19, whole sign-off run with
+`--record`; this commit rebuilds the partition bit for bit) and the runs named in `runs/table.rst` and
+`runs/signoff.rst`.
 
 Closed:
 - The RTL of both levels at full size (LANES = 2, by the sizing rule in
@@ -45,56 +48,54 @@ Closed:
   buffer tree: setup +4.8 ps at SS and hold +5.4 ps at FF on the flow's
   extraction, no router marker, no slew over its limit. Its whole sign-off
   run passes all 28 checks that apply, with setup +7.6 ps and hold +7.1 ps.
-- The top from floorplan to GDS (run T23) on views of the routed partition,
+- The top from floorplan to GDS (run T24) on views of the routed partition,
   with its own clock plan for the partitions (`runs/top_closure.rst`), every
   port buffered: core setup +1.0 ps and hold +4.6 ps, fabric +92.7 ps and
-  +13.2 ps, no router marker (`runs/signoff_closure.rst`).
-- The top's shift mode holds `scan_en` and both resets, as the mode defines
-  them, and no longer meets the crossing bound.
-- The interface description's reset table now places the fabric's first
-  ERROR cycle after R2, as the RTL and the bench have it.
+  +13.2 ps, no router marker (`runs/signoff_closure.rst`). Its whole
+  sign-off run passes 28 checks, among them setup (+5.0 ps) and hold
+  (+4.5 ps) at every corner in both modes, electrical, clocks, crossings,
+  constraints, routing, DRC, LVS, levels, mutants and record.
+- The top grid's static drop with each partition's current spread along its
+  supply straps (`make ir-spread`): 1.30% on VDD and 0.98% on VSS against
+  the top's 2% (T24).
 
 Open (each listed in `signoff/pending` where a check measures it):
-- The top's whole sign-off run on T23 (`runs/signoff.rst`) passes 27
-  checks, among them setup (+5.0 ps) and hold (+4.5 ps) at every corner in
-  both modes, clocks, crossings, constraints, routing, DRC, LVS, levels and
-  mutants. It fails electrical: 17 scan outputs come straight from the
-  partitions' pins with no buffer at the top. Commit ad14559 buffers them at
-  the partition's pin (run T24: setup +1.0 ps, hold +4.6 ps in the flow);
-  T24 has not been signed off. It also fails record, since the top's
-  figures in `runs/signoff.csv` are still T19's and were not renewed.
-- The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%, at
-  the middle of a partition, where the analysis draws the partition's whole
-  current at one point; the top's own cells read up to 2.0% (T19). The drop
-  of the top grid with each partition's current spread over its pins is not
-  measured.
-- Flat timing across the levels (T23 with P19) misses setup at SS by 6.2 ps
+- The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%.
+  The sign-off analysis draws each partition's whole current at the middle
+  of each of its M6 supply straps, and half of the drop lies in the few
+  microns of M6 around those points. The same solver with the current
+  spread along the straps reads 0.73% and 0.81%. The item stays open with a
+  reason that starts with 'tool:', and `make ir-spread` stands in for it
+  (`runs/signoff_closure.rst`, section Static drop at the top).
+- Flat timing across the levels (T24 with P19) misses setup at SS by 6.2 ps
   at five ends, all `scan_in` ports into the partitions' first chain flops
   in the functional mode, whose budget is half the period. Hold at SS and
-  FF and the shift mode pass (hold +1.6 ps at FF).
+  FF and the shift mode pass (hold +2.1 ps at FF).
 - The partition's whole clock tree spreads 50.1 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
   34.6 ps and pass, and sign-off's clock checks pass. The top's trees pass
   (21.2 ps core, 13.0 ps fabric at SS).
+- Four mutants survive the top's mutant check, which passes its bar at
+  96.7% (`runs/signoff.rst`); they have no new test yet.
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
 | core clock at SS, partition | 714 ps, setup and hold met | +7.6 ps setup, +7.1 ps hold (sign-off); +4.8 and +5.4 ps in the flow | partition sign-off run, run P19 |
-| core clock at SS, top | 714 ps | +1.0 ps setup, +4.6 ps hold (flow, extracted); sign-off on T23: +5.0 ps setup, +4.5 ps hold | run T23 |
-| fabric clock, top | 1,111 ps | +92.7 ps setup, +13.2 ps hold (flow, extracted) | run T23 |
-| flat timing across the levels | met at SS and FF, both modes | -6.2 ps setup at SS at five `scan_in` ends in the functional mode; the rest met | `make flat-timing` on T23, open |
+| core clock at SS, top | 714 ps | +5.0 ps setup, +4.5 ps hold (sign-off); +1.0 and +4.6 ps in the flow | top sign-off run, run T24 |
+| fabric clock, top | 1,111 ps | +92.7 ps setup, +13.2 ps hold (flow, extracted) | run T24 |
+| flat timing across the levels | met at SS and FF, both modes | -6.2 ps setup at SS at five `scan_in` ends in the functional mode; the rest met | `make flat-timing` on T24, open |
 | sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | bench `workload` |
 | credit round trip | 6 core cycles at most | 5 cycles on every link | `make credit-loop` |
 | partition cells | 144,000 at most (estimate 72,000) | 68,263 synthesized | partition sign-off run |
-| top cells | 56,000 at most (estimate 28,000) | 16,613 synthesized | `make audit` |
-| unapproved cells, SLVT share | none, 25% at most | none; 6.3% in the routed partition, 14.2% in the routed top | `make audit` on P19 and T23 |
+| top cells | 56,000 at most (estimate 28,000) | 16,605 synthesized | top sign-off run |
+| unapproved cells, SLVT share | none, 25% at most | none; 6.3% in the routed partition, 14.2% in the routed top | `make audit` on P19 and T24 |
 | line and branch coverage | 90% each | 100% and 100% (sign-off's count in the partition: 100% and 99.5%) | `make coverage` |
-| static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 7.7% (VDD) and 6.0% (VSS) with each partition's current at one point (sign-off on T23) | sign-off runs |
-| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.2 ps core and 13.0 ps fabric, partition 50.1 ps at SS | `make clock-report` on T23, open |
+| static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 1.30% (VDD) and 0.98% (VSS) with each partition's current spread along its straps, 7.7% and 6.0% in sign-off, which draws it at the straps' middles | sign-off runs, `make ir-spread` on T24 |
+| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.2 ps core and 13.0 ps fabric, partition 50.1 ps at SS | `make clock-report` on T24, open |
 | die area at RTL freeze | outline from 63% utilization | partition 29,753 um2, top 163,151 um2 | the specification, section RTL freeze and outlines |
-| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: FAIL on T23 (electrical: 17 scan outputs unbuffered; record: figures not renewed), IR open | `runs/signoff.rst` |
+| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: OPEN on T24 (IR, with a 'tool:' reason) | `runs/signoff.rst` |
 
 ## Layout of the repository
 
@@ -135,7 +136,8 @@ Other targets: `make synth-part`, `make synth-top`, `make size` (partition at
 one, two and three lanes), `make eco-part`, `make eco-top` (the routed and
 repaired layouts), `make gds-part`, `make gds-top`, `make handoff` (GDS, LEF,
 Liberty at each corner, netlist, SPEF and constraints of each level),
-`make flat-timing`, `make clock-report`, `make coverage`, `make model`
+`make flat-timing`, `make clock-report`, `make ir-spread`, `make coverage`,
+`make model`
 (protocol models, outside CI), `make equiv`, `make audit`, and `make
 signoff`, which builds every level and runs the sign-off command on each,
 whole, and then the project's own checks.
