@@ -1,4 +1,4 @@
-Closing the sign-off misses (P17 to P19, T21 to T23)
+Closing the sign-off misses (P17 to P19, T21 to T24)
 ====================================================
 
 The whole sign-off runs on P16 and T19 left these misses: slews at 26
@@ -122,10 +122,10 @@ drives alone. Rerun on the new stage, the partition's ECO repeated bit for
 bit, and T23 is the top's run on P19's views (fab_clk +92.7 ps setup, +13.2 ps
 hold).
 
-The whole sign-off run on P19 passed (SIGNOFF PASS, ``runs/signoff.rst``):
+The whole sign-off run on P19 passed (SIGNOFF PASS, the record *Sign-off runs*):
 setup +7.6 ps at SS, hold +7.1 ps at FF, no slew over its limit.
 
-The whole sign-off run on T23 (``runs/signoff.rst``) found 17 top scan
+The whole sign-off run on T23 (the record *Sign-off runs*) found 17 top scan
 outputs that come straight from the partitions' ``scan_out`` pins with no
 buffer at the top; in T21 the repair had put a buffer on each, and on T23 it
 did not. The stage's last round now buffers them too, placing each buffer at
@@ -153,7 +153,7 @@ port, so the two nets became one, through the buffer. The final stage now
 renames such a net with the suffix that it already gives to nets named like
 cells (17 at the top, none in the partition, whose final database stayed the
 same bit for bit). The second whole run, with ``--record``, passed 28 checks
-and left IR open (SIGNOFF OPEN, ``runs/signoff.rst``).
+and left IR open (SIGNOFF OPEN, the record *Sign-off runs*).
 
 Static drop at the top
 ----------------------

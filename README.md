@@ -29,16 +29,17 @@ The partition `lbr_partition` is signed off: its whole sign-off run on P19
 ends in SIGNOFF PASS. The top level's whole run on T24 ends in SIGNOFF OPEN:
 every check passes but the static IR drop, whose pending row names the
 sign-off analysis's model of a hardened block as the cause, and the
-project's own drop check stands in for it (`runs/signoff.rst`). The figures
-below come from commit 3b54260 (partition, run P19, signed off whole), commit
-29c43e7 (top, run T24 on the views of P19, whole sign-off run with
-`--record`; this commit rebuilds the partition bit for bit) and the runs named in `runs/table.rst` and
-`runs/signoff.rst`.
+project's own drop check stands in for it (the run record *Sign-off runs*).
+The figures below come from commit 3b54260 (partition, run P19, signed off
+whole), commit 29c43e7 (top, run T24 on the views of P19, whole sign-off run
+with `--record`; this commit rebuilds the partition bit for bit) and the
+runs named in the run records *Layout runs* and *Sign-off runs*.
 
 Closed:
-- The RTL of both levels at full size (LANES = 2, by the sizing rule in
-  `runs/sizing.rst`), frozen at commit bbb31e7; the specification, interface
-  and integration notes and the plan review in `doc/`.
+- The RTL of both levels at full size (LANES = 2, by the sizing rule in the
+  run record *Partition sizing by vertex lanes*), frozen at commit bbb31e7;
+  the specification, interface and integration notes and the plan review in
+  `doc/`.
 - Verification: the protocol models, the bit-exact reference model with its
   vectors, the testbench (twelve runs), 100% of lines and branches in CI
   (`make coverage`), the mutant bars at both levels, the scan flush,
@@ -49,34 +50,34 @@ Closed:
   extraction, no router marker, no slew over its limit. Its whole sign-off
   run passes all 28 checks that apply, with setup +7.6 ps and hold +7.1 ps.
 - The top from floorplan to GDS (run T24) on views of the routed partition,
-  with its own clock plan for the partitions (`runs/top_closure.rst`), every
-  port buffered: core setup +1.0 ps and hold +4.6 ps, fabric +92.7 ps and
-  +13.2 ps, no router marker (`runs/signoff_closure.rst`). Its whole
-  sign-off run passes 28 checks, among them setup (+5.0 ps) and hold
-  (+4.5 ps) at every corner in both modes, electrical, clocks, crossings,
-  constraints, routing, DRC, LVS, levels, mutants and record.
+  with its own clock plan for the partitions (the run record *Top closure*),
+  every port buffered: core setup +1.0 ps and hold +4.6 ps, fabric +92.7 ps
+  and +13.2 ps, no router marker (the run record *Closing the sign-off
+  misses*). Its whole sign-off run passes 28 checks, among them setup (+5.0
+  ps) and hold (+4.5 ps) at every corner in both modes, electrical, clocks,
+  crossings, constraints, routing, DRC, LVS, levels, mutants and record.
 - The top grid's static drop with each partition's current spread along its
   supply straps (`make ir-spread`): 1.30% on VDD and 0.98% on VSS against
   the top's 2% (T24).
 
 Open (each listed in `signoff/pending` where a check measures it):
-- The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%.
-  The sign-off analysis draws each partition's whole current at the middle
-  of each of its M6 supply straps, and half of the drop lies in the few
-  microns of M6 around those points. The same solver with the current
-  spread along the straps reads 0.73% and 0.81%. The item stays open with a
-  reason that starts with 'tool:', and `make ir-spread` stands in for it
-  (`runs/signoff_closure.rst`, section Static drop at the top).
+- The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%. The
+  sign-off analysis draws each partition's whole current at the middle of
+  each of its M6 supply straps, and half of the drop lies in the few microns
+  of M6 around those points. The same solver with the current spread along
+  the straps reads 0.73% and 0.81%. The item stays open with a reason that
+  starts with 'tool:', and `make ir-spread` stands in for it (the run record
+  *Closing the sign-off misses*, section Static drop at the top).
 - Flat timing across the levels (T24 with P19) misses setup at SS by 6.2 ps
   at five ends, all `scan_in` ports into the partitions' first chain flops
-  in the functional mode, whose budget is half the period. Hold at SS and
-  FF and the shift mode pass (hold +2.1 ps at FF).
+  in the functional mode, whose budget is half the period. Hold at SS and FF
+  and the shift mode pass (hold +2.1 ps at FF).
 - The partition's whole clock tree spreads 50.1 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
   34.6 ps and pass, and sign-off's clock checks pass. The top's trees pass
   (21.2 ps core, 13.0 ps fabric at SS).
-- Four mutants survive the top's mutant check, which passes its bar at
-  96.7% (`runs/signoff.rst`); they have no new test yet.
+- Four mutants survive the top's mutant check, which passes its bar at 96.7%
+  (the run record *Sign-off runs*); they have no new test yet.
 
 ## Targets and results
 
@@ -95,7 +96,7 @@ Open (each listed in `signoff/pending` where a check measures it):
 | static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 1.30% (VDD) and 0.98% (VSS) with each partition's current spread along its straps, 7.7% and 6.0% in sign-off, which draws it at the straps' middles | sign-off runs, `make ir-spread` on T24 |
 | clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.2 ps core and 13.0 ps fabric, partition 50.1 ps at SS | `make clock-report` on T24, open |
 | die area at RTL freeze | outline from 63% utilization | partition 29,753 um2, top 163,151 um2 | the specification, section RTL freeze and outlines |
-| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: OPEN on T24 (IR, with a 'tool:' reason) | `runs/signoff.rst` |
+| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: OPEN on T24 (IR, with a 'tool:' reason) | the run record *Sign-off runs* |
 
 ## Layout of the repository
 
