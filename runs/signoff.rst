@@ -157,10 +157,30 @@ mutants caught                       96.7%, control 85.0%
 router markers                       0
 ===================================  ============
 
-The mutant check passed its bar with four survivors: a store SRAM's chip
-enable held at 1 in ``u_part3``, ``direct_odd`` held at 1 in the term that
-drives ``u_fifo.odd_write``, and the reset term of two index-queue slot
-gates held at 0 (``rtl/part/index_queue.v``, line 28).
+The mutant check passed its bar with four survivors. Each is equivalent at
+the ports, by the reasoning below, so no test can catch it. The reasoning is
+not a formal proof; it was checked by simulation with each mutant planted by
+hand in a copy of the RTL, on the twelve runs of the testbench with seeds 1
+and 3 to 6 and all-zero and all-one initial state, where every run printed
+the same output trace as the unchanged design.
+
+=========  ===============================================  ======================================================
+Survivor   Mutant                                           Why no port can see it
+=========  ===============================================  ======================================================
+30         chip enable of ``u_part3``'s store bank 1, high  Writes still need the write enable. The extra reads
+           half, held at 1                                  change only the macro's read data, which the read
+                                                            selector takes only two cycles after a real read of
+                                                            that bank.
+91         ``direct_odd`` held at 1 in the term that        A read-only access of the odd bank then also writes
+           drives ``u_fifo.odd_write``                      the entry being read, whose old data the macro still
+                                                            returns. That row is next read as the entry 128
+                                                            places later, which is written again before it can
+                                                            be read.
+96, 109    the reset term of an index-queue slot's clock    The slot has no reset and holds a don't-care value
+           gate held at 0 (``rtl/part/index_queue.v``,      until a push writes it. Slots are read only at
+           line 28)                                         positions that a push has written since reset, and
+                                                            an empty queue's head is never picked.
+=========  ===============================================  ======================================================
 
 Earlier whole runs: on T23 (commit b24134a, 4,812 s) the run passed 27
 checks, setup +5.0 ps and hold +4.5 ps among them, and failed electrical (17

@@ -56,6 +56,10 @@ Closed:
   misses*). Its whole sign-off run passes 28 checks, among them setup (+5.0
   ps) and hold (+4.5 ps) at every corner in both modes, electrical, clocks,
   crossings, constraints, routing, DRC, LVS, levels, mutants and record.
+- The four mutants that survive the top's mutant check (96.7%, over its bar)
+  are equivalent at the ports, by reasoning that simulation with each one
+  planted by hand supports, though no formal proof was run (the run record
+  *Sign-off runs*).
 - The top grid's static drop with each partition's current spread along its
   supply straps (`make ir-spread`): 1.30% on VDD and 0.98% on VSS against
   the top's 2% (T24).
@@ -76,8 +80,6 @@ Open (each listed in `signoff/pending` where a check measures it):
   own limit of 35.7 ps (5% of the period); its port registers lie within
   34.6 ps and pass, and sign-off's clock checks pass. The top's trees pass
   (21.2 ps core, 13.0 ps fabric at SS).
-- Four mutants survive the top's mutant check, which passes its bar at 96.7%
-  (the run record *Sign-off runs*); they have no new test yet.
 
 ## Targets and results
 
