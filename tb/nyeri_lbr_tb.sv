@@ -1198,8 +1198,9 @@ module nyeri_lbr_tb;
       for (int local_layer = 0; local_layer < layers; local_layer++)
         mask_fixed[4 * local_layer + part] = 1'b1;
 
-      // offered a little above the stated rate, the partition never runs dry and the backlog stays short
-      generate_percent = 130 / (layers * beats) + 1;
+      // Primitives are offered every cycle. A random source only a little above the
+      // stated rate leaves the partition idle whenever its backlog runs out.
+      generate_percent = 100;
       generate_on = 1'b1;
       core_wait(150);
       start_accepted = accepted_total;
@@ -1445,6 +1446,18 @@ module nyeri_lbr_tb;
     check_drops();
   endtask
 
+  // true when every entry left on the layer is one that the scissor drops
+  function automatic bit only_drops(input int layer);
+    int bound;
+    bound = last_used[layer];
+    for (int index = 0; index < layer_queue[layer].size(); index++) begin
+      bound = dropping_version(layer, index, bound);
+      if (bound < 0)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // layer state written during traffic
   task automatic safe_update(input int layer);
     logic [15:0] saved;
@@ -1486,8 +1499,10 @@ module nyeri_lbr_tb;
     part = layer % 4;
     block_layers(16'h1111 << part);
     ready_mode[part] = READY_ALWAYS;
-    for (int waited = 0; set_valid[part] === 1'b1 || layer_queue[part].size() > 0 || layer_queue[part + 4].size() > 0 ||
-                         layer_queue[part + 8].size() > 0 || layer_queue[part + 12].size() > 0; waited++) begin
+    // A dropped primitive leaves the queue only when a later record or the final
+    // accounting passes it, so the wait ends once no kept entry is left.
+    for (int waited = 0; set_valid[part] === 1'b1 || !only_drops(part) || !only_drops(part + 4) ||
+                         !only_drops(part + 8) || !only_drops(part + 12); waited++) begin
       core_wait(1);
       if (waited > 4000) begin
         fail($sformatf("partition %0d did not drain", part));
@@ -1496,9 +1511,16 @@ module nyeri_lbr_tb;
     end
     core_wait(40);
     ready_mode[part] = READY_NEVER;
+    // the three must survive the layer's scissor, or no record is left to wait
     for (int count = 0; count < 3; count++) begin
       logic [447:0] data;
-      data = make_primitive();
+      logic [383:0] record;
+      int tries;
+      tries = 0;
+      do begin
+        data = make_primitive();
+        tries++;
+      end while (!lbr_ref_pkg::transform(data[431:0], versions[layer][$], record) && tries < 1000);
       data[447:432] = 16'(1 << layer);
       prepared.push_back(data);
     end
