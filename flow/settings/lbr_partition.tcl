@@ -48,3 +48,6 @@ set hold_buffer_percent 40
 
 # global route
 set route_setup_margin 5
+
+# ECO
+set trim_setup_margin 0
