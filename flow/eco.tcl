@@ -123,15 +123,13 @@ proc size_slow_drivers {limit} {
 }
 # A port path can carry more hold buffers than the fast corner needs once
 # the clocks are balanced, and each costs twice its fast delay at the slow
-# corner. Hold buffers on setup paths under the level's trim margin are
-# taken out while the fast corner's hold slack through them stays above the
-# hold margin, counting 8 ps for each. Returns the names of the cells that
-# they drove.
+# corner. Hold buffers on failing setup paths are taken out while the fast
+# corner's hold slack through them stays above the margin, counting 8 ps
+# for each. Returns the names of the cells that they drove.
 proc trim_hold_buffers {margin} {
     set loads {}
     set candidates {}
-    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 \
-            -slack_max $::trim_setup_margin] {
+    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
         foreach pin [[$end path] pins] {
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq ""} {
@@ -167,7 +165,7 @@ proc trim_hold_buffers {margin} {
             incr removed
         }
     }
-    puts "eco: [llength $candidates] hold buffers on setup paths under $::trim_setup_margin ps, $removed taken out"
+    puts "eco: [llength $candidates] hold buffers on failing setup paths, $removed taken out"
     return $loads
 }
 

@@ -48,6 +48,3 @@ set hold_buffer_percent 40
 
 # global route
 set route_setup_margin 5
-
-# ECO
-set trim_setup_margin 0
