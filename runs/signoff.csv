@@ -1,18 +1,18 @@
 name,figure,value
 lbr_partition,bench_accept_per_kcycle,500
 lbr_partition,bench_stated_per_kcycle,500
-lbr_partition,cell_area_um2,13851.6
+lbr_partition,cell_area_um2,13820.4
 lbr_partition,core_area_um2,29305.1
 lbr_partition,die_area_um2,29753.1
 lbr_partition,excepted_endpoints,0
 lbr_partition,exceptions,2
-lbr_partition,hold_slack_ns,0.005525
+lbr_partition,hold_slack_ns,0.007061
 lbr_partition,period_ns,0.714
-lbr_partition,power_mw,77.7998
-lbr_partition,setup_slack_ns,0.01357
+lbr_partition,power_mw,77.1752
+lbr_partition,setup_slack_ns,0.007611
 lbr_partition,synth_cells,68263
 lbr_partition,timed_endpoints,100098
-lbr_partition,wire_length_um,572396
+lbr_partition,wire_length_um,571661
 nyeri_lbr,bench_accept_per_kcycle,500
 nyeri_lbr,bench_stated_per_kcycle,500
 nyeri_lbr,cell_area_um2,4656.25

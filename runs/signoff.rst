@@ -8,48 +8,51 @@ writes with ``--record``.
 Partition
 ---------
 
-``signoff run signoff/lbr_partition.toml`` on the routed partition P19
-(commit 3b54260, whose partition commit b24134a rebuilds bit for bit), 2,936 s:
+``signoff run signoff/lbr_partition.toml --record`` on the routed partition
+P19, rebuilt bit for bit at commit 232eb53, with the testbench of commit
+1eec12c (see the run record *Testbench seeds*), 2,312 s:
 
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 27 s
     N/A   antenna      the kit has no antenna rules
-    PASS  size         2 of 2 items passed, 33 s
-    PASS  structure    7 of 7 items passed, 45 s
-    PASS  placement    4 of 4 items passed, 49 s
-    PASS  design       14 of 14 items passed, 59 s
-    PASS  crossings    4 of 4 items passed, 110 s
-    PASS  grid         7 of 7 items passed, 124 s
-    PASS  lvs          7 of 7 items passed, 214 s
-    PASS  macros       7 of 7 items passed, 852 s
-    PASS  rtl          6 of 6 items passed, 1335 s
-    PASS  equiv        6 of 6 items passed, 1345 s
-    PASS  power        3 of 3 items passed, 1464 s
-    PASS  parasitics   3 of 3 items passed, 1534 s
-    PASS  electrical   13 of 13 items passed, 1535 s
-    PASS  slack        36 of 36 items passed, 1540 s
-    PASS  corners      11 of 11 items passed, 1540 s
-    PASS  coverage     3 of 3 items passed, 1547 s
-    PASS  routing      6 of 6 items passed, 1653 s
-    PASS  ir           2 of 2 items passed, 1837 s
-    PASS  bench        15 of 15 items passed, 1841 s
-    PASS  gatesim      24 of 24 items passed, 2484 s
-    PASS  exceptions   3 of 3 items passed, 2785 s
-    PASS  constrained  19 of 19 items passed, 2786 s
-    PASS  clocks       10 of 10 items passed, 2786 s
-    PASS  sdc          20 of 20 items passed, 2787 s
-    PASS  drc          3 of 3 items passed, 2858 s
-    PASS  mutants      2 of 2 items passed, 2936 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  placement    4 of 4 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 78 s
+    PASS  crossings    4 of 4 items passed, 93 s
+    PASS  equiv        6 of 6 items passed, 168 s
+    PASS  lvs          7 of 7 items passed, 248 s
+    PASS  macros       7 of 7 items passed, 354 s
+    PASS  rtl          6 of 6 items passed, 595 s
+    PASS  electrical   13 of 13 items passed, 1090 s
+    PASS  parasitics   3 of 3 items passed, 1094 s
+    PASS  slack        36 of 36 items passed, 1096 s
+    PASS  corners      11 of 11 items passed, 1096 s
+    PASS  routing      6 of 6 items passed, 1134 s
+    PASS  power        3 of 3 items passed, 1331 s
+    PASS  bench        15 of 15 items passed, 1375 s
+    PASS  coverage     3 of 3 items passed, 1461 s
+    PASS  ir           2 of 2 items passed, 1652 s
+    PASS  exceptions   3 of 3 items passed, 1997 s
+    PASS  constrained  19 of 19 items passed, 1998 s
+    PASS  clocks       10 of 10 items passed, 1998 s
+    PASS  sdc          20 of 20 items passed, 1998 s
+    PASS  gatesim      24 of 24 items passed, 2156 s
+    PASS  drc          3 of 3 items passed, 2252 s
+    PASS  mutants      2 of 2 items passed, 2312 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     N/A   goals        no [[goal]] has a bound
     N/A   faults       no [[fault]] is listed for this run
-    PASS  record       16 of 16 items passed, 0 s
-    SIGNOFF PASS lbr_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lbr_partition: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-Figures of the run:
+The figures agree with the earlier whole run on P19 (commit 3b54260,
+2,936 s, with the testbench before that change), which passed 28 checks,
+record among them. Figures of the run:
 
 ===================================  ============
 Figure                               Value
@@ -181,6 +184,13 @@ Survivor   Mutant                                           Why no port can see 
            line 28)                                         positions that a push has written since reset, and
                                                             an empty queue's head is never picked.
 =========  ===============================================  ======================================================
+
+A later whole run, on T25 (commit 232eb53, 3,821 s, ``--record``), passed
+27 checks with setup +6.7 ps and hold +4.5 ps, left IR open at the same
+figures, and failed electrical on three ``scan_in`` ports left without a
+buffer; its change was taken back and the top's figures on record are
+T24's again (the run record *Closing the sign-off misses*, section Flat
+timing into the partitions).
 
 Earlier whole runs: on T23 (commit b24134a, 4,812 s) the run passed 27
 checks, setup +5.0 ps and hold +4.5 ps among them, and failed electrical (17

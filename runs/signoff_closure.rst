@@ -1,4 +1,4 @@
-Closing the sign-off misses (P17 to P19, T21 to T24)
+Closing the sign-off misses (P17 to P19, T21 to T25)
 ====================================================
 
 The whole sign-off runs on P16 and T19 left these misses: slews at 26
@@ -206,3 +206,43 @@ and the shift mode passes at both corners (+139.0 ps setup at SS). The
 clock report gives the partition's tree 50.1 ps of spread at SS, against the
 project's own limit of 35.7 ps, and 39.4 ps at TT; at FF it passes (34.0 ps).
 Both stay open.
+
+Flat timing into the partitions (T25)
+-------------------------------------
+
+The five ends that missed in flat timing on T24 are the partitions' first
+chain flops behind ``scan_in`` ports. Each path passed one or two hold
+buffers at the top and five to seven inside the partition. The top's view,
+which times the partition by its model, read these paths at +5.0 ps of
+setup and 20 to 23 ps of hold at FF; flat timing read -6.2 ps and 46 to
+49 ps. The model is thus about 11 ps optimistic for setup and 25 ps
+pessimistic for hold on these paths, so the top's hold buffers there were
+not needed.
+
+The ECO stage's trimming of hold buffers takes its candidates from failing
+setup paths only. Commit 232eb53 took them from paths under a setup slack
+that each level sets: 15 ps at the top, and 0 in the partition, which
+rebuilt bit for bit as P19. The hold test is unchanged (the fast corner's
+slack through the buffer, less 8 ps, must stay above the hold margin). T25
+is the top rebuilt at commit 232eb53. Its first round took out 19 hold
+buffers in three passes and its second 8 more, among them the ``scan_in``
+hold buffers, and the stage ended at core setup +1.4 ps and hold +4.6 ps
+with no marker.
+
+================  ============  ============  ============  ============
+Flat timing       T24 setup     T24 hold      T25 setup     T25 hold
+================  ============  ============  ============  ============
+func, SS          -6.2 ps       +14.9 ps      +1.7 ps       +14.8 ps
+func, FF          +108.9 ps     +2.1 ps       +108.9 ps     +2.3 ps
+shift, SS         +139.0 ps     +14.9 ps      +131.8 ps     +14.8 ps
+shift, FF         +438.6 ps     +2.1 ps       +435.2 ps     +2.3 ps
+================  ============  ============  ============  ============
+
+The whole sign-off run on T25 (``--record``, 3,821 s) passed 27 checks,
+setup +6.7 ps and hold +4.5 ps among them, left IR open with the same
+figures, and failed electrical: ``scan_in[21]``, ``scan_in[22]`` and
+``scan_in[26]`` met a partition's pin with no buffer between, since the
+hold buffer that the stage took out had been their only one. The change was
+taken back (commit a03c568), which rebuilds T24, and the flat timing miss
+on T24 stays open. A margin that keeps the first buffer after an input port
+was not tried.

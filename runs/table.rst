@@ -55,28 +55,33 @@ T22  top        ECO             +0.1      0                  +6.5       3       
 P19  partition  ECO             +4.8      0                  +5.4       6         0        20,113      signoff_closure
 T23  top        ECO             +1.0      0                  +4.6       1         0        130,039     signoff_closure
 T24  top        ECO             +1.0      0                  +4.6       1         0        130,041     signoff_closure
+T25  top        ECO             +1.4      0                  +4.6       1         0        130,039     signoff_closure
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
-P4 and P5 +13.2 ps, P8 and P9 +23.4 ps, P10 +3.6 ps, P11 +10.2 ps, P12 +15.8 ps,
-P13 and P14 +41.8 ps; T3 +57.8 ps, T4 +78.5 ps, T5 and T6 +51.6 ps, T7 +58.2 ps,
-T8 +44.6 ps, T9 +60.3 ps, T10 and T11 +68.2 ps, T12, T14 and T15 +53.0 ps. Hold at
-placement is with ideal clocks. The global route rows give the slack on the
-routes' estimated wires after the repair on the routes, with the overflow that
-the routes then left. Up to P13 and T10 those estimates carried no wire
-parasitics, and the route stage's report of P11 to P13 timed the cells
-alone; the P13 row gives its routed database timed on the extraction. From
-P14 and T11 on, the global route estimates use the platform's layer values,
-and P14 and P15 are timed on the extraction read back as SPEF. P15 is P14
-after the ECO stage. T2 stopped in the clock tree step on a fault of the
-script and has no figures. P16 is P15 with the ECO stage's slew repair,
-which left two pins over their limit in the flow's own count. T16 is timed
-on the first global routes before any repair, and was stopped there. T17 to
-T20 are on the widened column (die 403.92 um), and their ECO rows are timed
-on the extraction. From P17 and T21 on, the placement stage builds the scan
-enable tree, and the ECO stage is the one described in the P17 record. T21
-is built on the views of P17, T22 on those of P18. P19 is P18 with a buffer
-driving each scan output, and T23 the top on its views. T24 is T23's routed
-database through the ECO stage of commit ad14559, and its final stage is
-that of commit 29c43e7, which renames 17 nets. Placement slack: P17
-to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23 +63.6 ps.
+P4 and P5 +13.2 ps, P8 and P9 +23.4 ps, P10 +3.6 ps, P11 +10.2 ps, P12 +15.8
+ps, P13 and P14 +41.8 ps; T3 +57.8 ps, T4 +78.5 ps, T5 and T6 +51.6 ps, T7
++58.2 ps, T8 +44.6 ps, T9 +60.3 ps, T10 and T11 +68.2 ps, T12, T14 and T15
++53.0 ps. Hold at placement is with ideal clocks. The global route rows give
+the slack on the routes' estimated wires after the repair on the routes,
+with the overflow that the routes then left. Up to P13 and T10 those
+estimates carried no wire parasitics, and the route stage's report of P11 to
+P13 timed the cells alone; the P13 row gives its routed database timed on
+the extraction. From P14 and T11 on, the global route estimates use the
+platform's layer values, and P14 and P15 are timed on the extraction read
+back as SPEF. P15 is P14 after the ECO stage. T2 stopped in the clock tree
+step on a fault of the script and has no figures. P16 is P15 with the ECO
+stage's slew repair, which left two pins over their limit in the flow's own
+count. T16 is timed on the first global routes before any repair, and was
+stopped there. T17 to T20 are on the widened column (die 403.92 um), and
+their ECO rows are timed on the extraction. From P17 and T21 on, the
+placement stage builds the scan enable tree, and the ECO stage is the one
+described in the P17 record. T21 is built on the views of P17, T22 on those
+of P18. P19 is P18 with a buffer driving each scan output, and T23 the top
+on its views. T24 is T23's routed database through the ECO stage of commit
+ad14559, and its final stage is that of commit 29c43e7, which renames 17
+nets. T25 is the top rebuilt at commit 232eb53, whose ECO stage took hold
+buffers off setup paths within 15 ps at the top (the partition rebuilt bit
+for bit as P19); the change was taken back in commit a03c568, which rebuilds
+T24. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
++63.6 ps.

@@ -26,14 +26,15 @@ off), with its store SRAMs along the south edge of its western half:
 ## Status
 
 The partition `lbr_partition` is signed off: its whole sign-off run on P19
-ends in SIGNOFF PASS. The top level's whole run on T24 ends in SIGNOFF OPEN:
+with the current testbench ends in SIGNOFF PASS. The top level's whole run on T24 ends in SIGNOFF OPEN:
 every check passes but the static IR drop, whose pending row names the
 sign-off analysis's model of a hardened block as the cause, and the
 project's own drop check stands in for it (the run record *Sign-off runs*).
-The figures below come from commit 3b54260 (partition, run P19, signed off
-whole), commit 29c43e7 (top, run T24 on the views of P19, whole sign-off run
-with `--record`; this commit rebuilds the partition bit for bit) and the
-runs named in the run records *Layout runs* and *Sign-off runs*.
+The figures below come from commit a03c568, which rebuilds the partition P19
+and the top T24 bit for bit: the partition's whole sign-off run with
+`--record` at commit 232eb53 (same partition, current testbench), the top's
+whole run with `--record` at commit 29c43e7 (T24 on the views of P19), and
+the runs named in the run records *Layout runs* and *Sign-off runs*.
 
 Closed:
 - The RTL of both levels at full size (LANES = 2, by the sizing rule in the
@@ -41,14 +42,16 @@ Closed:
   the specification, interface and integration notes and the plan review in
   `doc/`.
 - Verification: the protocol models, the bit-exact reference model with its
-  vectors, the testbench (twelve runs), 100% of lines and branches in CI
+  vectors, the testbench (twelve runs, which also pass on seeds 1 to 30 of
+  `layers` and `config` since three faults of the bench were mended, see
+  the run record *Testbench seeds*), 100% of lines and branches in CI
   (`make coverage`), the mutant bars at both levels, the scan flush,
   four-state reset and credit-loop checks, equivalence of each level's
   netlists with its RTL, the approved-cell audit.
 - The partition from floorplan to GDS (run P19), with its own `scan_en`
   buffer tree: setup +4.8 ps at SS and hold +5.4 ps at FF on the flow's
   extraction, no router marker, no slew over its limit. Its whole sign-off
-  run passes all 28 checks that apply, with setup +7.6 ps and hold +7.1 ps.
+  run passes all 27 checks that apply, with setup +7.6 ps and hold +7.1 ps.
 - The top from floorplan to GDS (run T24) on views of the routed partition,
   with its own clock plan for the partitions (the run record *Top closure*),
   every port buffered: core setup +1.0 ps and hold +4.6 ps, fabric +92.7 ps
@@ -75,7 +78,11 @@ Open (each listed in `signoff/pending` where a check measures it):
 - Flat timing across the levels (T24 with P19) misses setup at SS by 6.2 ps
   at five ends, all `scan_in` ports into the partitions' first chain flops
   in the functional mode, whose budget is half the period. Hold at SS and FF
-  and the shift mode pass (hold +2.1 ps at FF).
+  and the shift mode pass (hold +2.1 ps at FF). The partition's timing model
+  reads these paths 11 ps better for setup than flat timing does. Taking
+  the top's hold buffers off them (run T25) passed flat timing but left
+  three `scan_in` ports unbuffered, which sign-off fails, and was taken
+  back.
 - The partition's whole clock tree spreads 50.1 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
   34.6 ps and pass, and sign-off's clock checks pass. The top's trees pass
