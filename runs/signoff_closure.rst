@@ -243,6 +243,6 @@ setup +6.7 ps and hold +4.5 ps among them, left IR open with the same
 figures, and failed electrical: ``scan_in[21]``, ``scan_in[22]`` and
 ``scan_in[26]`` met a partition's pin with no buffer between, since the
 hold buffer that the stage took out had been their only one. The change was
-taken back (commit a03c568), which rebuilds T24, and the flat timing miss
+taken back (commit 1446077), which rebuilds T24, and the flat timing miss
 on T24 stays open. A margin that keeps the first buffer after an input port
 was not tried.

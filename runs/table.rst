@@ -82,6 +82,6 @@ on its views. T24 is T23's routed database through the ECO stage of commit
 ad14559, and its final stage is that of commit 29c43e7, which renames 17
 nets. T25 is the top rebuilt at commit 232eb53, whose ECO stage took hold
 buffers off setup paths within 15 ps at the top (the partition rebuilt bit
-for bit as P19); the change was taken back in commit a03c568, which rebuilds
+for bit as P19); the change was taken back in commit 1446077, which rebuilds
 T24. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
 +63.6 ps.

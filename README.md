@@ -30,7 +30,7 @@ with the current testbench ends in SIGNOFF PASS. The top level's whole run on T2
 every check passes but the static IR drop, whose pending row names the
 sign-off analysis's model of a hardened block as the cause, and the
 project's own drop check stands in for it (the run record *Sign-off runs*).
-The figures below come from commit a03c568, which rebuilds the partition P19
+The figures below come from commit 1446077, which rebuilds the partition P19
 and the top T24 bit for bit: the partition's whole sign-off run with
 `--record` at commit 232eb53 (same partition, current testbench), the top's
 whole run with `--record` at commit 29c43e7 (T24 on the views of P19), and
