@@ -123,13 +123,28 @@ proc size_slow_drivers {limit} {
 }
 # A port path can carry more hold buffers than the fast corner needs once
 # the clocks are balanced, and each costs twice its fast delay at the slow
-# corner. Hold buffers on failing setup paths are taken out while the fast
-# corner's hold slack through them stays above the margin, counting 8 ps
-# for each. Returns the names of the cells that they drove.
+# corner. Hold buffers on setup paths under the level's trim margin are
+# taken out while the fast corner's hold slack through them stays above the
+# hold margin, counting 8 ps for each. A buffer that a port's net joins is
+# the port's own buffer, which sign-off's electrical check wants, and stays.
+# Returns the names of the cells that they drove.
+proc on_port_net {inst} {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [llength [$net getBTerms]] > 0} {
+            return 1
+        }
+    }
+    return 0
+}
+if {![info exists trim_setup_margin]} {
+    set trim_setup_margin 0
+}
 proc trim_hold_buffers {margin} {
     set loads {}
     set candidates {}
-    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 \
+            -slack_max $::trim_setup_margin] {
         foreach pin [[$end path] pins] {
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq ""} {
@@ -137,7 +152,8 @@ proc trim_hold_buffers {margin} {
             }
             set inst [[ord::get_db_block] findInst [get_full_name $cell]]
             if {$inst ne "NULL" && [regexp {^hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]
-                    && [regexp {^BUF} [[$inst getMaster] getName]] && [lsearch -exact $candidates $inst] < 0} {
+                    && [regexp {^BUF} [[$inst getMaster] getName]] && ![on_port_net $inst]
+                    && [lsearch -exact $candidates $inst] < 0} {
                 lappend candidates $inst
             }
         }
@@ -165,7 +181,7 @@ proc trim_hold_buffers {margin} {
             incr removed
         }
     }
-    puts "eco: [llength $candidates] hold buffers on failing setup paths, $removed taken out"
+    puts "eco: [llength $candidates] hold buffers on setup paths under $::trim_setup_margin ps, $removed taken out"
     return $loads
 }
 

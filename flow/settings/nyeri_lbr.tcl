@@ -77,3 +77,8 @@ set hold_buffer_percent 40
 
 # global route
 set route_setup_margin 5
+
+# ECO
+# hold buffers are taken off paths within this setup slack (ps), since flat
+# timing reads the scan inputs into the partitions 11 ps below their model
+set trim_setup_margin 15
