@@ -1,7 +1,8 @@
 Sign-off runs
 =============
 
-Whole runs of the sign-off command, one level at a time, with ``-j 4``. The
+Whole runs of the sign-off command, one level at a time, with ``-j 4``
+unless the run names ``-j 8``. The
 figures of each run also stand in ``runs/signoff.csv``, which the command
 writes with ``--record``.
 
@@ -83,42 +84,42 @@ once their timing checks had reported (see the record of P17 to T23).
 Top
 ---
 
-``signoff run signoff/nyeri_lbr.toml --record`` on the routed top T24 (the
-ECO stage of commit ad14559 and the final stage of commit 29c43e7, on the
-partition P19), 4,905 s, with the IR row of ``signoff/pending``:
+``signoff run signoff/nyeri_lbr.toml -j 8 --record`` on the routed top T26
+(commit a5a8726, on the partition P19), 2,532 s, with the IR row of
+``signoff/pending``:
 
 ::
 
+    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  size         2 of 2 items passed, 34 s
-    PASS  structure    7 of 7 items passed, 34 s
-    PASS  design       14 of 14 items passed, 38 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    7 of 7 items passed, 35 s
+    PASS  equiv        6 of 6 items passed, 59 s
+    PASS  crossings    5 of 5 items passed, 86 s
     N/A   antenna      the kit has no antenna rules
-    PASS  equiv        6 of 6 items passed, 63 s
-    PASS  crossings    5 of 5 items passed, 82 s
-    PASS  placement    4 of 4 items passed, 655 s
-    PASS  rtl          6 of 6 items passed, 688 s
-    PASS  coverage     3 of 3 items passed, 724 s
-    PASS  bench        16 of 16 items passed, 729 s
-    PASS  grid         7 of 7 items passed, 747 s
-    PASS  parasitics   3 of 3 items passed, 797 s
-    PASS  electrical   13 of 13 items passed, 798 s
-    PASS  slack        36 of 36 items passed, 798 s
-    PASS  corners      11 of 11 items passed, 798 s
-    PASS  lvs          7 of 7 items passed, 888 s
-    PASS  macros       11 of 11 items passed, 958 s
-    PASS  power        4 of 4 items passed, 979 s
-    PASS  exceptions   3 of 3 items passed, 1417 s
-    PASS  clocks       16 of 16 items passed, 1417 s
-    PASS  constrained  19 of 19 items passed, 1418 s
-    PASS  sdc          23 of 23 items passed, 1421 s
-    OPEN  ir           0 of 2 items passed, 1578 s
-    PASS  routing      6 of 6 items passed, 1838 s
-    PASS  gatesim      24 of 24 items passed, 1938 s
-    PASS  mutants      2 of 2 items passed, 3672 s
-    PASS  drc          3 of 3 items passed, 4905 s
+    PASS  design       14 of 14 items passed, 96 s
+    PASS  placement    4 of 4 items passed, 227 s
+    PASS  rtl          6 of 6 items passed, 248 s
+    PASS  bench        16 of 16 items passed, 277 s
+    PASS  coverage     3 of 3 items passed, 279 s
+    PASS  grid         7 of 7 items passed, 330 s
+    PASS  parasitics   3 of 3 items passed, 564 s
+    PASS  electrical   13 of 13 items passed, 586 s
+    PASS  slack        36 of 36 items passed, 587 s
+    PASS  corners      11 of 11 items passed, 589 s
+    PASS  macros       11 of 11 items passed, 663 s
+    PASS  power        4 of 4 items passed, 714 s
+    PASS  gatesim      24 of 24 items passed, 765 s
+    PASS  lvs          7 of 7 items passed, 892 s
+    PASS  clocks       16 of 16 items passed, 1029 s
+    PASS  exceptions   3 of 3 items passed, 1029 s
+    PASS  constrained  19 of 19 items passed, 1029 s
+    PASS  sdc          23 of 23 items passed, 1032 s
+    OPEN  ir           0 of 2 items passed, 1141 s
+    PASS  routing      6 of 6 items passed, 1178 s
+    PASS  mutants      2 of 2 items passed, 2012 s
+    PASS  drc          3 of 3 items passed, 2532 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -135,22 +136,24 @@ The open items:
 The analysis draws each partition's current at the middle of each of its M6
 supply straps; the record of the sign-off closure, section Static drop at
 the top, gives the drop with that current spread along the straps (1.30% on
-VDD, 0.98% on VSS, ``make ir-spread``). The run wrote the top's figures to
+VDD, 0.98% on VSS, ``make ir-spread``, on T24 and T26 alike). A run of the
+IR check alone on T24 (``--only ir``, same command version 1.6d) read the
+same figures before T26 was built. The run wrote the top's figures to
 ``runs/signoff.csv``. Figures of the run:
 
 ===================================  ============
 Figure                               Value
 ===================================  ============
-setup slack, func, SS                +5.0 ps
+setup slack, func, SS                +6.9 ps
 hold slack, func, FF                 +4.5 ps
-setup slack, shift, SS               +151.7 ps
+setup slack, shift, SS               +150.4 ps
 clock latency at SS                  471.3 ps
 clock skew                           22.2 ps
 port skew                            14.4 ps
 clock slew at clock pins             35.6 ps
 synthesized cells (top)              16,605
 cells at all levels                  288,420
-placed cells (top)                   32,280
+placed cells (top)                   32,271
 die                                  403.92 x 403.92 um (163,151 um2)
 utilization                          80.6%
 power on the workload                364.3 mW
@@ -185,14 +188,14 @@ Survivor   Mutant                                           Why no port can see 
                                                             an empty queue's head is never picked.
 =========  ===============================================  ======================================================
 
-A later whole run, on T25 (commit 232eb53, 3,821 s, ``--record``), passed
-27 checks with setup +6.7 ps and hold +4.5 ps, left IR open at the same
-figures, and failed electrical on three ``scan_in`` ports left without a
-buffer; its change was taken back and the top's figures on record are
-T24's again (the run record *Closing the sign-off misses*, section Flat
-timing into the partitions).
-
-Earlier whole runs: on T23 (commit b24134a, 4,812 s) the run passed 27
+Earlier whole runs: on T25 (commit 232eb53, 3,821 s, ``--record``) the run
+passed 27 checks with setup +6.7 ps and hold +4.5 ps, left IR open at the
+same figures, and failed electrical on three ``scan_in`` ports left without
+a buffer; its change was taken back (the run record *Closing the sign-off
+misses*, section Flat timing into the partitions). On T24 (commit 29c43e7,
+4,905 s, ``-j 4``, ``--record``) it passed the same 28 checks as on T26,
+with setup +5.0 ps, hold +4.5 ps and the same IR figures, and the same four
+mutants survived. On T23 (commit b24134a, 4,812 s) the run passed 27
 checks, setup +5.0 ps and hold +4.5 ps among them, and failed electrical (17
 scan outputs driven straight from the partitions' pins) and record (the
 figures on file were T19's). A first run on T24 was stopped after its

@@ -1,4 +1,4 @@
-Closing the sign-off misses (P17 to P19, T21 to T25)
+Closing the sign-off misses (P17 to P19, T21 to T26)
 ====================================================
 
 The whole sign-off runs on P16 and T19 left these misses: slews at 26
@@ -244,5 +244,68 @@ figures, and failed electrical: ``scan_in[21]``, ``scan_in[22]`` and
 ``scan_in[26]`` met a partition's pin with no buffer between, since the
 hold buffer that the stage took out had been their only one. The change was
 taken back (commit 1446077), which rebuilds T24, and the flat timing miss
-on T24 stays open. A margin that keeps the first buffer after an input port
-was not tried.
+stayed open on T24. A margin that keeps the first buffer after an input
+port was not tried then; the next section tries it.
+
+Port buffers kept (T26)
+-----------------------
+
+Commit a5a8726 brings back the trimming margin of 15 ps at the top (0 stays
+the default, so the partition rebuilds bit for bit as P19) and keeps every
+hold buffer that sits on a port's net, since that buffer is the port's own.
+A first try also counted the supply pins' nets, which reach the supply
+ports, so it kept every buffer: no hold buffer was taken out and the stage
+ended at -14.4 ps. With signal nets alone, T26's first round took out 18
+hold buffers in three passes, met every clock, and the second and third
+rounds had nothing to do. The stage ended at core setup +1.2 ps and hold
++4.6 ps, fabric +92.7 ps and +13.2 ps, with no marker and no slew over its
+limit; the design area is 130,040 um2.
+
+Of the five ``scan_in`` paths that missed on T24, two lost their top hold
+buffer: ``scan_in[19]`` (``hold17125``, after the port's buffer) and
+``scan_in[15]`` (``hold17493``). ``scan_in[22]`` kept both of its buffers,
+the first being the port's and the second failing the hold test, and
+``scan_in[25]`` and ``scan_in[23]`` have none at the top. Those three gain
+3.8 ps because the clock's mean arrival, to which the port budgets refer,
+now reads 513.6 ps at SS against 517.4 ps, after the round that rerouted
+3,697 nets; they end at +0.9, +3.0 and +3.7 ps.
+
+================  ============  ============  ============  ============
+Flat timing       T24 setup     T24 hold      T26 setup     T26 hold
+================  ============  ============  ============  ============
+func, SS          -6.2 ps       +14.9 ps      +0.9 ps       +14.8 ps
+func, FF          +108.9 ps     +2.1 ps       +108.9 ps     +0.8 ps
+shift, SS         +139.0 ps     +14.9 ps      +137.7 ps     +14.8 ps
+shift, FF         +438.6 ps     +2.1 ps       +438.1 ps     +0.8 ps
+================  ============  ============  ============  ============
+
+Flat timing passes in both modes at both corners, with little to spare: 0.9
+ps of setup at SS and 0.8 ps of hold at FF. The project's other checks on
+T26 give the same results as on T24: the clock report (top core tree 21.3
+ps and fabric 12.7 ps at SS; the partition unchanged), the scan flush of
+every chain at both levels, the approved-cell audit (SLVT 14.2% of 32,271
+cells at the top), equivalence, the four-state reset check and the credit
+loop.
+
+The whole sign-off run on T26 (``-j 8``, ``--record``, 2,532 s) passed 28
+checks, electrical among them, with setup +6.9 ps at SS and hold +4.5 ps at
+FF, and left only IR open at the same figures as on T24 (the run record
+*Sign-off runs*). T26 replaces T24 as the top of record.
+
+The partition's clock spread
+----------------------------
+
+The clock report's 50.1 ps in the partition at SS (305.9 to 356.1 ps over
+19,212 registers) comes from a tail: 803 registers lie above 340 ps, 637 of
+them the store banks' address and write-data registers of ``g_bank[0]`` and
+``g_bank[1]``. Traced on the routed partition, a bank's write-data register
+sees seven tree buffers, its clock gate and two more buffers below the gate;
+its ungated address registers sit under nine tree buffers, their branch
+running from the root 95 um east and back. The earliest registers, of an
+index-queue slot, see eight tree buffers and their slot's gate, which drives
+them directly. The port registers lie within 34.6 ps and pass, and
+sign-off's clock and port-skew checks pass. Pulling the banks' gates up the
+tree would move the SRAMs' clocks, which hang on the same branch, and the
+store's setup and hold margins with them, and needs the partition's whole
+sign-off again; it was not tried, and the item stays open.
+

@@ -56,6 +56,7 @@ P19  partition  ECO             +4.8      0                  +5.4       6       
 T23  top        ECO             +1.0      0                  +4.6       1         0        130,039     signoff_closure
 T24  top        ECO             +1.0      0                  +4.6       1         0        130,041     signoff_closure
 T25  top        ECO             +1.4      0                  +4.6       1         0        130,039     signoff_closure
+T26  top        ECO             +1.2      0                  +4.6       1         0        130,040     signoff_closure
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -83,5 +84,6 @@ ad14559, and its final stage is that of commit 29c43e7, which renames 17
 nets. T25 is the top rebuilt at commit 232eb53, whose ECO stage took hold
 buffers off setup paths within 15 ps at the top (the partition rebuilt bit
 for bit as P19); the change was taken back in commit 1446077, which rebuilds
-T24. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
+T24. T26 is the top rebuilt at commit a5a8726, whose ECO stage trims hold
+buffers within 15 ps again but keeps those on a port's net. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
 +63.6 ps.

@@ -17,8 +17,8 @@ four copies of the hardened partition `lbr_partition`, each with four SRAMs.
 
 ![Routed top level](doc/images/nyeri_lbr_final.png)
 
-The routed top above is run T24 (commit 29c43e7), which is T23 with a buffer
-on each partition-driven scan output. The routed partition (run P19, signed
+The routed top above is run T26 (commit a5a8726), whose ECO stage takes the
+hold buffers that flat timing showed to be surplus off the scan inputs. The routed partition (run P19, signed
 off), with its store SRAMs along the south edge of its western half:
 
 ![Routed partition](doc/images/lbr_partition_final.png)
@@ -26,15 +26,16 @@ off), with its store SRAMs along the south edge of its western half:
 ## Status
 
 The partition `lbr_partition` is signed off: its whole sign-off run on P19
-with the current testbench ends in SIGNOFF PASS. The top level's whole run on T24 ends in SIGNOFF OPEN:
+with the current testbench ends in SIGNOFF PASS. The top level's whole run on T26 ends in SIGNOFF OPEN:
 every check passes but the static IR drop, whose pending row names the
 sign-off analysis's model of a hardened block as the cause, and the
 project's own drop check stands in for it (the run record *Sign-off runs*).
-The figures below come from commit 1446077, which rebuilds the partition P19
-and the top T24 bit for bit: the partition's whole sign-off run with
+The figures below come from commit a5a8726, which rebuilds the partition P19
+bit for bit and builds the top T26: the partition's whole sign-off run with
 `--record` at commit 232eb53 (same partition, current testbench), the top's
-whole run with `--record` at commit 29c43e7 (T24 on the views of P19), and
-the runs named in the run records *Layout runs* and *Sign-off runs*.
+whole run with `--record` at commit a5a8726 (T26 on the views of P19), the
+project's own checks on T26, and the runs named in the run records *Layout
+runs* and *Sign-off runs*.
 
 Closed:
 - The RTL of both levels at full size (LANES = 2, by the sizing rule in the
@@ -52,20 +53,27 @@ Closed:
   buffer tree: setup +4.8 ps at SS and hold +5.4 ps at FF on the flow's
   extraction, no router marker, no slew over its limit. Its whole sign-off
   run passes all 27 checks that apply, with setup +7.6 ps and hold +7.1 ps.
-- The top from floorplan to GDS (run T24) on views of the routed partition,
+- The top from floorplan to GDS (run T26) on views of the routed partition,
   with its own clock plan for the partitions (the run record *Top closure*),
-  every port buffered: core setup +1.0 ps and hold +4.6 ps, fabric +92.7 ps
+  every port buffered: core setup +1.2 ps and hold +4.6 ps, fabric +92.7 ps
   and +13.2 ps, no router marker (the run record *Closing the sign-off
-  misses*). Its whole sign-off run passes 28 checks, among them setup (+5.0
+  misses*). Its whole sign-off run passes 28 checks, among them setup (+6.9
   ps) and hold (+4.5 ps) at every corner in both modes, electrical, clocks,
-  crossings, constraints, routing, DRC, LVS, levels, mutants and record.
+  crossings, constraints, routing, DRC, LVS, levels, mutants and goals.
+- Flat timing across the levels (T26 with P19, `make flat-timing`) meets
+  setup and hold at SS and FF in both modes, with 0.9 ps of setup at SS and
+  0.8 ps of hold at FF to spare. On T24 it had missed setup by 6.2 ps at five
+  `scan_in` ends, where the partition's timing model reads 11 ps better than
+  flat timing; T26's ECO stage takes surplus hold buffers off such paths
+  and keeps each port's own buffer (the run record *Closing the sign-off
+  misses*, section Port buffers kept).
 - The four mutants that survive the top's mutant check (96.7%, over its bar)
   are equivalent at the ports, by reasoning that simulation with each one
   planted by hand supports, though no formal proof was run (the run record
   *Sign-off runs*).
 - The top grid's static drop with each partition's current spread along its
   supply straps (`make ir-spread`): 1.30% on VDD and 0.98% on VSS against
-  the top's 2% (T24).
+  the top's 2% (T24 and T26).
 
 Open (each listed in `signoff/pending` where a check measures it):
 - The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%. The
@@ -74,38 +82,35 @@ Open (each listed in `signoff/pending` where a check measures it):
   of M6 around those points. The same solver with the current spread along
   the straps reads 0.73% and 0.81%. The item stays open with a reason that
   starts with 'tool:', and `make ir-spread` stands in for it (the run record
-  *Closing the sign-off misses*, section Static drop at the top).
-- Flat timing across the levels (T24 with P19) misses setup at SS by 6.2 ps
-  at five ends, all `scan_in` ports into the partitions' first chain flops
-  in the functional mode, whose budget is half the period. Hold at SS and FF
-  and the shift mode pass (hold +2.1 ps at FF). The partition's timing model
-  reads these paths 11 ps better for setup than flat timing does. Taking
-  the top's hold buffers off them (run T25) passed flat timing but left
-  three `scan_in` ports unbuffered, which sign-off fails, and was taken
-  back.
+  *Closing the sign-off misses*, section Static drop at the top). The IR
+  check was run again alone (`--only ir`, command version 1.6d) this
+  session and read the same figures.
 - The partition's whole clock tree spreads 50.1 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
-  34.6 ps and pass, and sign-off's clock checks pass. The top's trees pass
-  (21.2 ps core, 13.0 ps fabric at SS).
+  34.6 ps and pass, and sign-off's clock checks pass. The tail is the store
+  banks' registers, below their banks' clock gates and two levels of tree
+  under each gate (the run record *Closing the sign-off misses*, section The
+  partition's clock spread). The top's trees pass (21.3 ps core, 12.7 ps
+  fabric at SS, T26).
 
 ## Targets and results
 
 | target | limit | result | source |
 |---|---|---|---|
 | core clock at SS, partition | 714 ps, setup and hold met | +7.6 ps setup, +7.1 ps hold (sign-off); +4.8 and +5.4 ps in the flow | partition sign-off run, run P19 |
-| core clock at SS, top | 714 ps | +5.0 ps setup, +4.5 ps hold (sign-off); +1.0 and +4.6 ps in the flow | top sign-off run, run T24 |
-| fabric clock, top | 1,111 ps | +92.7 ps setup, +13.2 ps hold (flow, extracted) | run T24 |
-| flat timing across the levels | met at SS and FF, both modes | -6.2 ps setup at SS at five `scan_in` ends in the functional mode; the rest met | `make flat-timing` on T24, open |
+| core clock at SS, top | 714 ps | +6.9 ps setup, +4.5 ps hold (sign-off); +1.2 and +4.6 ps in the flow | top sign-off run, run T26 |
+| fabric clock, top | 1,111 ps | +92.7 ps setup, +13.2 ps hold (flow, extracted) | run T26 |
+| flat timing across the levels | met at SS and FF, both modes | met: +0.9 ps setup at SS (functional mode), +0.8 ps hold at FF | `make flat-timing` on T26 |
 | sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | bench `workload` |
 | credit round trip | 6 core cycles at most | 5 cycles on every link | `make credit-loop` |
 | partition cells | 144,000 at most (estimate 72,000) | 68,263 synthesized | partition sign-off run |
 | top cells | 56,000 at most (estimate 28,000) | 16,605 synthesized | top sign-off run |
-| unapproved cells, SLVT share | none, 25% at most | none; 6.3% in the routed partition, 14.2% in the routed top | `make audit` on P19 and T24 |
+| unapproved cells, SLVT share | none, 25% at most | none; 6.3% in the routed partition, 14.2% in the routed top | `make audit` on P19 and T26 |
 | line and branch coverage | 90% each | 100% and 100% (sign-off's count in the partition: 100% and 99.5%) | `make coverage` |
-| static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 1.30% (VDD) and 0.98% (VSS) with each partition's current spread along its straps, 7.7% and 6.0% in sign-off, which draws it at the straps' middles | sign-off runs, `make ir-spread` on T24 |
-| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.2 ps core and 13.0 ps fabric, partition 50.1 ps at SS | `make clock-report` on T24, open |
+| static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 1.30% (VDD) and 0.98% (VSS) with each partition's current spread along its straps, 7.7% and 6.0% in sign-off, which draws it at the straps' middles | sign-off runs, `make ir-spread` on T26 |
+| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.3 ps core and 12.7 ps fabric, partition 50.1 ps at SS | `make clock-report` on T26, open |
 | die area at RTL freeze | outline from 63% utilization | partition 29,753 um2, top 163,151 um2 | the specification, section RTL freeze and outlines |
-| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: OPEN on T24 (IR, with a 'tool:' reason) | the run record *Sign-off runs* |
+| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: OPEN on T26 (IR, with a 'tool:' reason) | the run record *Sign-off runs* |
 
 ## Layout of the repository
 
