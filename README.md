@@ -87,9 +87,10 @@ Open (each listed in `signoff/pending` where a check measures it):
   session and read the same figures.
 - The partition's whole clock tree spreads 50.1 ps at SS, over the project's
   own limit of 35.7 ps (5% of the period); its port registers lie within
-  34.6 ps and pass, and sign-off's clock checks pass. The tail is the store
-  banks' registers, below their banks' clock gates and two levels of tree
-  under each gate (the run record *Closing the sign-off misses*, section The
+  34.6 ps and pass, and sign-off's clock checks pass. The tree spreads 22.2
+  ps on the estimated wires of its own stage; the rest comes at routing, by
+  the store SRAMs, whose registers end 13 ps later than the others relative
+  to the estimate (the run record *Closing the sign-off misses*, section The
   partition's clock spread). The top's trees pass (21.3 ps core, 12.7 ps
   fabric at SS, T26).
 
