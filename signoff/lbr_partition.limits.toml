@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram7_64x256 = 2.5 # assumed power of each SRAM macro
+
+[[goal]]
+figure = "die_area_um2"        # rectangular outline at RTL freeze: 324.108 x 91.800 um, 63% starting utilization
+max = 29760

@@ -93,3 +93,7 @@ macro_mw.fakeram7_64x256 = 2.5 # assumed power of each SRAM macro
 figure = "throughput_ratio"    # sustained workload: accepted rate over the rate stated for the configured vertex lanes
 value = "bench_accept_per_kcycle / bench_stated_per_kcycle"
 min = 0.98
+
+[[goal]]
+figure = "die_area_um2"        # square outline at RTL freeze: 403.92 um on a side around four partitions at 63% starting utilization
+max = 163160
