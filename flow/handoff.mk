@@ -3,6 +3,8 @@ HANDOFF_CORNERS := ss tt ff
 STREAM_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+# a release run writes its figures to the run records
+SIGNOFF_FLAGS ?= --record
 # Recipes call make through this name, so that make -n prints them and runs
 # nothing, where a recipe naming MAKE would run whole.
 SUBMAKE = $(MAKE)
@@ -178,9 +180,10 @@ ir-spread-bad: $(FLOW_BUILD)/$(TOP)/final/final.def
 signoff: eco-part eco-top $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.gds) handoff
 	@failed=""; \
 	for level in $(FLOW_LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || failed="$$failed $$level"; \
+		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
-	for check in flat-timing flat-timing-bad clock-report clock-report-bad ir-spread ir-spread-bad audit equiv scan-flush reset-xcheck credit-loop; do \
+	for check in check-part check-top flat-timing flat-timing-bad clock-report clock-report-bad ir-spread ir-spread-bad \
+			audit equiv scan-flush reset-xcheck credit-loop; do \
 		$(SUBMAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
