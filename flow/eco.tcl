@@ -261,6 +261,148 @@ proc buffer_scan_outputs {} {
     return $count
 }
 
+# The tree is balanced on estimated wires. Routed, the leaf nets by the
+# store SRAMs come out slower than their estimate and the rest faster, so the
+# registers there arrive up to 20 ps late. A tree cell whose registers all
+# lie well inside the spread is moved to a faster or slower threshold voltage,
+# one cell at a time from the root down, for as long as the spread shrinks.
+# A swap stands only if setup and hold stay met, or no worse than before.
+# The swaps keep every footprint, so the routed wires stand, and they come
+# after the repair rounds, since a tree moved before them made the second
+# round route 1,475 nets again and left markers.
+proc tree_parents {block} {
+    set parents [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            if {[$pin isInputSignal]} {
+                dict set parents [[$pin getInst] getName] [$driver getName]
+            }
+        }
+    }
+    return $parents
+}
+
+proc tree_path {parents name} {
+    set path {}
+    while {[dict exists $parents $name]} {
+        set name [dict get $parents $name]
+        lappend path $name
+    }
+    return $path
+}
+
+# late clock arrival of each register from its clock's edge, slow corner
+proc register_arrivals {pins} {
+    set arrivals [dict create]
+    dict for {name pin} $pins {
+        lassign $pin sta_pin edge offset
+        dict set arrivals $name [expr {[get_property $sta_pin arrival_max_$edge] - $offset}]
+    }
+    return $arrivals
+}
+
+proc spread_of {arrivals} {
+    set times [lsort -real [dict values $arrivals]]
+    return [list [lindex $times 0] [lindex $times end]]
+}
+
+proc balance_clock_tree {target guard} {
+    set block [ord::get_db_block]
+    set parents [tree_parents $block]
+    foreach clock [all_clocks] {
+        set period [get_property $clock period]
+        set pins [dict create]
+        set below [dict create]
+        foreach {edge offset} [list rise 0.0 fall [expr {$period / 2.0}]] {
+            foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
+                set inst [sta::sta_to_db_inst [get_property $pin instance]]
+                if {[[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set name [$inst getName]
+                dict set pins $name [list $pin $edge $offset]
+                foreach cell [tree_path $parents $name] {
+                    dict lappend below $cell $name
+                }
+            }
+        }
+        set arrivals [register_arrivals $pins]
+        lassign [spread_of $arrivals] earliest latest
+        puts [format "eco: %s registers at %.1f to %.1f ps, spread %.1f ps" [get_name $clock] $earliest $latest \
+            [expr {$latest - $earliest}]]
+        set refused [dict create]
+        set swaps 0
+        set setup_before [worst_slack -max]
+        set hold_before [worst_slack -min]
+        while {$latest - $earliest > $target} {
+            set moved 0
+            foreach side {late early} {
+                set end_register ""
+                dict for {name time} $arrivals {
+                    if {$end_register eq "" || ($side eq "late" ? $time > $end_time : $time < $end_time)} {
+                        set end_register $name
+                        set end_time $time
+                    }
+                }
+                foreach cell [lreverse [tree_path $parents $end_register]] {
+                    if {[dict exists $refused $cell]} {
+                        continue
+                    }
+                    set master [[[$block findInst $cell] getMaster] getName]
+                    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+                        continue
+                    }
+                    set steps [expr {$side eq "late" ? {R L L SL} : {SL L L R}}]
+                    if {![dict exists $steps $vt] || [lsearch -exact $::approved $stem[dict get $steps $vt]] < 0} {
+                        continue
+                    }
+                    set inside 1
+                    foreach name [dict get $below $cell] {
+                        set time [dict get $arrivals $name]
+                        if {$side eq "late" ? $time - $guard < $earliest : $time + $guard > $latest} {
+                            set inside 0
+                            break
+                        }
+                    }
+                    if {!$inside} {
+                        continue
+                    }
+                    replace_cell $cell $stem[dict get $steps $vt]
+                    set trial [register_arrivals $pins]
+                    lassign [spread_of $trial] low high
+                    set setup [worst_slack -max]
+                    set hold [worst_slack -min]
+                    if {$high - $low < $latest - $earliest - 0.05
+                            && $setup >= min(0.0, $setup_before) && $hold >= min(0.0, $hold_before)} {
+                        puts [format "eco: %s %s to %s over %d registers, spread %.1f ps" $cell $master \
+                            $stem[dict get $steps $vt] [llength [dict get $below $cell]] [expr {$high - $low}]]
+                        set arrivals $trial
+                        set earliest $low
+                        set latest $high
+                        set moved 1
+                        incr swaps
+                        break
+                    }
+                    replace_cell $cell $master
+                    dict set refused $cell 1
+                }
+            }
+            if {!$moved} {
+                break
+            }
+        }
+        puts [format "eco: %s spread %.1f ps after %d threshold swaps in its tree" [get_name $clock] \
+            [expr {$latest - $earliest}] $swaps]
+    }
+}
+
 set approved [approved_masters]
 set slew_limit 320
 set slew_target [expr {0.85 * $slew_limit}]
@@ -387,15 +529,17 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
     # Markers that a call leaves are mostly between nets that the router
     # packed into one congested spot, so those nets lose their wires and are
-    # routed afresh along their guides by the next call.
-    for {set call 1} {$call <= 3} {incr call} {
+    # routed afresh along their guides by the next call. The last call's
+    # markers stay, since nets ripped then would be left open.
+    set calls 5
+    for {set call 1} {$call <= $calls} {incr call} {
         detailed_route -output_drc $markers_file -verbose 1
         set report [open $markers_file]
         set text [read $report]
         close $report
         set markers [regexp -all {violation type} $text]
         puts "eco: round $round, call $call leaves $markers markers"
-        if {$markers == 0} {
+        if {$markers == 0 || $call == $calls} {
             break
         }
         set ripped 0
@@ -411,6 +555,15 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
     read_extraction eco
     report_slack_by_clock "eco round $round"
+}
+
+# clock spread on the repaired, routed wires
+# the constraints are read again, since port budgets follow the mean arrival
+if {[info exists clock_spread_target]} {
+    balance_clock_tree $clock_spread_target $clock_spread_guard
+    read_functional_mode
+    read_last_extraction
+    report_slack_by_clock "clock spread"
 }
 
 # last setup misses: thresholds alone

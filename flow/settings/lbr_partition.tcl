@@ -48,3 +48,11 @@ set hold_buffer_percent 40
 
 # global route
 set route_setup_margin 5
+
+# ECO
+# The routed tree is held within this spread (ps, slow corner), against
+# 35.7 ps (5% of the period) in the clock report, which reads the sign-off
+# extraction. A tree cell moves only where each of its registers lies at
+# least the guard inside the spread.
+set clock_spread_target 25
+set clock_spread_guard 6
