@@ -121,7 +121,7 @@ ir_command = IR_DEF=$(FLOW_BUILD)/$(TOP)/final/final.def IR_LEFS="$(CELL_LEFS)" 
 	IR_SEGMENT=$(1) IR_LIMIT=$(2) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(3) $(PNR) scripts/ir_spread.tcl
 
 .PHONY: final-part final-top gds-part gds-top handoff flat-timing flat-timing-bad clock-report clock-report-bad \
-	ir-spread ir-spread-bad signoff
+	ir-spread ir-spread-bad cell-breakdown cell-breakdown-bad signoff
 
 final-part: $(FLOW_BUILD)/$(PART)/final/final.odb
 final-top: $(FLOW_BUILD)/$(TOP)/final/final.odb
@@ -172,6 +172,26 @@ ir-spread-bad: $(FLOW_BUILD)/$(TOP)/final/final.def
 		&& grep -q '^ir: VDD .*FAIL' $(IR)/bad/log.txt \
 		&& echo "the spread drop check fails at a limit of 0.01% as it must"
 
+# placed cells of each level by kind, from its netlist and stage DEFs in flow order
+BREAKDOWN := $(FLOW_BUILD)/cell_breakdown
+BREAKDOWN_STAGES := floorplan scan pdn place cts groute route eco final
+breakdown_command = $(PYTHON) scripts/cell_breakdown.py $(FLOW_BUILD)/$(1)/synth/synth.v \
+	$(foreach stage,$(BREAKDOWN_STAGES),$(FLOW_BUILD)/$(1)/$(stage)/$(stage).def)
+
+cell-breakdown: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/final/final.def)
+	@mkdir -p $(BREAKDOWN); failed=0; \
+	$(foreach level,$(FLOW_LEVELS),$(call breakdown_command,$(level)) --rst > $(BREAKDOWN)/$(level).txt 2>&1 || failed=1; \
+		tail -n 2 $(BREAKDOWN)/$(level).txt;) \
+	test $$failed -eq 0
+
+# the count must stop at a cell that no rule places
+cell-breakdown-bad:
+	@mkdir -p $(BREAKDOWN)
+	@case=tests/cases/cell_breakdown_bad; $(PYTHON) scripts/cell_breakdown.py $$case/synth.v $$case/floorplan.def \
+		$$case/place.def $$case/final.def > $(BREAKDOWN)/bad.txt 2>&1; test $$? -eq 1 \
+		&& grep -q 'unclassified: spare_0' $(BREAKDOWN)/bad.txt \
+		&& echo "the cell count stops at the spare buffer as it must"
+
 # Every level from the checkout to GDS, the sign-off command on each level
 # whole, the partition first, then the project's own checks. One whole run
 # takes most of the machine's memory, so nothing runs beside it. Each step
@@ -183,7 +203,7 @@ signoff: eco-part eco-top $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
 	for check in check-part check-top flat-timing flat-timing-bad clock-report clock-report-bad ir-spread ir-spread-bad \
-			audit equiv scan-flush reset-xcheck credit-loop; do \
+			audit equiv scan-flush reset-xcheck credit-loop cell-breakdown cell-breakdown-bad; do \
 		$(SUBMAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
