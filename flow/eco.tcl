@@ -86,6 +86,17 @@ proc size_slow_drivers {limit} {
     set file [open $report]
     set drivers [dict create]
     foreach line [split [read $file] "\n"] {
+        # an output port over its limit counts against its driver
+        if {[regexp {^([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> port_name]} {
+            set bterm [$block findBTerm $port_name]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                set driver [driver_of [$bterm getNet]]
+                if {$driver ne "" && [[$driver getMaster] getType] eq "CORE"} {
+                    dict set drivers [$driver getName] $driver
+                }
+            }
+            continue
+        }
         if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> inst_name pin_name]} {
             continue
         }
