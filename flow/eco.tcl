@@ -6,10 +6,15 @@ source $platform/setRC.tcl
 set_wire_rc -signal {*}$signal_wire
 set_wire_rc -clock {*}$clock_wire
 
+# The constraints are read again with each extraction, since the port
+# budgets count from a register at the mean clock arrival, which the
+# extraction, the delay line and the clock tree's swaps all move.
 proc read_extraction {name} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::env(FLOW_OUTPUT)/$name.spef
     set ::extraction $::env(FLOW_OUTPUT)/$name.spef
+    read_last_extraction
+    read_functional_mode
     read_last_extraction
 }
 
@@ -200,9 +205,30 @@ proc trim_hold_buffers {margin} {
 # next to their pins, about 8 ps each at the fast corner, up to the margin:
 # the repair padded some 370 scan inputs in an SRAM pin channel to mend one
 # end 0.3 ps short, and the router then left markers there.
+# At SS, where the derates on the long clock paths weigh most, ends within
+# the margin are mended too. Each timing session picks anew the register that
+# port budgets count from, and at the top another pick moved a scan input's
+# hold at SS by 8 ps.
+proc hold_misses {} {
+    set ends {}
+    set names {}
+    foreach corner $::corners {
+        set limit [expr {$corner eq "ss" ? $::hold_margin : 0.0}]
+        foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $limit -group_path_count 100 \
+                -endpoint_path_count 1] {
+            set name [get_full_name [$end pin]]
+            if {$name ni $names} {
+                lappend names $name
+                lappend ends $end
+            }
+        }
+    }
+    return $ends
+}
+
 proc mend_hold {margin} {
     set block [ord::get_db_block]
-    set ends [find_timing_paths -path_delay min -corner ff -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
+    set ends [hold_misses]
     if {[llength $ends] == 0} {
         return
     }
@@ -418,8 +444,7 @@ set approved [approved_masters]
 set slew_limit 320
 set slew_target [expr {0.85 * $slew_limit}]
 
-# the top's delay line is set again on the extracted wires in the second
-# round, once the first has repaired the paths at both ends
+# the top's delay line is set again on the extracted wires in the first round
 if {$level eq "nyeri_lbr"} {
     source [file join [file dirname [info script]] top_clock.tcl]
 }
@@ -442,7 +467,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set patch [expr {$round > $rounds}]
     set slews [sta::max_slew_violation_count]
     puts "eco: round $round starts with $slews pins over their slew limit"
-    if {!$patch && [worst_slack -max] >= 0 && [worst_slack -min] >= 0 && $slews == 0} {
+    set aligning [expr {$round == 1 && $level eq "nyeri_lbr"}]
+    if {!$patch && !$aligning && [worst_slack -max] >= 0 && [llength [hold_misses]] == 0 && $slews == 0} {
         set round $rounds
         continue
     }
@@ -456,8 +482,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             break
         }
     } else {
-        if {$round == 2 && $level eq "nyeri_lbr"} {
-            set moved_nets [balance_partition_ports $block [[ord::get_db] findMaster $clock_root_buffer]]
+        if {$aligning} {
+            set moved_nets [align_partition_clocks $block [[ord::get_db] findMaster $clock_root_buffer]]
         }
 
         # Slew is repaired on the extracted wires too. A margin of 20% on the

@@ -43,7 +43,7 @@ level_inputs = flow/common.tcl flow/settings/$(1).tcl flow/settings/die.tcl $(FL
 	$(FLOW_CONSTRAINTS)/$(1).shift.sdc /opt/signoff/sdc.tcl \
 	$(FLOW_KIT)/dont_use.txt $(wildcard $(FLOW_HOOKS)/*.tcl) $(if $(filter $(TOP),$(1)),$(PART_VIEW_FILES))
 PART_VIEW_FILES := $(PART_VIEWS)/$(PART).lef $(PART_VIEWS)/$(PART)_ss.lib $(PART_VIEWS)/$(PART)_ff.lib \
-	$(PART_VIEWS)/power.json
+	$(PART_VIEWS)/power.json $(PART_VIEWS)/clock.txt
 
 # stages after the clock tree time it from their start
 tree_env = $(if $(filter groute route eco,$(1)),FLOW_CLOCK_TREE=1)

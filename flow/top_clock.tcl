@@ -1,4 +1,6 @@
 set delay_line_prefix core_clk_delay_
+# half a stage of the delay line at SS (ps)
+set partition_clock_window 8.0
 
 proc partition_pins {block} {
     set pins {}
@@ -10,21 +12,31 @@ proc partition_pins {block} {
     return $pins
 }
 
-# mean insertion delay of the partition at the slow corner, from its model,
-# at the table's 20 ps input slew
-proc partition_insertion {} {
-    set file [open $::env(FLOW_PARTITION_VIEWS)/lbr_partition_ss.lib]
-    set text [read $file]
-    close $file
-    set delays {}
-    foreach kind {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \x7b\s*values\("([^"]+)"\)} $kind]
-        if {![regexp $pattern $text -> values]} {
-            error "partition clock: no ${kind}_clock_tree_path in the partition's slow model"
+# mean late clock arrival of the partition's registers behind its pin at the
+# slow corner, from its views, at the pins' mean slew
+# The midpoint of the model's earliest and latest register stood 12 ps off
+# the mean once the partition's clock spread was mended on its routed wires.
+proc partition_insertion {slew} {
+    set file [open $::env(FLOW_PARTITION_VIEWS)/clock.txt]
+    set points {}
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^([0-9.]+) ([0-9.]+)$} $line -> at delay]} {
+            lappend points [list $at $delay]
         }
-        lappend delays [lindex [split $values ,] 3]
     }
-    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+    close $file
+    if {[llength $points] < 2} {
+        error "partition clock: no clock arrival table in the partition's views"
+    }
+    set slew [expr {max([lindex $points 0 0], min([lindex $points end 0], $slew))}]
+    foreach low [lrange $points 0 end-1] high [lrange $points 1 end] {
+        lassign $low low_slew low_delay
+        lassign $high high_slew high_delay
+        if {$slew <= $high_slew} {
+            break
+        }
+    }
+    return [expr {$low_delay + ($slew - $low_slew) * ($high_delay - $low_delay) / ($high_slew - $low_slew)}]
 }
 
 # flops behind a clock net, through buffers, inverters and clock gates;
@@ -71,7 +83,11 @@ proc partition_clock_offset {block} {
     set root [[$block findBTerm core_clk] getNet]
     set line [delay_line_output $block]
     set top [mean_arrival [clock_sinks $line]]
-    set partitions [expr {[mean_arrival $pins] + [partition_insertion]}]
+    set slew 0.0
+    foreach pin $pins {
+        set slew [expr {$slew + [get_property [sta::db_to_sta_pin $pin] slew_max_rise] / [llength $pins]}]
+    }
+    set partitions [expr {[mean_arrival $pins] + [partition_insertion $slew]}]
     return [list [expr {$top - $partitions}] $top $partitions]
 }
 
@@ -166,8 +182,8 @@ proc delay_line_remove {block} {
 # change it little. Its length sets the top's flops level with the
 # partitions' flops, which the partition's timing model puts its insertion
 # delay behind the pin. Stages are added while the top's flops lead by more
-# than 10 ps, and taken off while they trail by more. The estimate is redone by the caller's
-# command after each change.
+# than half a stage, and taken off while they trail by more. The estimate is
+# redone by the caller's command after each change.
 proc level_partition_clocks {block master estimate} {
     set step ""
     for {set round 0} {$round < 60} {incr round} {
@@ -176,13 +192,13 @@ proc level_partition_clocks {block master estimate} {
         puts [format "partition clock: %d line stages, top flops at %.1f ps, partition flops at %.1f ps" \
             [llength [delay_line_buffers $block]] $top $partitions]
         set stages [llength [delay_line_buffers $block]]
-        if {$offset < -10.0} {
+        if {$offset < -$::partition_clock_window} {
             if {$step eq "remove"} {
                 break
             }
             set step add
             delay_line_add $block $master
-        } elseif {$offset > 10.0 && $stages > 0} {
+        } elseif {$offset > $::partition_clock_window && $stages > 0} {
             if {$step eq "add"} {
                 break
             }
@@ -225,38 +241,26 @@ proc partition_clock_tree {block pins tree_options} {
     level_partition_clocks $block $master {estimate_parasitics -placement}
 }
 
-# worst setup slack into the partitions' inputs and out of their outputs
-proc partition_port_slacks {} {
-    set partitions [get_cells -filter "ref_name == lbr_partition" *]
-    set slacks {}
-    foreach {option direction} {-to input -from output} {
-        set pins [get_pins -of_objects $partitions -filter "direction == $direction"]
-        set path [lindex [find_timing_paths -path_delay max -corner ss $option $pins -group_path_count 1] 0]
-        lappend slacks [expr {$path eq "" ? 1e6 : [$path slack] * 1e12}]
-    }
-    return $slacks
-}
-
-# On the extracted wires the delay line is set again so that the worst paths
-# into and out of the partitions miss or meet by about as much, one stage
-# (16 ps at SS) being the step. Returns the nets whose pins changed.
-proc balance_partition_ports {block master} {
+# On the routed wires the delay line is set again, so that the top's flops
+# lie within half a stage of the partitions' flops. Returns the nets whose
+# pins changed.
+proc align_partition_clocks {block master} {
     set nets {}
     set step ""
     for {set round 0} {$round < 4} {incr round} {
-        lassign [partition_port_slacks] into outof
+        lassign [partition_clock_offset $block] offset top partitions
         set stages [llength [delay_line_buffers $block]]
-        puts [format "partition clock: %d line stages, worst slack %.1f ps into the partitions, %.1f ps out of them" \
-            $stages $into $outof]
-        if {$outof - $into > 16.0 && $stages > 0 && $step ne "add"} {
+        puts [format "partition clock: %d line stages, top flops at %.1f ps, partition flops at %.1f ps" \
+            $stages $top $partitions]
+        if {$offset < -$::partition_clock_window && $step ne "remove"} {
+            set step add
+            set previous [delay_line_output $block]
+            lappend nets $previous [delay_line_add $block $master]
+        } elseif {$offset > $::partition_clock_window && $stages > 0 && $step ne "add"} {
             set step remove
             set input [[buffer_input [lindex [delay_line_buffers $block] end]] getNet]
             delay_line_remove $block
             lappend nets $input
-        } elseif {$into - $outof > 16.0 && $step ne "remove"} {
-            set step add
-            set previous [delay_line_output $block]
-            lappend nets $previous [delay_line_add $block $master]
         } else {
             break
         }
