@@ -19,7 +19,6 @@ synth-top: $(BUILD)/nyeri_lbr/synth/synth.v
 size: $(BUILD)/size/table.txt
 
 include tools/tools.mk
-include tests/coverage.mk
 -include flow/flow.mk
 -include model/model.mk
 

@@ -48,11 +48,9 @@ check audit_rejects_bad make audit-bad
 check floorplan_check_rejects_bad make check-floorplan-bad
 check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
 
-# function at both levels
-check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants
-check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants
-check coverage make coverage
-check coverage_rejects_bad make coverage-bad
+# function at both levels, with line and branch coverage
+check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants,coverage
+check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
 
 # full-size flow, through detailed routing where a level routes
 check flow_lbr_partition make eco-part
