@@ -4,11 +4,6 @@ OPENROAD := openroad
 SIM := poppy
 EQUIV := eqcheck
 
-# Poppy accepts the coverage options but builds no counts (logs/coverage.txt),
-# so coverage is measured with Verilator.
-COVERAGE_SIM := verilator
-COVERAGE_MERGE := verilator_coverage
-
 # synthesis of level $(1) into folder $(2) from sources $(3), with words $(4) such as -G LANES=2
 # (SYNTH_SLVT=1 adds the SLVT combinational libraries)
 synth_command = $(if $(SYNTH_SLVT),SYNTH_SLVT=$(SYNTH_SLVT) )$(SYNTH) tools/synth.tcl $(1) $(2) $(KIT) $(4) $(3)
