@@ -1,29 +1,61 @@
 #!/bin/bash
 # Runs every landing check, keeps going after a failure, and ends with a
 # count of passed and failed checks.
+#
+# The checks run in two groups side by side. The layout group synthesizes
+# both levels, lays them out and runs the checks that read the layouts: it is
+# the long pole, on the flow's 4 threads. The side group runs the checks that
+# need no layout, the sign-off function checks with coverage at both levels
+# first, one level after the other at 4 jobs, and then takes the checks that
+# read one finished layout off the long pole. So the run takes 8 threads.
+# A side check that reads what the layout group builds waits for that step
+# to end, and the layout group builds every shared input (cell view, cell
+# models, netlists) itself, so no two jobs write one build folder.
+#
+# Each check's output goes to build/ci/NAME.log. Its result is printed as one
+# line, in the order of CHECKS below, once it and every check above it are
+# done, whichever group ran it.
 set -u
 cd "$(dirname "$0")/.."
 
 log=build/ci
-mkdir -p "$log"
-passed=0
-failed=0
-failures=()
+state=$log/state
+rm -rf "$state"
+mkdir -p "$state"
 
+CHECKS=(
+    # specification side
+    lock reference_model audit_rejects_bad floorplan_check_rejects_bad flow_slack_rejects_bad
+    # function at both levels, with coverage
+    function_lbr_partition function_nyeri_lbr
+    # simulations of the RTL and the synthesized netlists
+    credit_loop reset_xcheck
+    # full-size flow, through detailed routing and the ECO stage
+    synthesis flow_lbr_partition flow_nyeri_lbr
+    # checks of the layouts
+    floorplan_lbr_partition floorplan_nyeri_lbr flow_slack early_lbr_partition early_nyeri_lbr
+    cell_audit scan_flush equivalence
+)
+
+# runs a check into its log, and then leaves its result: pass or FAIL, and seconds
 check() {
     local name=$1
     shift
     local started=$SECONDS
-    echo "== $name"
+    local result=FAIL
     if "$@" > "$log/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - started)) s), last lines of $log/$name.log:"
-        tail -n 25 "$log/$name.log" | sed 's/^/   | /'
+        result=pass
     fi
+    echo "$result $((SECONDS - started))" > "$state/$name.part"
+    mv "$state/$name.part" "$state/$name"
+}
+
+# waits for a check of the layout group to end, or for that group to end
+# (its process is $layout)
+after() {
+    while [ ! -e "$state/$1" ] && kill -0 "$layout" 2>/dev/null; do
+        sleep 5
+    done
 }
 
 signoff_only() {
@@ -41,34 +73,89 @@ expect_failure() {
     ! "$@"
 }
 
-# specification side
-check lock signoff lock
-check reference_model tests/run_ref_vectors.sh
-check audit_rejects_bad make audit-bad
-check floorplan_check_rejects_bad make check-floorplan-bad
-check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
+layout_group() {
+    # the approved cell view, the cell models of the netlist simulations and
+    # both levels' netlists, which checks of both groups read
+    check synthesis make kit build/checks/cells/cells.txt synth-part synth-top
+    check flow_lbr_partition make eco-part
+    check flow_nyeri_lbr make eco-top
+    check floorplan_nyeri_lbr make check-top
+    check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
+    check cell_audit make audit
+    check scan_flush make scan-flush
+    check equivalence make equiv
+}
 
-# function at both levels, with line and branch coverage
-check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants,coverage
-check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
+side_group() {
+    check lock signoff lock
+    check reference_model tests/run_ref_vectors.sh
+    check floorplan_check_rejects_bad make check-floorplan-bad
+    check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
+    check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants,coverage
+    check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
+    check credit_loop make credit-loop
+    after synthesis
+    check audit_rejects_bad make audit-bad
+    check reset_xcheck make reset-xcheck
+    after flow_lbr_partition
+    check floorplan_lbr_partition make check-part
+    check early_lbr_partition signoff_early lbr_partition
+    after flow_nyeri_lbr
+    check early_nyeri_lbr signoff_early nyeri_lbr
+}
 
-# full-size flow, through detailed routing where a level routes
-check flow_lbr_partition make eco-part
-check flow_nyeri_lbr make eco-top
-check floorplan_lbr_partition make check-part
-check floorplan_nyeri_lbr make check-top
-check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
-check early_lbr_partition signoff_early lbr_partition
-check early_nyeri_lbr signoff_early nyeri_lbr
-check cell_audit make audit
-check credit_loop make credit-loop
-check reset_xcheck make reset-xcheck
-check scan_flush make scan-flush
-check equivalence make equiv
+echo "ci: ${#CHECKS[@]} checks in two groups side by side; each check's log is in $log"
+started=$SECONDS
+layout_group &
+layout=$!
+side_group &
+side=$!
+
+passed=0
+failed=0
+failures=()
+for name in "${CHECKS[@]}"; do
+    while [ ! -e "$state/$name" ] && { kill -0 "$layout" || kill -0 "$side"; } 2>/dev/null; do
+        sleep 5
+    done
+    if [ -e "$state/$name" ]; then
+        read -r result seconds < "$state/$name"
+    else
+        result=FAIL
+        seconds=0
+        echo "ci: $name did not run: its group ended before it" > "$log/$name.log"
+    fi
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+        printf 'pass  %-28s %5d s\n' "$name" "$seconds"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-28s %5d s, last lines of %s:\n' "$name" "$seconds" "$log/$name.log"
+        tail -n 25 "$log/$name.log" | sed 's/^/   | /'
+    fi
+done
+wait
+
+# a check that a group ran but CHECKS does not list still counts
+for file in "$state"/*; do
+    name=${file##*/}
+    case " ${CHECKS[*]} " in *" $name "*) continue ;; esac
+    case $name in *.part) continue ;; esac
+    read -r result seconds < "$file"
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+    printf '%-4s  %-28s %5d s (not in CHECKS)\n' "$result" "$name" "$seconds"
+done
 
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
+echo "ci: wall time $((SECONDS - started)) s"
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0
