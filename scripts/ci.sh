@@ -2,19 +2,20 @@
 # Runs every landing check, keeps going after a failure, and ends with a
 # count of passed and failed checks.
 #
-# The checks run in two groups side by side. The layout group synthesizes
-# both levels, lays them out and runs the checks that read the layouts: it is
-# the long pole, on the flow's 4 threads. The side group runs the checks that
-# need no layout, the sign-off function checks with coverage at both levels
-# first, one level after the other at 4 jobs, and then takes the checks that
-# read one finished layout off the long pole. So the run takes 8 threads.
-# A side check that reads what the layout group builds waits for that step
-# to end, and the layout group builds every shared input (cell view, cell
-# models, netlists) itself, so no two jobs write one build folder.
+# The checks run in two groups side by side, each on 4 threads, 8 in all.
+# The layout group builds what checks of both groups read (the approved cell
+# view, the cell models and both levels' netlists), runs the checks that need
+# only those, lays out the partition and then the top, and ends with the
+# partition's function check. The side group runs the checks that need no
+# layout and the top's function check, the longest, and then every check of
+# the finished layouts, which it waits for. So no two jobs write one build
+# folder, and the groups take about as long as each other. Each function
+# check runs the sign-off command's lock, design, bench, mutant and coverage
+# checks of its level.
 #
 # Each check's output goes to build/ci/NAME.log. Its result is printed as one
 # line, in the order of CHECKS below, once it and every check above it are
-# done, whichever group ran it.
+# done, whichever group ran it. A check whose group ended before it fails.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,8 +27,6 @@ mkdir -p "$state"
 CHECKS=(
     # specification side
     lock reference_model audit_rejects_bad floorplan_check_rejects_bad flow_slack_rejects_bad
-    # function at both levels, with coverage
-    function_lbr_partition function_nyeri_lbr
     # simulations of the RTL and the synthesized netlists
     credit_loop reset_xcheck
     # full-size flow, through detailed routing and the ECO stage
@@ -35,6 +34,8 @@ CHECKS=(
     # checks of the layouts
     floorplan_lbr_partition floorplan_nyeri_lbr flow_slack early_lbr_partition early_nyeri_lbr
     cell_audit scan_flush equivalence
+    # function at both levels, with coverage
+    function_lbr_partition function_nyeri_lbr
 )
 
 # runs a check into its log, and then leaves its result: pass or FAIL, and seconds
@@ -50,8 +51,8 @@ check() {
     mv "$state/$name.part" "$state/$name"
 }
 
-# waits for a check of the layout group to end, or for that group to end
-# (its process is $layout)
+# waits for a check of the layout group, whose process is $layout, to end,
+# or for that group to end
 after() {
     while [ ! -e "$state/$1" ] && kill -0 "$layout" 2>/dev/null; do
         sleep 5
@@ -74,16 +75,12 @@ expect_failure() {
 }
 
 layout_group() {
-    # the approved cell view, the cell models of the netlist simulations and
-    # both levels' netlists, which checks of both groups read
     check synthesis make kit build/checks/cells/cells.txt synth-part synth-top
+    check audit_rejects_bad make audit-bad
+    check reset_xcheck make reset-xcheck
     check flow_lbr_partition make eco-part
     check flow_nyeri_lbr make eco-top
-    check floorplan_nyeri_lbr make check-top
-    check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
-    check cell_audit make audit
-    check scan_flush make scan-flush
-    check equivalence make equiv
+    check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants,coverage
 }
 
 side_group() {
@@ -91,17 +88,17 @@ side_group() {
     check reference_model tests/run_ref_vectors.sh
     check floorplan_check_rejects_bad make check-floorplan-bad
     check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
-    check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants,coverage
-    check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
     check credit_loop make credit-loop
-    after synthesis
-    check audit_rejects_bad make audit-bad
-    check reset_xcheck make reset-xcheck
-    after flow_lbr_partition
-    check floorplan_lbr_partition make check-part
-    check early_lbr_partition signoff_early lbr_partition
+    check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
     after flow_nyeri_lbr
+    check floorplan_lbr_partition make check-part
+    check floorplan_nyeri_lbr make check-top
+    check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
+    check early_lbr_partition signoff_early lbr_partition
     check early_nyeri_lbr signoff_early nyeri_lbr
+    check cell_audit make audit
+    check scan_flush make scan-flush
+    check equivalence make equiv
 }
 
 echo "ci: ${#CHECKS[@]} checks in two groups side by side; each check's log is in $log"
