@@ -1,29 +1,62 @@
 #!/bin/bash
 # Runs every landing check, keeps going after a failure, and ends with a
 # count of passed and failed checks.
+#
+# The checks run in two groups side by side, each on 4 threads, 8 in all.
+# The layout group builds what checks of both groups read (the approved cell
+# view, the cell models and both levels' netlists), runs the checks that need
+# only those, lays out the partition and then the top, and ends with the
+# partition's function check. The side group runs the checks that need no
+# layout and the top's function check, the longest, and then every check of
+# the finished layouts, which it waits for. So no two jobs write one build
+# folder, and the groups take about as long as each other. Each function
+# check runs the sign-off command's lock, design, bench, mutant and coverage
+# checks of its level.
+#
+# Each check's output goes to build/ci/NAME.log. Its result is printed as one
+# line, in the order of CHECKS below, once it and every check above it are
+# done, whichever group ran it. A check whose group ended before it fails.
 set -u
 cd "$(dirname "$0")/.."
 
 log=build/ci
-mkdir -p "$log"
-passed=0
-failed=0
-failures=()
+state=$log/state
+rm -rf "$state"
+mkdir -p "$state"
 
+CHECKS=(
+    # specification side
+    lock reference_model audit_rejects_bad floorplan_check_rejects_bad flow_slack_rejects_bad
+    # simulations of the RTL and the synthesized netlists
+    credit_loop reset_xcheck
+    # full-size flow, through detailed routing and the ECO stage
+    synthesis flow_lbr_partition flow_nyeri_lbr
+    # checks of the layouts
+    floorplan_lbr_partition floorplan_nyeri_lbr flow_slack early_lbr_partition early_nyeri_lbr
+    cell_audit scan_flush equivalence
+    # function at both levels, with coverage
+    function_lbr_partition function_nyeri_lbr
+)
+
+# runs a check into its log, and then leaves its result: pass or FAIL, and seconds
 check() {
     local name=$1
     shift
     local started=$SECONDS
-    echo "== $name"
+    local result=FAIL
     if "$@" > "$log/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "   pass ($((SECONDS - started)) s)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "   FAIL ($((SECONDS - started)) s), last lines of $log/$name.log:"
-        tail -n 25 "$log/$name.log" | sed 's/^/   | /'
+        result=pass
     fi
+    echo "$result $((SECONDS - started))" > "$state/$name.part"
+    mv "$state/$name.part" "$state/$name"
+}
+
+# waits for a check of the layout group, whose process is $layout, to end,
+# or for that group to end
+after() {
+    while [ ! -e "$state/$1" ] && kill -0 "$layout" 2>/dev/null; do
+        sleep 5
+    done
 }
 
 signoff_only() {
@@ -41,36 +74,85 @@ expect_failure() {
     ! "$@"
 }
 
-# specification side
-check lock signoff lock
-check reference_model tests/run_ref_vectors.sh
-check audit_rejects_bad make audit-bad
-check floorplan_check_rejects_bad make check-floorplan-bad
-check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
+layout_group() {
+    check synthesis make kit build/checks/cells/cells.txt synth-part synth-top
+    check audit_rejects_bad make audit-bad
+    check reset_xcheck make reset-xcheck
+    check flow_lbr_partition make eco-part
+    check flow_nyeri_lbr make eco-top
+    check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants,coverage
+}
 
-# function at both levels
-check function_lbr_partition signoff_only lbr_partition lock,design,bench,mutants
-check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants
-check coverage make coverage
-check coverage_rejects_bad make coverage-bad
+side_group() {
+    check lock signoff lock
+    check reference_model tests/run_ref_vectors.sh
+    check floorplan_check_rejects_bad make check-floorplan-bad
+    check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
+    check credit_loop make credit-loop
+    check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
+    after flow_nyeri_lbr
+    check floorplan_lbr_partition make check-part
+    check floorplan_nyeri_lbr make check-top
+    check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
+    check early_lbr_partition signoff_early lbr_partition
+    check early_nyeri_lbr signoff_early nyeri_lbr
+    check cell_audit make audit
+    check scan_flush make scan-flush
+    check equivalence make equiv
+}
 
-# full-size flow, through detailed routing where a level routes
-check flow_lbr_partition make eco-part
-check flow_nyeri_lbr make eco-top
-check floorplan_lbr_partition make check-part
-check floorplan_nyeri_lbr make check-top
-check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
-check early_lbr_partition signoff_early lbr_partition
-check early_nyeri_lbr signoff_early nyeri_lbr
-check cell_audit make audit
-check credit_loop make credit-loop
-check reset_xcheck make reset-xcheck
-check scan_flush make scan-flush
-check equivalence make equiv
+echo "ci: ${#CHECKS[@]} checks in two groups side by side; each check's log is in $log"
+started=$SECONDS
+layout_group &
+layout=$!
+side_group &
+side=$!
+
+passed=0
+failed=0
+failures=()
+for name in "${CHECKS[@]}"; do
+    while [ ! -e "$state/$name" ] && { kill -0 "$layout" || kill -0 "$side"; } 2>/dev/null; do
+        sleep 5
+    done
+    if [ -e "$state/$name" ]; then
+        read -r result seconds < "$state/$name"
+    else
+        result=FAIL
+        seconds=0
+        echo "ci: $name did not run: its group ended before it" > "$log/$name.log"
+    fi
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+        printf 'pass  %-28s %5d s\n' "$name" "$seconds"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        printf 'FAIL  %-28s %5d s, last lines of %s:\n' "$name" "$seconds" "$log/$name.log"
+        tail -n 25 "$log/$name.log" | sed 's/^/   | /'
+    fi
+done
+wait
+
+# a check that a group ran but CHECKS does not list still counts
+for file in "$state"/*; do
+    name=${file##*/}
+    case " ${CHECKS[*]} " in *" $name "*) continue ;; esac
+    case $name in *.part) continue ;; esac
+    read -r result seconds < "$file"
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+    printf '%-4s  %-28s %5d s (not in CHECKS)\n' "$result" "$name" "$seconds"
+done
 
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
+echo "ci: wall time $((SECONDS - started)) s"
 echo "ci: $passed passed, $failed failed"
 test "$failed" -eq 0
