@@ -1,21 +1,8 @@
 #!/bin/bash
-# Runs every landing check, keeps going after a failure, and ends with a
-# count of passed and failed checks.
-#
-# The checks run in two groups side by side, each on 4 threads, 8 in all.
-# The layout group builds what checks of both groups read (the approved cell
-# view, the cell models and both levels' netlists), runs the checks that need
-# only those, lays out the partition and then the top, and ends with the
-# partition's function check. The side group runs the checks that need no
-# layout and the top's function check, the longest, and then every check of
-# the finished layouts, which it waits for. So no two jobs write one build
-# folder, and the groups take about as long as each other. Each function
-# check runs the sign-off command's lock, design, bench, mutant and coverage
-# checks of its level.
-#
-# Each check's output goes to build/ci/NAME.log. Its result is printed as one
-# line, in the order of CHECKS below, once it and every check above it are
-# done, whichever group ran it. A check whose group ended before it fails.
+# The checks run in two groups side by side, on 4 threads each. The layout
+# group builds every input that both groups read before the side group reads
+# it, so that no two jobs write one build folder. Results print in the order
+# of CHECKS, and a check whose group ended before it fails.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -27,6 +14,7 @@ mkdir -p "$state"
 CHECKS=(
     # specification side
     lock reference_model audit_rejects_bad floorplan_check_rejects_bad flow_slack_rejects_bad
+    cell_breakdown_rejects_bad
     # simulations of the RTL and the synthesized netlists
     credit_loop reset_xcheck
     # full-size flow, through detailed routing and the ECO stage
@@ -88,6 +76,7 @@ side_group() {
     check reference_model tests/run_ref_vectors.sh
     check floorplan_check_rejects_bad make check-floorplan-bad
     check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
+    check cell_breakdown_rejects_bad make cell-breakdown-bad
     check credit_loop make credit-loop
     check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
     after flow_nyeri_lbr
