@@ -627,6 +627,101 @@ if {[worst_slack -max] < 0} {
     report_slack_by_clock "eco thresholds"
 }
 
+# setup kept for sign-off
+# Sign-off's extraction, and its own pick of the register that the port
+# budgets count from, read up to 7 ps less setup than this stage on the
+# partition's port paths once its clock tree was balanced here. Cells on the
+# worst path within the level's margin move to a faster threshold voltage,
+# one at a time, where hold through them keeps the hold margin at both
+# corners. Hold buffers whose paths the balanced tree left with hold to spare
+# are thus sped up in place. Registers and the clock tree keep theirs.
+proc hold_state {} {
+    set worst ""
+    foreach corner $::corners {
+        foreach end [find_timing_paths -path_delay min -corner $corner -group_path_count 1] {
+            if {$worst eq "" || [$end slack] < $worst} {
+                set worst [$end slack]
+            }
+        }
+    }
+    return [list [llength [hold_misses]] $worst]
+}
+
+proc raise_setup_margin {margin} {
+    set block [ord::get_db_block]
+    set refused [dict create]
+    set swaps 0
+    lassign [hold_state] misses worst_hold
+    while {1} {
+        set ends [find_timing_paths -path_delay max -corner ss -slack_max $margin -group_path_count 1]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set end [lindex $ends 0]
+        set end_pin [get_full_name [$end pin]]
+        set moved 0
+        foreach pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [dict exists $refused [get_full_name $cell]]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [on_clock_net $inst]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> stem vt]} {
+                continue
+            }
+            set faster $stem[expr {$vt eq "R" ? "L" : "SL"}]
+            if {[lsearch -exact $::approved $faster] < 0} {
+                dict set refused [$inst getName] 1
+                continue
+            }
+            replace_cell [$inst getName] $faster
+            set after [lindex [find_timing_paths -path_delay max -corner ss -to [get_pins $end_pin]] 0]
+            set held 1
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            foreach corner $::corners {
+                foreach path [find_timing_paths -path_delay min -corner $corner -through $outputs -group_path_count 1] {
+                    if {[$path slack] * 1e12 < $::hold_margin} {
+                        set held 0
+                    }
+                }
+            }
+            lassign [hold_state] now_misses now_hold
+            if {!$held || $now_misses > $misses || $now_hold < min(0.0, $worst_hold) || [$after slack] <= [$end slack]} {
+                replace_cell [$inst getName] $master
+                dict set refused [$inst getName] 1
+                continue
+            }
+            incr swaps
+            set moved 1
+            break
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    puts [format "eco: %d cells moved to a faster threshold voltage for %.0f ps of setup, worst setup now %.1f ps" \
+        $swaps $margin [expr {[worst_slack -max] * 1.0}]]
+}
+
+proc on_clock_net {inst} {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+if {[info exists signoff_setup_margin]} {
+    raise_setup_margin $signoff_setup_margin
+    report_slack_by_clock "setup kept for sign-off"
+}
+
 write_db $::env(FLOW_OUTPUT)/eco.odb
 write_def $::env(FLOW_OUTPUT)/eco.def
 

@@ -56,3 +56,6 @@ set route_setup_margin 5
 # least the guard inside the spread.
 set clock_spread_target 25
 set clock_spread_guard 6
+# setup slack (ps) kept at the end of the stage for sign-off, whose
+# extraction and budget register read up to 7 ps less on the port paths
+set signoff_setup_margin 10
