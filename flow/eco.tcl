@@ -142,8 +142,9 @@ proc size_slow_drivers {limit} {
 # corner. Hold buffers on setup paths under the level's trim margin are
 # taken out while the fast corner's hold slack through them stays above the
 # hold margin, counting 8 ps for each. A buffer that a port's net joins is
-# the port's own buffer, which sign-off's electrical check wants, and stays.
-# Returns the names of the cells that they drove.
+# the port's own buffer, which sign-off's electrical check wants, so it
+# stays, sized down to the smallest buffer where its hold padding is not
+# needed. Returns the names of the cells that the removed buffers drove.
 proc on_port_net {inst} {
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
@@ -156,6 +157,35 @@ proc on_port_net {inst} {
 if {![info exists trim_setup_margin]} {
     set trim_setup_margin 0
 }
+proc path_slack {pin delay corner} {
+    set path [lindex [find_timing_paths -through $pin -path_delay $delay -corner $corner] 0]
+    return [expr {$path eq "" ? 1.0 : [$path slack] * 1e12}]
+}
+
+proc size_port_buffer {inst margin} {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx[0-9]+f?_(ASAP7_75t_\w+)$} $master -> tail]} {
+        return 0
+    }
+    set best $master
+    set best_setup [path_slack [get_pins $name/Y] max ss]
+    foreach size {2 3 4 4f 5 6f 8 10 12f} {
+        set candidate BUFx${size}_$tail
+        if {$candidate eq $master || [lsearch -exact $::approved $candidate] < 0} {
+            continue
+        }
+        replace_cell $name $candidate
+        set setup [path_slack [get_pins $name/Y] max ss]
+        if {$setup > $best_setup + 0.5 && [path_slack [get_pins $name/Y] min ff] >= $margin} {
+            set best $candidate
+            set best_setup $setup
+        }
+    }
+    replace_cell $name $best
+    return [expr {$best ne $master}]
+}
+
 proc trim_hold_buffers {margin} {
     set loads {}
     set candidates {}
@@ -168,13 +198,14 @@ proc trim_hold_buffers {margin} {
             }
             set inst [[ord::get_db_block] findInst [get_full_name $cell]]
             if {$inst ne "NULL" && [regexp {^hold[0-9]+$} [$inst getName]] && ![$inst isDoNotTouch]
-                    && [regexp {^BUF} [[$inst getMaster] getName]] && ![on_port_net $inst]
+                    && [regexp {^BUF} [[$inst getMaster] getName]]
                     && [lsearch -exact $candidates $inst] < 0} {
                 lappend candidates $inst
             }
         }
     }
     set removed 0
+    set sized 0
     foreach inst $candidates {
         set name [$inst getName]
         set worst ""
@@ -184,6 +215,14 @@ proc trim_hold_buffers {margin} {
             }
         }
         if {$worst eq "" || $worst * 1e12 - 8.0 < $margin} {
+            continue
+        }
+        # a port's own buffer stays, at the size that gives its setup path the
+        # most slack while hold through it keeps the margin
+        if {[on_port_net $inst]} {
+            if {[size_port_buffer $inst $margin]} {
+                incr sized
+            }
             continue
         }
         foreach pin [[output_net $inst] getITerms] {
@@ -197,7 +236,7 @@ proc trim_hold_buffers {margin} {
             incr removed
         }
     }
-    puts "eco: [llength $candidates] hold buffers on setup paths under $::trim_setup_margin ps, $removed taken out"
+    puts "eco: [llength $candidates] hold buffers on setup paths under $::trim_setup_margin ps, $removed taken out, $sized on port nets sized down"
     return $loads
 }
 

@@ -265,5 +265,23 @@ proc align_partition_clocks {block master} {
             break
         }
     }
+
+    # The line's stages then move to a faster or slower threshold voltage,
+    # about 4 ps each at SS, until the flops lie within a quarter of a stage.
+    # The swaps keep the cells' footprints, so no wire changes.
+    foreach buffer [delay_line_buffers $block] {
+        lassign [partition_clock_offset $block] offset top partitions
+        if {abs($offset) <= $::partition_clock_window / 2.0} {
+            break
+        }
+        set master [[$buffer getMaster] getName]
+        regsub {_L$} $master [expr {$offset > 0 ? "_SL" : "_R"}] swapped
+        if {$swapped ne $master} {
+            replace_cell [$buffer getName] $swapped
+        }
+    }
+    lassign [partition_clock_offset $block] offset top partitions
+    puts [format "partition clock: %d line stages, top flops at %.1f ps, partition flops at %.1f ps" \
+        [llength [delay_line_buffers $block]] $top $partitions]
     return $nets
 }
