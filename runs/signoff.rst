@@ -2,7 +2,9 @@ Sign-off runs
 =============
 
 Whole runs of the sign-off command, one level at a time, with ``-j 4``
-unless the run names ``-j 8``. The
+unless the run names ``-j 8``. The runs of record are those of the release
+build, P22 and T29 (the run record *Release build*); the runs below, on P19
+and T26, came before the partition's clock spread was mended. The
 figures of each run also stand in ``runs/signoff.csv``, which the command
 writes with ``--record``.
 

@@ -298,26 +298,9 @@ The partition's clock spread
 The clock report's 50.1 ps in the partition at SS (305.9 to 356.1 ps over
 19,212 registers) comes from a tail: 803 registers lie above 340 ps, 637 of
 them the store banks' address and write-data registers of ``g_bank[0]`` and
-``g_bank[1]``. Traced on the routed partition, a bank's write-data register
-sees seven tree buffers, its clock gate and two more buffers below the gate;
-its ungated address registers sit under nine tree buffers, their branch
-running from the root 95 um east and back. The earliest registers, of an
-index-queue slot, see eight tree buffers and their slot's gate, which drives
-them directly.
-
-The same report on P19's clock-tree database, with the flow's estimated
-wires in place of the extraction (a run by hand of the report's script with
-the wires estimated), reads 22.2 ps (326.6 to 348.8 ps). From there to the
-routed, extracted partition most registers arrive about 21 ps earlier: the
-output buffer, store entries, vertex pipeline and index queues 20 to 22 ps,
-the configuration words 16 ps. The registers by the store SRAMs in the
-western half arrive only 7 to 9 ps earlier (store banks 7.9 ps, read
-selector slots 6.7 ps, landing slots 8.9 ps), and ``u_part_regs``'s request
-registers 1.1 ps later. The spread is thus made at routing, around the
-SRAMs, where the estimate of the clock wires at M5's resistance does not
-hold; which wires differ was not traced. The port registers lie within 34.6
-ps and pass, and sign-off's clock and port-skew checks pass. A clock ECO on
-the routed partition, or clock routing kept off the SRAM channels, would
-need the partition's whole sign-off again; neither was tried, and the item
-stays open. A first trial of the tree builder's level balancing was stopped
-before its tree stood, since the tree is balanced before routing.
+``g_bank[1]``. The same report on P19's clock-tree database, with the
+flow's estimated wires in place of the extraction, reads 22.2 ps (326.6 to
+348.8 ps), so the spread is made at routing, around the SRAMs. A first
+trial of the tree builder's level balancing was stopped before its tree
+stood, since the tree is balanced before routing. The wires were traced and
+the spread mended in P21 (the run record *Partition clock spread*).

@@ -57,6 +57,12 @@ T23  top        ECO             +1.0      0                  +4.6       1       
 T24  top        ECO             +1.0      0                  +4.6       1         0        130,041     signoff_closure
 T25  top        ECO             +1.4      0                  +4.6       1         0        130,039     signoff_closure
 T26  top        ECO             +1.2      0                  +4.6       1         0        130,040     signoff_closure
+P20  partition  ECO, stopped    -49.6     -147.8 (6)         +1.8       6         43       20,113      partition_clock_spread
+P21  partition  ECO             +1.6      0                  +5.4       6         0        20,113      partition_clock_spread
+P22  partition  ECO             +10.2     0                  +5.4       6         0        20,113      partition_clock_spread
+T27  top        ECO             +5.5      0                  +5.2       3         0        130,266     partition_clock_spread
+T28  top        ECO             -2.4      -4.0 (2)           +3.1       1         0        not kept    partition_clock_spread
+T29  top        ECO             +2.7      0                  +2.4       1         0        130,055     partition_clock_spread
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -85,5 +91,16 @@ nets. T25 is the top rebuilt at commit 232eb53, whose ECO stage took hold
 buffers off setup paths within 15 ps at the top (the partition rebuilt bit
 for bit as P19); the change was taken back in commit 1446077, which rebuilds
 T24. T26 is the top rebuilt at commit a5a8726, whose ECO stage trims hold
-buffers within 15 ps again but keeps those on a port's net. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
+buffers within 15 ps again but keeps those on a port's net. P20 and P21
+start from P19's routed database and balance the clock tree by threshold
+swaps in the ECO stage, P20 before its repair rounds (its row is its first
+round, and DRC the markers after its second round's third call) and P21
+after them. Three release builds followed, each from an empty build folder
+by ``make signoff``. At commit e54921e the partition repeated P21, whose
+setup its sign-off run read 4.4 ps short, and T27 is the top on its views,
+whose delay line is set to the partitions' mean register clock arrival. At
+commit 11a8c6a the partition P22 adds the ECO stage's last pass for 10 ps of
+setup, and the top T28 was stopped short of setup on two scan inputs. At
+commit a86b986 the partition repeats P22 bit for bit, and the top T29 sets
+its delay line finer and sizes the scan inputs' own buffers. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
 +63.6 ps.

@@ -17,25 +17,24 @@ four copies of the hardened partition `lbr_partition`, each with four SRAMs.
 
 ![Routed top level](doc/images/nyeri_lbr_final.png)
 
-The routed top above is run T26 (commit a5a8726), whose ECO stage takes the
-hold buffers that flat timing showed to be surplus off the scan inputs. The routed partition (run P19, signed
-off), with its store SRAMs along the south edge of its western half:
+The routed top above is run T29 and the partition below run P22, both from
+the release build of commit a86b986 (the run record *Release build*). The
+partition holds its store SRAMs along the south edge of its western half:
 
 ![Routed partition](doc/images/lbr_partition_final.png)
 
 ## Status
 
-The partition `lbr_partition` is signed off: its whole sign-off run on P19
-with the current testbench ends in SIGNOFF PASS. The top level's whole run on T26 ends in SIGNOFF OPEN:
-every check passes but the static IR drop, whose pending row names the
-sign-off analysis's model of a hardened block as the cause, and the
-project's own drop check stands in for it (the run record *Sign-off runs*).
-The figures below come from commit a5a8726, which rebuilds the partition P19
-bit for bit and builds the top T26: the partition's whole sign-off run with
-`--record` at commit 232eb53 (same partition, current testbench), the top's
-whole run with `--record` at commit a5a8726 (T26 on the views of P19), the
-project's own checks on T26, and the runs named in the run records *Layout
-runs* and *Sign-off runs*.
+The figures below come from the release build of commit a86b986: one `make
+signoff` from a clean clone with an empty build folder, which built both
+levels to GDS, ran the sign-off command whole on each with `--record`, and
+ran every project check (the run record *Release build*, 5,359 s). The
+partition `lbr_partition` (P22) ends in SIGNOFF PASS with 28 checks passed,
+its die-area goal among them. The top `nyeri_lbr` (T29) ends in SIGNOFF
+OPEN: 28 checks pass and only the static IR drop is open, under a pending
+row whose reason starts with 'tool:'. The project's own drop check stands
+in for it. A CI trial of the same commit from a clean clone passed 21 of 21
+checks in 1,506 s. Later commits change only documents.
 
 Closed:
 - The RTL of both levels at full size (LANES = 2, by the sizing rule in the
@@ -45,73 +44,88 @@ Closed:
 - Verification: the protocol models, the bit-exact reference model with its
   vectors, the testbench (twelve runs, which also pass on seeds 1 to 30 of
   `layers` and `config` since three faults of the bench were mended, see
-  the run record *Testbench seeds*), 100% of lines and branches in CI
-  (`make coverage`), the mutant bars at both levels, the scan flush,
-  four-state reset and credit-loop checks, equivalence of each level's
-  netlists with its RTL, the approved-cell audit.
-- The partition from floorplan to GDS (run P19), with its own `scan_en`
-  buffer tree: setup +4.8 ps at SS and hold +5.4 ps at FF on the flow's
-  extraction, no router marker, no slew over its limit. Its whole sign-off
-  run passes all 27 checks that apply, with setup +7.6 ps and hold +7.1 ps.
-- The top from floorplan to GDS (run T26) on views of the routed partition,
-  with its own clock plan for the partitions (the run record *Top closure*),
-  every port buffered: core setup +1.2 ps and hold +4.6 ps, fabric +92.7 ps
-  and +13.2 ps, no router marker (the run record *Closing the sign-off
-  misses*). Its whole sign-off run passes 28 checks, among them setup (+6.9
-  ps) and hold (+4.5 ps) at every corner in both modes, electrical, clocks,
-  crossings, constraints, routing, DRC, LVS, levels, mutants and goals.
-- Flat timing across the levels (T26 with P19, `make flat-timing`) meets
-  setup and hold at SS and FF in both modes, with 0.9 ps of setup at SS and
-  0.8 ps of hold at FF to spare. On T24 it had missed setup by 6.2 ps at five
-  `scan_in` ends, where the partition's timing model reads 11 ps better than
-  flat timing; T26's ECO stage takes surplus hold buffers off such paths
-  and keeps each port's own buffer (the run record *Closing the sign-off
-  misses*, section Port buffers kept).
+  the run record *Testbench seeds*), 100% of lines and branches at the top
+  and 100% and 99.5% in the partition by the sign-off coverage check, which
+  CI runs at both levels, the mutant bars at both levels, the scan flush
+  through every chain, four-state reset and credit-loop checks, equivalence
+  of each level's netlists with its RTL, the approved-cell audit.
+- The partition from floorplan to GDS (P22): setup +10.2 ps at SS and hold
+  +5.4 ps at FF on the flow's extraction, no router marker, no slew over its
+  limit. Its clock tree is balanced again on the routed wires by threshold
+  swaps of 19 tree cells, which take its spread at SS from 50.1 ps to 25.5
+  ps (the run record *Partition clock spread*). Sign-off: setup +5.5 ps,
+  hold +4.9 ps, clock skew 27.5 ps, port skew 16.3 ps.
+- The top from floorplan to GDS (T29) on views of the routed partition,
+  every port buffered, its delay line set to the partitions' mean register
+  clock arrival on the routed wires: core setup +2.7 ps and hold +2.4 ps,
+  fabric +70.0 ps and +13.4 ps, no router marker. Sign-off passes 28
+  checks, among them setup (+6.3 ps) and hold (+1.3 ps) at every corner in
+  both modes, electrical, clocks, crossings, constraints, routing, DRC,
+  LVS, levels, mutants and goals.
+- Flat timing across the levels (`make flat-timing`) meets setup and hold
+  at SS and FF in both modes: +7.1 ps of setup at SS, +3.3 ps of hold at FF
+  and +14.8 ps at SS.
+- The project's clock report: partition spread 25.5, 23.8 and 24.2 ps at
+  SS, TT and FF, top 20.4 ps (core) and 13.9 ps (fabric) at SS, all within
+  5% of the period, port registers within 12.5 ps of the mean.
+- The top grid's static drop with each partition's current spread along its
+  supply straps (`make ir-spread`): 1.30% on VDD and 0.98% on VSS against
+  the top's 2%. With the partition's own 0.26%, the rail from the bumps to
+  the partition's cells drops 1.56% against the 3% of both levels' shares.
+- The placed cells of each level by kind (`make cell-breakdown`, the run
+  record *Placed cells of the top*): T29 places 31,634 cells against 16,605
+  synthesized, 7,766 of them hold buffers and 2,796 port buffers.
 - The four mutants that survive the top's mutant check (96.7%, over its bar)
   are equivalent at the ports, by reasoning that simulation with each one
   planted by hand supports, though no formal proof was run (the run record
   *Sign-off runs*).
-- The top grid's static drop with each partition's current spread along its
-  supply straps (`make ir-spread`): 1.30% on VDD and 0.98% on VSS against
-  the top's 2% (T24 and T26).
 
-Open (each listed in `signoff/pending` where a check measures it):
-- The top's IR drop in sign-off, 7.7% on VDD and 6.0% on VSS against 2%. The
-  sign-off analysis draws each partition's whole current at the middle of
-  each of its M6 supply straps, and half of the drop lies in the few microns
-  of M6 around those points. The same solver with the current spread along
-  the straps reads 0.73% and 0.81%. The item stays open with a reason that
-  starts with 'tool:', and `make ir-spread` stands in for it (the run record
-  *Closing the sign-off misses*, section Static drop at the top). The IR
-  check was run again alone (`--only ir`, command version 1.6d) this
-  session and read the same figures.
-- The partition's whole clock tree spreads 50.1 ps at SS, over the project's
-  own limit of 35.7 ps (5% of the period); its port registers lie within
-  34.6 ps and pass, and sign-off's clock checks pass. The tree spreads 22.2
-  ps on the estimated wires of its own stage; the rest comes at routing, by
-  the store SRAMs, whose registers end 13 ps later than the others relative
-  to the estimate (the run record *Closing the sign-off misses*, section The
-  partition's clock spread). The top's trees pass (21.3 ps core, 12.7 ps
-  fabric at SS, T26).
+Open (listed in `signoff/pending`):
+- The top's IR drop in sign-off, 7.73% on VDD and 5.97% on VSS against 2%
+  on T29, the same as on T24 to T26. The sign-off analysis draws each
+  partition's whole current at the middle of each of its M6 supply straps.
+  On T29 the worst nodes lie at the straps' middle, and each of the 68 VDD
+  and 68 VSS partition straps carries its largest M6 current within 5 um of
+  its middle in the run's current files. The same solver with the current
+  spread along the straps read 0.73% and 0.81% on T24. The item stays open
+  with a reason that starts with 'tool:', and `make ir-spread` stands in for
+  it (the run record *Closing the sign-off misses*, section Static drop at
+  the top).
+
+Weaknesses found along the way:
+- Thin hold at the top in sign-off (+1.3 ps at FF), against +4.5 ps on T26.
+- The top's clock tree stage estimates the partitions' pin arrival about 23
+  ps later than it is routed, so it sets the delay line a stage long and
+  the ECO stage takes it back. The hold repair of the stages between then
+  works against the wrong clock, and the first release build's top (T27)
+  placed 2,500 more hold buffers than T26.
+- Each timing session picks anew the register that the port budgets count
+  from, and the picks of the flow, flat timing and sign-off differ by up to
+  6 ps on some port paths. The ECO stage keeps 10 ps of setup in the
+  partition and mends hold at SS within the margin to cover this.
 
 ## Targets and results
 
+Results of the release build of commit a86b986 (P22 and T29) unless the
+source names another run.
+
 | target | limit | result | source |
 |---|---|---|---|
-| core clock at SS, partition | 714 ps, setup and hold met | +7.6 ps setup, +7.1 ps hold (sign-off); +4.8 and +5.4 ps in the flow | partition sign-off run, run P19 |
-| core clock at SS, top | 714 ps | +6.9 ps setup, +4.5 ps hold (sign-off); +1.2 and +4.6 ps in the flow | top sign-off run, run T26 |
-| fabric clock, top | 1,111 ps | +92.7 ps setup, +13.2 ps hold (flow, extracted) | run T26 |
-| flat timing across the levels | met at SS and FF, both modes | met: +0.9 ps setup at SS (functional mode), +0.8 ps hold at FF | `make flat-timing` on T26 |
+| core clock at SS, partition | 714 ps, setup and hold met | +5.5 ps setup, +4.9 ps hold (sign-off); +10.2 and +5.4 ps in the flow | partition sign-off run, P22 |
+| core clock at SS, top | 714 ps | +6.3 ps setup, +1.3 ps hold (sign-off); +2.7 and +2.4 ps in the flow | top sign-off run, T29 |
+| fabric clock, top | 1,111 ps | +70.0 ps setup, +13.4 ps hold (flow, extracted) | T29 |
+| flat timing across the levels | met at SS and FF, both modes | met: +7.1 ps setup at SS, +3.3 ps hold at FF | `make flat-timing` |
 | sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | bench `workload` |
 | credit round trip | 6 core cycles at most | 5 cycles on every link | `make credit-loop` |
-| partition cells | 144,000 at most (estimate 72,000) | 68,263 synthesized | partition sign-off run |
-| top cells | 56,000 at most (estimate 28,000) | 16,605 synthesized | top sign-off run |
-| unapproved cells, SLVT share | none, 25% at most | none; 6.3% in the routed partition, 14.2% in the routed top | `make audit` on P19 and T26 |
-| line and branch coverage | 90% each | 100% and 100% (sign-off's count in the partition: 100% and 99.5%) | `make coverage` |
-| static IR drop | 1% partition, 2% top | 0.26% in the partition (sign-off); top 1.30% (VDD) and 0.98% (VSS) with each partition's current spread along its straps, 7.7% and 6.0% in sign-off, which draws it at the straps' middles | sign-off runs, `make ir-spread` on T26 |
-| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | top 21.3 ps core and 12.7 ps fabric, partition 50.1 ps at SS | `make clock-report` on T26, open |
-| die area at RTL freeze | outline from 63% utilization | partition 29,753 um2, top 163,151 um2 | the specification, section RTL freeze and outlines |
-| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P19); top: OPEN on T26 (IR, with a 'tool:' reason) | the run record *Sign-off runs* |
+| partition cells | 144,000 at most (estimate 72,000) | 68,263 synthesized, 84,957 placed | partition sign-off run |
+| top cells | 56,000 at most (estimate 28,000) | 16,605 synthesized, 31,634 placed | top sign-off run, `make cell-breakdown` |
+| unapproved cells, SLVT share | none, 25% at most | none; 6.33% in the routed partition, 11.17% in the routed top | `make audit` |
+| line and branch coverage | 90% each | 100% and 100% at the top; 100% and 99.5% in the partition (its reset synchronizer's test-mode arm is not taken) | sign-off coverage check at both levels, in `make ci` |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.26% in the partition (sign-off); top 1.30% (VDD) and 0.98% (VSS) with each partition's current spread along its straps, 1.56% from bump to cell; 7.73% and 5.97% in sign-off, which draws it at the straps' middles (open) | sign-off runs, `make ir-spread` |
+| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 25.5 ps at SS (50.1 ps on P19); top 20.4 ps core and 13.9 ps fabric | `make clock-report` |
+| die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | partition 29,753 um2, top 163,151 um2 | sign-off goals |
+| whole sign-off | SIGNOFF PASS at every level | partition: PASS (P22); top: OPEN on T29 (IR, with a 'tool:' reason) | the run record *Release build* |
+| CI wall time | 30 minutes | 1,506 s from a clean clone of commit a86b986 | CI trial |
 
 ## Layout of the repository
 
@@ -139,24 +153,28 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of `signoff` at both
-levels, line and branch coverage, the reference-model vectors, the bad-input
-tests of the project's own checks, synthesis and the layout flow at full size
-through detailed routing and the ECO stage at both levels, the floorplan
-check, the flow's last slack against `signoff/pending`, `signoff run --early`
-on each placed layout, the cell audit, the credit-loop, four-state reset and
+It runs the lock, design, bench, mutant and coverage checks of `signoff` at
+both levels, the reference-model vectors, the bad-input tests of the
+project's own checks, synthesis and the layout flow at full size through
+detailed routing and the ECO stage at both levels, the floorplan check, the
+flow's last slack against `signoff/pending`, `signoff run --early` on each
+placed layout, the cell audit, the credit-loop, four-state reset and
 scan-flush simulations and the equivalence of the last netlist of each level
-with its RTL. It ends with a line `ci: N passed, N failed`.
+with its RTL. The checks run in two groups side by side on 8 threads, one of
+them laying out the levels, and took 1,506 s from a clean clone of commit
+a86b986. Each check's log is in `build/ci/NAME.log`, and the run ends with a
+line `ci: N passed, N failed`.
 
 Other targets: `make synth-part`, `make synth-top`, `make size` (partition at
 one, two and three lanes), `make eco-part`, `make eco-top` (the routed and
 repaired layouts), `make gds-part`, `make gds-top`, `make handoff` (GDS, LEF,
 Liberty at each corner, netlist, SPEF and constraints of each level),
-`make flat-timing`, `make clock-report`, `make ir-spread`, `make coverage`,
+`make flat-timing`, `make clock-report`, `make ir-spread`, `make cell-breakdown`,
 `make model`
 (protocol models, outside CI), `make equiv`, `make audit`, and `make
 signoff`, which builds every level and runs the sign-off command on each,
-whole, and then the project's own checks.
+whole, with `--record`, and then the project's own checks (`SIGNOFF_JOBS`
+sets the command's cores, 4 unless given; the release build used 8).
 
 Every stage reruns when the content of its inputs or its command changes,
 not their dates. `build/` is the output folder; it may be a link to a cache.
