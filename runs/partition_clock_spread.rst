@@ -1,5 +1,5 @@
-Partition clock spread (P20, P21)
-=================================
+Partition clock spread (P20 to P22)
+===================================
 
 The partition's clock tree is built and balanced on estimated wires, which
 take M5's resistance and capacitance for every clock net. On P19 it spread
@@ -71,8 +71,9 @@ port registers from the mean, SS           34.6 ps        12.5 ps
 flow setup at SS / hold at FF              +4.8 / +5.4    +1.6 / +5.4
 =========================================  =============  ==============
 
-The clock report above was run on P21 built in a work tree from the same
-scripts, whose ECO stage differs from the committed one in comments only.
+The clock report above was run on P21, built in a work tree with the ECO
+stage of commit d4460d5. The release build's partition P22 reads the same
+spreads (the run record *Release build*).
 The setup slack spent on the swaps (3.2 ps in the flow) is the price of the
 timing guard letting swaps through down to zero. The shift mode was timed
 by hand on P21's extraction and meets setup and hold at SS and FF (hold
@@ -108,7 +109,7 @@ Effect at the top
 The top lines its own flops up with the partitions' flops by the length of
 a delay line at the root of its tree, and it took the partitions' insertion
 delay from the midpoint of the timing model's earliest and latest register.
-On P19 that midpoint lay 12.9 ps after the registers' mean, on P21 about
+On P19 that midpoint lay about 13 ps after the registers' mean, on P21 about
 level with it, so a trial top built on P21's views had its flops
 18.3 ps ahead of the partitions' flops in flat timing, against 5.8 ps on
 T26. Port budgets count from a register at the mean clock arrival, which in
@@ -148,7 +149,7 @@ and hold mended at SS within the margin      +9.2 ps   +5.4 ps   +11.6 ps
 ===========================================  ========  ========  ========
 
 The trial top was built in a work tree on P21's views with the ECO stage of
-the final scripts, run by hand from its routed database. Its flow figures
+commit e54921e, run by hand from its routed database. Its flow figures
 were core setup +5.5 ps and hold +5.2 ps, fabric +81.2 ps and +12.2 ps, and
 no pin over its slew limit.
 
