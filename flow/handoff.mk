@@ -63,7 +63,7 @@ $(HANDOFF)/$(1)/inputs.stamp: STAMP_COMMAND = $(foreach corner,$(HANDOFF_CORNERS
 $(HANDOFF)/$(1)/inputs.stamp: STAMP_INPUTS = flow/handoff.tcl $(call level_inputs,$(1)) \
 	$(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
 	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
-$(call handoff_files,$(1)) &: $(HANDOFF)/$(1)/inputs.stamp
+$(call handoff_files,$(1)) $(HANDOFF)/$(1)/SHA256SUMS &: $(HANDOFF)/$(1)/inputs.stamp
 	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(1).func.sdc > $(call model_sdc,$(1))
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)) \
 		> $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log 2>&1 \
@@ -71,6 +71,7 @@ $(call handoff_files,$(1)) &: $(HANDOFF)/$(1)/inputs.stamp
 	cp $(FLOW_BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(FLOW_CONSTRAINTS)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).func.sdc
 	cp $(FLOW_CONSTRAINTS)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
+	cd $(HANDOFF)/$(1) && sha256sum $(notdir $(call handoff_files,$(1))) > SHA256SUMS
 endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_rules,$(level))))
 
@@ -127,7 +128,7 @@ final-part: $(FLOW_BUILD)/$(PART)/final/final.odb
 final-top: $(FLOW_BUILD)/$(TOP)/final/final.odb
 gds-part: $(FLOW_BUILD)/$(PART)/final/final.gds
 gds-top: $(FLOW_BUILD)/$(TOP)/final/final.gds
-handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)))
+handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)) $(HANDOFF)/$(level)/SHA256SUMS)
 
 # each session runs even after one has failed, and prints its verdict
 flat-timing: $(FLAT_INPUTS)
