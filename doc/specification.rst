@@ -25,19 +25,72 @@ plan.
 Levels and size
 ---------------
 
-=========== ================= ========================== ================= ==============================
-Level       Module            Instances                  Cells (estimate)  Macros
-=========== ================= ========================== ================= ==============================
-Top         ``nyeri_lbr``     1                          28,000            4 ``fakeram7_64x256`` (FIFO)
-Partition   ``lbr_partition`` 4 (``u_part0`` north to    72,000 each       4 ``fakeram7_64x256`` (store)
-                              ``u_part3`` south)
-=========== ================= ========================== ================= ==============================
+=========== ================= =============== ============ ============ ========= ==============================
+Level       Module            Instances       Logic cells  Placed cells Ceiling   Macros
+=========== ================= =============== ============ ============ ========= ==============================
+Top         ``nyeri_lbr``     1               16,600       31,634       56,000    4 ``fakeram7_64x256`` (FIFO)
+Partition   ``lbr_partition`` 4 (``u_part0``  67,955 each  84,957 each  144,000   4 ``fakeram7_64x256`` (store)
+                              north to
+                              ``u_part3``
+                              south)
+Design                                        288,420      371,462                20
+=========== ================= =============== ============ ============ ========= ==============================
+
+Logic cells are the synthesized cells less buffers and tie cells (16,605 and
+68,263 with them), as the sign-off runs of the release build of commit
+a86b986 count them. Placed cells are those of runs T29 and P22, without
+taps, fill cells and macros, and the design's placed figure is derived from
+them (31,634 + 4 x 84,957). The ceilings are the locked limits of the two
+sign-off configurations, twice the plan's estimates, and stay as they are.
 
 The partition is hardened once and placed four times. Its size is set by the
 parameter ``LANES`` (vertex lanes, 1 to 3, planned 3). ``LANES`` is fixed at
-the first synthesis to the value whose cell count comes nearest 72,000, and
-the partition's identification register returns it, so that the testbench
-takes the expected rate from the design itself.
+the first synthesis to the value whose cell count comes nearest the plan's
+estimate of 72,000, which gave 2 (the run record *Partition sizing by vertex
+lanes*), and the partition's identification register returns it, so that the
+testbench takes the expected rate from the design itself.
+
+Estimate and design
+~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 28,000 cells for the top and 72,000 for each partition,
+about 316,000 in all. These are the statement of work's figures for placed
+cells, and the top's is what that total leaves after four partitions. It was
+not built up from the top's units. The top holds no arithmetic. Its 16,600
+logic cells are 6,277 flops on the 448-bit geometry path, the 576-bit return
+bus and the status counters, with one or two gates for each bit (table
+below). Its layout adds 15,029 cells net, 7,766 of them hold buffers and 2,796
+port buffers, which brings the placed top of T29 to 31,634, 13% above the
+estimate. The partition's estimate was for three lanes, which synthesize to
+83,952 cells against 68,178 for two in the sizing runs, about 16,000 cells a
+lane. With two lanes the partition has 67,955 logic cells, 4,045 under the
+estimate, and P22 places 84,957, 11,248 of them hold buffers. The design's
+288,420 logic cells are 27,580 under 316,000, of which the top accounts for
+11,400 and the four partitions for 16,180.
+
+============================== ====== ========== =============================================
+Top unit                       Flops  Cells      Largest contents
+============================== ====== ========== =============================================
+``prim_fifo``                  3,210  7,528      four 448-bit prefetch entries and their head
+                                                 select, 896 SRAM input flops, the 448-bit
+                                                 write buffer
+``pass_bus``                   1,152  2,886      two 576-bit stages, a reset gate for each
+                                                 flop, an inverter at each output
+``top_status``                 359    2,218      five 32-bit saturating counters, sixteen
+                                                 8-bit layer counts, the read multiplexer
+``geo_in``                     899    1,819      448-bit main and skid registers and their
+                                                 multiplexer
+``bcast``                      468    1,496      432-bit body register, inverters driving the
+                                                 four links, credit counters
+``ahb_slave``, ``cfg_bridge``  182    641        request and acknowledge handshake, held data
+============================== ====== ========== =============================================
+
+The flops are those of the synthesis report of the release build. Its netlist
+is flat, so a cell is counted with the unit whose flops or outputs it drives,
+by a trace of that netlist made once outside the flow, and a cell that feeds
+several units is shared evenly among them. The remaining 17 of the 16,605
+cells are the reset synchronizers, the partition reset flop, two gates at
+the ports, four buffers and a tie cell.
 
 The shared wrappers in ``rtl/common`` (``lbr_clock_gate``, ``lbr_sync``,
 ``lbr_reset_sync``, ``lbr_sram_64x256``) are the only way to instantiate a
