@@ -1,9 +1,10 @@
 Nyeri-LBR design review
 =======================
 
-The architecture was reviewed by engineers who had no part in it, working
-concrete cases through it. The first round's findings are DR-1 to DR-11. The
-second round, made while the architecture was corrected, added R2-1 to R2-5.
+The plan was worked through concrete cases, independently of its writing,
+and each fault below is shown by its failing case. The first pass found DR-1
+to DR-11. A second pass, made while the plan was corrected, added R2-1 to
+R2-5.
 Every fix except DR-10's is part of the specification. The last column names
 the testbench run (by its plusarg), the protocol model or the implementation
 run that covers the case, and says planned where that has not run yet.
