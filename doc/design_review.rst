@@ -4,10 +4,17 @@ Nyeri-LBR design review
 The plan was worked through concrete cases, independently of its writing,
 and each fault below is shown by its failing case. The first pass found DR-1
 to DR-11. A second pass, made while the plan was corrected, added R2-1 to
-R2-5.
-Every fix except DR-10's is part of the specification. The last column names
-the testbench run (by its plusarg), the protocol model or the implementation
-run that covers the case, and says planned where that has not run yet.
+R2-5. Every fix except DR-10's is part of the specification.
+
+The last column names what covers each case. A testbench run is named by its
+plusarg, and every one passed in the top's sign-off run of the release build
+of commit a86b986 (T29), on the RTL and again on the synthesized and routed
+netlists. The testbench reaches the partition only through the top. A
+protocol model is one of the two of ``make model``, whose results the
+specification gives (section Protocol models). Layout runs are named by
+their id in the run record *Layout runs*. Figures that rest on the
+partition's timing model or on the SRAM's typical-only model are estimates,
+as marked.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +38,7 @@ run that covers the case, and says planned where that has not run yet.
        when the buffer has room, counting reads in flight. A store entry is
        released when its last layer's data is captured.
      - partition pipeline model (passes, and fails with
-       ``RELEASE_AT_FIRST``); ``stalls`` and ``full`` runs (pass)
+       ``RELEASE_AT_FIRST``); ``stalls`` and ``full`` runs
    * - DR-2
      - serious
      - The pipeline enable was the registered ``set_ready``. A setup unit that
@@ -40,16 +47,19 @@ run that covers the case, and says planned where that has not run yet.
      - The pipeline advances while the output buffer has room, computed from
        its own flops. ``set_ready`` only pops the output buffer.
      - partition pipeline model with a ready-after-valid setup port (passes,
-       and deadlocks with ``ADVANCE_ON_READY``); ``stalls`` run (passes)
+       and deadlocks with ``ADVANCE_ON_READY``); ``stalls`` run
    * - DR-3
      - serious
      - At power-up with ``set_ready`` low every pipeline clock gate is closed,
        so the synchronously reset valid bits get no edge and stay X, and up to
        twelve X or stale records leave after reset.
      - ``lbr_clock_gate`` is held open while its domain is in reset.
-     - four-state reset simulation with ``set_ready`` low (planned);
-       ``core_reset`` run with a stalled setup port (passes); the random
-       start state is left to gate-level simulation (planned)
+     - four-state reset check (``make reset-xcheck``) with every
+       ``set_ready`` held low, on the RTL and synthesized netlists of both
+       levels in the release build (passes); ``core_reset`` run with a
+       stalled setup port; every testbench run on T29's synthesized and
+       routed netlists from three seeded random start states and from all
+       ones, in its sign-off run (passes)
    * - DR-4
      - serious
      - The setup-port output budget counts from the top's mean register
@@ -59,8 +69,10 @@ run that covers the case, and says planned where that has not run yet.
      - The top's tree delivers ``core_clk`` to each partition pin early by
        the partition's insertion delay. The partition clock pin is at the
        middle of its west edge.
-     - flat timing across the levels at SS and FF, top sign-off port budgets
-       (planned)
+     - flat timing across the levels on P22 and T29 (``make flat-timing``
+       in the release build): setup +7.1 ps at SS and hold +3.3 ps at FF;
+       port budgets in T29's sign-off run (pass, an estimate on the
+       partition's timing model)
    * - DR-5
      - serious
      - Rows shorter than 14 um beside a macro (beside the FIFO SRAMs, the east
@@ -68,8 +80,9 @@ run that covers the case, and says planned where that has not run yet.
        insertion, so every cell there fails the 30 um tap rule.
      - The floorplan script places taps in every such row segment. Strips are
        sized by their contents.
-     - CI floorplan check of tap distance at both levels (passes); early
-       sign-off run at both levels (in CI)
+     - floorplan check of tap distance at both levels, in CI and in the
+       release build on P22 and T29 (0 violations); early sign-off run at
+       both levels in CI (the CI trial of commit a86b986 passed)
    * - DR-6
      - serious
      - A 296 x 84 um partition at 63% allows 15,664 um2, of which the SRAMs
@@ -78,9 +91,11 @@ run that covers the case, and says planned where that has not run yet.
        gate.
      - The outline is (cell area + 6,224 um2) / 0.63 from the first synthesis,
        about 29,000 um2, and the die grows to about 370 um.
-     - first synthesis (68,021 cells, 16,876 um2 with the SRAMs) gives a
-       323.6 x 91.8 um partition at 58% effective utilization; placed
-       utilization from the floorplan check (passes)
+     - the partition's synthesis in the release build (68,263 cells,
+       10,836.5 um2 of cells) gives the 324.108 x 91.800 um outline
+       (specification, section RTL freeze and outlines); P22 places at
+       68.6% utilization in its sign-off run, and the floorplan check
+       passes on it
    * - DR-7
      - minor
      - The state was selected at P3, so a write one cycle after a pick, or
@@ -88,7 +103,7 @@ run that covers the case, and says planned where that has not run yet.
        stated rule.
      - The state held in the pick cycle is registered with the pick and
        carried down the pipeline.
-     - ``config`` run with writes at random times and during stalls (passes)
+     - ``config`` run with writes at random times and during stalls
    * - DR-8
      - minor
      - With ``core_rst_n`` asserted 300 ps before an edge, ``geo_ready``
@@ -96,7 +111,7 @@ run that covers the case, and says planned where that has not run yet.
        discarded it.
      - Superseded by R2-3: reset assertion is synchronized and the handshake
        outputs come from flops that it clears.
-     - ``resets`` run (passes)
+     - ``resets`` run
    * - DR-9
      - minor
      - The macro's 50 ps hold applies at FF and the approved view has no delay
@@ -104,8 +119,10 @@ run that covers the case, and says planned where that has not run yet.
        adds 55 to 150 ps at SS to the pick and landing paths.
      - SRAM inputs come from flops in the pin channel, SRAM clocks hang on the
        register tree, and about three buffers per input (90 ps) are reserved.
-     - hold at FF in partition and top sign-off; placed timing of the pick and
-       landing paths (placement and clock-tree runs, see the run table)
+     - hold at FF in the sign-off runs of P22 (+4.9 ps) and T29 (+1.3 ps),
+       an estimate at the SRAM pins, whose hold comes from the typical-only
+       model; about three hold buffers per SRAM input placed in P3 to P6
+       (the run record *Partition clock tree*)
    * - DR-10
      - minor
      - If three lanes come to 84,000 cells and two to 62,000, two lanes are
@@ -114,7 +131,7 @@ run that covers the case, and says planned where that has not run yet.
        accepted 1 to 3), and the throughput goal is the ratio of the measured
        rate to the rate stated for the configured lanes, read from PART_ID.
      - ``workload`` run, ``accept_per_kcycle`` against ``stated_per_kcycle``
-       (500 against 500 with two lanes, passes)
+       (500 against 500 with two lanes)
    * - DR-11
      - minor
      - The budget used 85 ps clock-to-output (20 ps slew, 1.4 fF). At a 40 ps
@@ -122,8 +139,8 @@ run that covers the case, and says planned where that has not run yet.
        ps of logic, not 520.
      - The budget is restated at 115 ps and about 15 RVT levels, and the
        multiplier cuts are set against 480 ps.
-     - placed timing at SS with scan flops, clock gates, OCV and uncertainty
-       (partition -3.4 ps at placement, see the run table)
+     - timing at SS with scan flops, clock gates, OCV and uncertainty: -3.4
+       ps at the placement of P2, +5.5 ps in P22's sign-off run
    * - R2-1
      - serious
      - A configuration write that waited until no pick of its layer was in the
@@ -133,7 +150,6 @@ run that covers the case, and says planned where that has not run yet.
        so ``cfg_ack`` comes at a fixed latency.
      - ``config`` run: a write to a layer whose port is stalled with a record
        in flight completes in bounded time and the record uses the old state
-       (passes)
    * - R2-2
      - serious
      - After a fabric reset alone, an AHB data phase interrupted by the reset
@@ -142,7 +158,7 @@ run that covers the case, and says planned where that has not run yet.
        cancelled if ``ahb_hready`` is 1 in its first cycle.
      - ``fab_reset`` run: reset during a waited write gives ERROR, and an
        address phase in the first cycle after reset with ``ahb_hready`` = 1
-       is accepted (passes)
+       is accepted
    * - R2-3
      - serious
      - Asynchronous reset assertion changed the handshake outputs inside the
@@ -150,7 +166,7 @@ run that covers the case, and says planned where that has not run yet.
      - Assertion is synchronized as well as release, and the handshake outputs
        come from flops.
      - ``resets`` run: reset at random phase, outputs change only at edges and
-       no transfer completes once the logic is in reset (passes)
+       no transfer completes once the logic is in reset
    * - R2-4
      - minor
      - Software had no safe time to change a viewport.
@@ -158,7 +174,6 @@ run that covers the case, and says planned where that has not run yet.
        procedure.
      - ``config`` and ``status`` runs: stop a layer, poll LAYER_BUSY, write,
        resume, and records before and after use the old and new state exactly
-       (pass)
    * - R2-5
      - serious
      - Two-entry read and prefetch buffers with read-in-flight accounting allow
@@ -167,4 +182,9 @@ run that covers the case, and says planned where that has not run yet.
        stated rate.
      - Four entries in both buffers.
      - partition pipeline model (a two-entry buffer fails its rate invariant);
-       ``workload`` run, goal ratio 0.98 (ratio 1.00, passes)
+       ``workload`` run, goal ratio 0.98 (ratio 1.00)
+
+Not run: ``make model`` is outside CI and the release build. Its results were
+recorded with the models in commit 400e22d, and the models have not changed
+since. DR-10 has no fix, and its run checks the rate that the design states
+for itself, not the planned rate of three lanes.
