@@ -455,7 +455,8 @@ east        setup ports 0 to 3
 south       ``mfs_data``
 =========== ===================================================================
 
-The east edge carries 1,552 setup-port pins on 370 um, one pin per 0.24 um,
+The east edge carries 1,552 setup-port pins, one pin per 0.24 um of the
+planned 370 um edge,
 which the M4 and M6 track pitches (48 and 64 nm) hold with room to spare.
 Every west and north port that has a load meets a ``BUFx6f`` of its own, which
 repair may neither resize nor remove, so that the port's load and drive are
@@ -470,19 +471,23 @@ clock to each partition pin early by the partition's insertion delay, taken
 from the partition's timing model, so that the partition's flops line up with
 the top's flops. Without this the setup-port paths, whose budget counts from
 the top's mean register arrival, would lose the partition's tree latency
-(about 250 to 300 ps) from a 333 ps window. Flat timing across the levels
-checks the alignment at SS and FF. The SRAM clock pins hang on the register
-tree of their level.
+(about 250 to 300 ps in the plan, 332.7 ps at SS in P22's sign-off run) from a
+333 ps window. Flat timing across the levels checks the alignment at SS and
+FF. The SRAM clock pins hang on the register tree of their level.
 
 In the layout the four partition pins are fed from the ``core_clk`` pin by a
 small balanced tree of their own, built apart from the top's register tree.
 The top's tree hangs behind a delay line of buffers that stand side by side
 at its root, common to every top flop. Its length sets the mean arrival at
-the top's flops equal to the partitions' pin arrival plus the mean of the
-partition model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS
-(301 ps). The line is set again on the global routes, and once more on the
-extraction, where it balances the worst paths into and out of the
-partitions.
+the top's flops equal to the partitions' pin arrival plus the partition's
+mean register clock arrival behind its pin, which the partition's views
+carry for pin slews of 20 to 80 ps. The clock tree stage sets the line by
+whole stages. The ECO stage sets it again on the extracted wires, to within
+half a stage, and then moves its stages to a faster or slower threshold
+voltage until the top's flops lie within 4 ps of the partitions' flops. In
+T29 the line has 16 stages, and the ECO stage's log puts the top's flops at
+528.9 ps and the partitions' at 525.0 ps at SS. These arrivals rest on the
+partition's views and are estimates, which flat timing checks.
 
 The fabric tree starts at the ``fab_clk`` pin on the north edge and serves the
 north end of the column (AHB slave and bridge) and the middle strip.
@@ -499,6 +504,7 @@ The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between the
 levels because their drops add: 1% (6.3 mV) inside a partition and 2% (12.6
 mV) at the top. Each SRAM is taken at 2.5 mW (about 4.0 mA at 0.63 V), 50 mW
 for the 20 macros, which is an estimate since the macro has no power model.
+Every static drop figure rests on that assumption and is an estimate too.
 
 A partition's current enters its M6 straps through its M5 straps all along
 their length, and the top's drop is judged with that current spread along
@@ -509,16 +515,23 @@ points.
 Sizes and margins
 -----------------
 
+The outline and die sections give the plan's derivations, made before the
+first synthesis, and then the figures that the synthesis and layout runs
+gave, each with its run.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The outline is ``(cell area + 6,224 um2) / 0.63``, where 6,224 um2 is the four
 store macros (4 x 33.25 x 46.8 um) and the cell area comes from the first
-synthesis, counting scan flops. About 12,500 scan flops at 0.3645 um2
-(``SDFHx1``) take 4,556 um2 and nine 24-bit multipliers about 2,860 um2.
+synthesis, counting scan flops. The plan took about 12,500 scan flops at
+0.3645 um2 (``SDFHx1``), 4,556 um2, and nine 24-bit multipliers of about
+2,860 um2. The synthesis of the release build holds 19,212 flops and two
+lanes of multipliers, and its figures give the outline in section RTL freeze
+and outlines.
 
 ============================= ============== ======================
-Case                          Cell area      Outline at 63%
+Planned case                  Cell area      Outline at 63%
 ============================= ============== ======================
 estimate before scan          10,500 um2     26,600 um2
 with scan flops counted       12,000 um2     29,000 um2 (323 x 90 um)
@@ -544,17 +557,20 @@ total                                            370.4 um
 
 West to east the die holds the 45 um column, a 2 um channel, the 323 um
 partition, a 2 um channel and the east strip, about 372 um, so the die is
-about 372 um square. As built, the column is 24 um wider than this plan, 70.4
-um, because the routes between the FIFO SRAMs' pins, the broadcast register
-and the partition pins overflowed the 10 um of rows beside the SRAM stack.
-The middle strip then grows to 96 rows (25.9 um) to keep the die square, at
-403.92 um, while the partition's outline stays as the plan gives it. The partition width is trimmed at the first synthesis to
-keep the die square.
+about 372 um square. As built, the column is wider than this plan. In T16 the
+routes between the FIFO SRAMs' pins, the broadcast register and the partition
+pins overflowed the 10 um of rows beside the SRAM stack, and T17 widened the
+column by 24 um (the run record *Top closure*, section Column width). The
+middle strip then grows to 96 rows to keep the die square, while the
+partition's outline stays as the plan gives it. The release build's floorplan
+log reads a die of 403.920 um square, a column of 70.360 um and a middle strip
+of 96 rows (25.9 um).
 
-The column holds 45 x 370 - 6,224 = about 10,400 um2 of rows beside the FIFO
-macros, for an estimated 4,500 um2 of top cells (under 50% utilization). The
-middle strip (323 x 2.43 um, 785 um2) holds 1,152 pass-through flops (420 um2)
-and their buffers (about 85 um2), about 64%.
+In the plan the column holds 45 x 370 - 6,224 = about 10,400 um2 of rows
+beside the FIFO macros, for an estimated 4,500 um2 of top cells (under 50%
+utilization), and the middle strip (323 x 2.43 um, 785 um2) holds 1,152
+pass-through flops (420 um2) and their buffers (about 85 um2), about 64%.
+T29 places 4,674 um2 of standard cells in all, by its sign-off run.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -562,7 +578,9 @@ RTL freeze and outlines
 The RTL of both levels is frozen at commit ``bbb31e7``, the last change to
 ``rtl/``. The runs since then called for no RTL change. The outlines, with
 63% starting utilization over the first synthesis with scan flops counted,
-are:
+are given below. The partition's 10,836.5 um2 is the cell area of its
+synthesis, which the release build repeats, and 1,400.6 um2 is what the
+swap of its 19,212 flops for scan flops adds.
 
 ============== =============================================== ================ ==============
 Level          Derivation                                      Outline          die_area_um2
@@ -593,16 +611,18 @@ local skew                                              -36
 logic and wire                                          480
 ======================================================= =========
 
-At about 32 ps per RVT level with its wire at SS this is about 15 levels. The
-multiplier's three stages are cut against 480 ps. SLVT cells may be used on
-long paths within the cap of 25% of instances per level.
+The budget is planned. At about 32 ps per RVT level with its wire at SS it
+allows about 15 levels. The multiplier's three stages are cut against 480 ps,
+and the slack that the runs reached is in the run record *Layout runs*. SLVT
+cells may be used on long paths within the cap of 25% of instances per level.
 
 The store read stage starts at the macro's clock pin. The read takes 218 ps at
 the typical corner, 240 ps with the 10% derate (estimate). After 21 ps of
 uncertainty, 35 ps of setup and 36 ps of skew, about 380 ps remain for the
 bank select, the read-buffer entry select and the wire from the macro pins.
 The design target for that logic is 280 ps, which keeps about 100 ps against
-the typical-only macro model.
+the typical-only macro model. Every slack on a path from an SRAM rests on
+that model and is an estimate.
 
 The paths from the SRAM input flops to the macro pins hold about three hold
 buffers (about 90 ps at SS) and no logic, so the pick and landing logic has the
@@ -615,8 +635,10 @@ The loop, given cycle by cycle in the interface specification, section Credit
 link, is four cycles from a send to the cycle in which its credit can be spent
 again (the top's send flop, the landing register, the partition's credit flop
 and the top's credit register), and five from one send to the next send that
-the returned credit allows, which is what the credit-loop bench measures. The limit is six, so one relay stage can be
-added each way if the layout needs it. A link sustains one body per cycle when
+the returned credit allows, which is what the credit-loop bench measures.
+In the release build it measured 5 cycles on every link (``make
+credit-loop``). The limit is six, so one relay stage can be added each way if
+the layout needs it. None was added. A link sustains one body per cycle when
 its credits at least equal its loop length. Six credits, equal to the six
 landing slots, cover the loop even with both relay stages, and leave two slots
 of slack at four cycles.
@@ -629,7 +651,8 @@ cycles: 1,000 with three lanes, 500 with two and 333 with one. The sustained
 workload gives each partition at most one layer per primitive, so its input
 rate is the same figure in primitives per 1,000 cycles. The testbench prints
 ``FIGURE accept_per_kcycle`` and ``FIGURE stated_per_kcycle``, and the goal
-holds their ratio at 0.98 or more.
+holds their ratio at 0.98 or more. With two lanes the ``workload`` run of
+T29's sign-off run printed 500 and 500.
 
 Reaching that rate needs one read per cycle from both the FIFO and the store,
 which the four-entry prefetch and read buffers give (a buffer of B entries
@@ -756,7 +779,9 @@ with several free entries by the testbench.
 Results
 ~~~~~~~
 
-Both models run with two threads on the project machine.
+The results below are those recorded with the models in commit 400e22d, run
+by ``make model`` with two threads. The models have not changed since, and
+``make model`` is outside CI and the release build.
 
 ===================== ========== ============ ======== ======
 Model                 States     Rules fired  Time     Result
@@ -809,3 +834,15 @@ The models needed these rules, which the sections above state:
 * The broadcast sends to all targets of the head in one cycle or to none.
 * The pipeline's enable comes from the output buffer's flops, and
   ``set_ready`` only pops the output buffer.
+
+Sources of figures
+------------------
+
+Measured figures in this document come from the release build of commit
+a86b986 (partition P22, top T29, the run record *Release build*) unless
+another run is named. Estimates and derivations of the plan are marked as
+planned, and figures that rest on the SRAM's typical-only model, its assumed
+power or the partition's views are marked as estimates. Not run: the
+protocol models in the release build, timing with an SRAM model of any
+corner but typical, static drop with a measured SRAM power, and any test on
+silicon.
