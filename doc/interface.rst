@@ -264,8 +264,11 @@ A valid access is carried to the core domain by the bridge, and the slave holds
 data phase with ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0, with the read value
 on ``ahb_hrdata`` in that cycle for a read. ``ahb_hrdata`` is not defined in any
 other cycle. The number of wait states depends on the phase of the two clocks.
-At the nominal clocks it is at most 24 fab_clk cycles, and the testbench
-reports an access that waits longer as a hang. Write data is taken from
+At the nominal clocks an access is specified to take at most 24 fab_clk
+cycles. The testbench measured 9 in its ``config`` and ``resets`` runs of the
+release build and checks a looser limit: it fails a layer-state write that
+takes more than 64 fab_clk cycles and stops a run on an access that has not
+completed after 4,000. Write data is taken from
 ``ahb_hwdata`` in the data phase.
 
 An ERROR response takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` =
@@ -374,7 +377,8 @@ If the store cannot take the body it waits in its slot, and ``bc_credit`` is
 pulsed in the cycle after the body moves. ``bc_credit`` is never pulsed for a
 body that is still in its slot. Measured from one send to the next send
 that its returned credit allows, the loop is five cycles and must never
-exceed six.
+exceed six. The credit-loop bench (``make credit-loop``) measured 5 cycles
+on every link in the release build.
 A credit returned and a send on the same link in one cycle are both counted.
 
 Ordering
@@ -508,3 +512,22 @@ Pass-through bus
 after edge k it shows ``mfn_data`` as sampled at edge k - 1. Both stages are
 cleared by the synchronized fabric reset, so ``mfs_data`` is 0 from A3 until
 the first data sampled at R3 or later reaches it after R4.
+
+Verification
+------------
+
+The rules of this document are checked by the self-checking testbench, with
+the reference model ``lbr_ref_pkg`` for the arithmetic. Its twelve runs
+(``workload``, ``layers``, ``stalls`` with seeds 1 and 2, ``full``,
+``capacity``, ``config``, ``status``, ``fp``, ``core_reset`` with the
+test-mode bypass, ``fab_reset`` and ``resets``) passed in the top's sign-off
+run of the release build of commit a86b986 (T29) on the RTL, and on the
+synthesized and routed netlists from three seeded random start states and
+from all ones. The partition's ports are reached only through the top. The
+outputs in the first cycles after reset are checked by the four-state reset
+check at both levels (``make reset-xcheck``, every ``set_ready`` held low),
+and the credit loop by ``make credit-loop``, both in the release build. The
+reference model's FP32 vectors run in CI (the CI trial of commit a86b986).
+
+Not run: any run at other than the nominal clock periods, which the sign-off
+runs applied alone, and any test on silicon.
