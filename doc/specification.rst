@@ -772,9 +772,11 @@ one datapath stage for P4 to P12, output buffer 2, ``LANES`` = 3. The model
 leaves out the arithmetic, the scissor drop, lanes below three, the layer
 state and configuration writes, and stages P5 to P12, which advance with P4.
 With 2 landing slots, or with 2 entries per bank, the run did not finish in
-five minutes (17 million states without the liveness pass), so the landing
-buffer's second slot is covered by the credit model and the free-list order
-with several free entries by the testbench.
+five minutes (17 million states without the liveness pass). The landing
+buffer's second slot is therefore checked only in the credit model, which has
+two slots but no cycle timing, and the free-list order with several free
+entries only by the testbench, whose ``capacity`` run uses every store entry
+three times.
 
 Results
 ~~~~~~~
