@@ -8,7 +8,12 @@ uncertainty, from the flow's own reports. TNS sums the failing endpoints,
 whose number is in brackets. Area is the design area with the SRAMs (and at
 the top the partitions). Overflow is the global router's count of gcell
 edges short of tracks, and DRC the router's own markers. Each deciding run
-has its record, named in the last column.
+has its record, named in the last column. The top's runs time the partitions
+by their timing models and abstracts, and a slack on any path from an SRAM
+rests on the macro's typical-only model, so those figures are estimates.
+Flat timing across the levels, which does without the partition's model,
+was run from T23 on (the run records *Closing the sign-off misses*,
+*Partition clock spread* and *Release build*).
 
 ===  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 Run  Level      Stage reached   WNS (ps)  TNS (ps)           Hold (ps)  Overflow  DRC      Area (um2)  Record
