@@ -28,27 +28,30 @@ place   setup / hold (ideal clock)  +10.2 / -8.8     64
 cts     setup / hold                +4.8 / +7.9      132
 groute  setup / hold, overflow      +10.1 / +8.3, 0  26
 route   router markers              220, then 0      93
-route   setup / hold, extracted     +13.3 / +4.0
+route   setup / hold, cells alone   +13.3 / +4.0
 ======  ==========================  ===============  ========
 
 Slack is ``core_clk`` in ps, setup at SS and hold at FF, with OCV and
-uncertainty, on the extraction rules of the platform for the last row and on
-estimated wires above it. Times are wall seconds on four threads.
+uncertainty, from the flow's reports. The route stage extracted the routed
+partition but never read the result back, so its row times the cells alone,
+and the global route's estimate carried no wire parasitics either (the run
+record *Partition on extracted wires*). Times are wall seconds on four
+threads.
 
 The routed partition has 86,045 instances (8.7% SLVT), 20,206 um2 of design
 area (69% of the core) and 575,376 um of signal wire (M2 92,192, M3 150,120,
 M4 146,140, M5 76,101, M6 110,821). Nothing was routed above M6.
 
 P12 repeated the flow with the chains ordered by their ports (see the scan
-chain record). Its placement met setup by 15.8 ps, the clock tree stage
-missed by 1.4 ps at one end and the global route met by 18.5 ps, with no edge
-short of tracks. The first call of the router left no marker. On extracted
-wires setup met by 23.7 ps and hold by 4.7 ps. It has 86,049 instances (3.1%
-SLVT), 20,172 um2 of design area and 574,684 um of signal wire, and took 220
-seconds from placement to the routed database. The floorplan check passes on
-its placed and routed DEF.
+chain record). Its placement met setup by 15.8 ps, the clock tree stage missed
+by 1.4 ps at one end and the global route met by 18.5 ps, with no edge short
+of tracks. The first call of the router left no marker. The route stage's
+report, which timed the cells alone, read setup +23.7 ps and hold +4.7 ps. It
+has 86,049 instances (3.1% SLVT), 20,172 um2 of design area and 574,684 um of
+signal wire, and took 220 seconds from placement to the routed database. The
+floorplan check passes on its placed and routed DEF.
 
-Not checked: the sign-off DRC and LVS decks, antennas (ASAP7 has no rules),
-the shift mode and the fast corner's setup on the routed wires, static IR
-drop on the routed grid, and timing with the sign-off command's own
-extraction.
+Not checked: timing on the routed wires of P11 and P12 (the routed P13,
+timed on its extraction, missed setup by 372.4 ps), the sign-off DRC and LVS
+decks, antennas (ASAP7 has no rules), the shift mode, static IR drop on the
+routed grid, and timing with the sign-off command's own extraction.
