@@ -37,9 +37,10 @@ The bench now offers a primitive every cycle in ``layers``, ends the
 ``config`` wait once the port is idle and every entry left on the
 partition's layers is one that the scissor drops, and redraws each of the
 three primitives of the stalled-port step until the layer's scissor keeps
-it. With these changes all 30 seeds of ``layers`` and ``config`` pass in
-both simulators, seeds 1 to 5 of the other runs pass, and the twelve
-sign-off runs pass in the simulator. Two faults planted by hand in a copy
-of the RTL still fail the runs: a pick slot lost after every grant of one
-local layer (``layers``, 0.110 primitives per cycle) and picks parked for
-up to 5,000 cycles after the last new entry (``config``, did not drain).
+it. These changes are commit 1eec12c. With them all 30 seeds of ``layers``
+and ``config`` pass in both simulators, seeds 1 to 5 of the other runs
+pass, and the twelve sign-off runs pass in the simulator. Two faults
+planted by hand in a copy of the RTL still fail the runs: a pick slot lost
+after every grant of one local layer (``layers``, 0.110 primitives per
+cycle) and picks parked for up to 5,000 cycles after the last new entry
+(``config``, did not drain).
