@@ -6,7 +6,10 @@ unless the run names ``-j 8``. The runs of record are those of the release
 build, P22 and T29 (the run record *Release build*); the runs below, on P19
 and T26, came before the partition's clock spread was mended. The
 figures of each run also stand in ``runs/signoff.csv``, which the command
-writes with ``--record``.
+writes with ``--record``. Power and static drop take each SRAM at the
+assumed 2.5 mW, the top's timing takes the partitions from their views, and
+every slack on a path from an SRAM rests on its typical-only model, so those
+figures are estimates.
 
 Partition
 ---------
@@ -167,10 +170,12 @@ router markers                       0
 
 The mutant check passed its bar with four survivors. Each is equivalent at
 the ports, by the reasoning below, so no test can catch it. The reasoning is
-not a formal proof; it was checked by simulation with each mutant planted by
-hand in a copy of the RTL, on the twelve runs of the testbench with seeds 1
-and 3 to 6 and all-zero and all-one initial state, where every run printed
-the same output trace as the unchanged design.
+not a formal proof. Each mutant was planted by hand in a copy of the RTL
+and simulated on the twelve runs of the testbench with seeds 1 and 3 to 6
+and all-zero and all-one initial state, where every run printed the same
+output trace as the unchanged design. The commit of the RTL and testbench
+of those hand runs was not recorded. They came before this record, in
+commit f7ad70c.
 
 =========  ===============================================  ======================================================
 Survivor   Mutant                                           Why no port can see it
