@@ -193,6 +193,12 @@ The rail's drop from the top's bumps to the partition's cells adds up to
 top with the current spread) against the 3% that the two levels' shares
 make together.
 
+Power and static drop take each SRAM at the assumed 2.5 mW, the top's
+sign-off timing takes the partitions from their views, and every slack on a
+path from an SRAM rests on its typical-only model, so those figures are
+estimates. Flat timing is the check that does without the partition's
+views.
+
 Not run here: the CI trial of the same commit, which is recorded apart
-(1,506 s, 21 of 21 checks passed, from a clean clone), and any run on
-silicon.
+(1,506 s, 21 of 21 checks passed, from a clean clone), the protocol models
+(``make model``), the sizing runs (``make size``), and any run on silicon.
