@@ -158,6 +158,10 @@ and left IR open (SIGNOFF OPEN, the record *Sign-off runs*).
 Static drop at the top
 ----------------------
 
+Every drop figure in this section takes each SRAM at the assumed 2.5 mW and
+draws each partition's current from its abstract, so all of them are
+estimates.
+
 Sign-off reads 7.7% on VDD and 6.0% on VSS at the middle of ``u_part0`` and
 ``u_part3``. Its current file shows why. Each partition's 77.2 mW enters the
 top grid at one node on each of its 17 VDD straps (and 17 VSS straps), at

@@ -87,7 +87,9 @@ T20     ECO, shift          -9.0 (6)      +6.6          +82.2         +10.1
 ======  ==================  ============  ============  ============  =========
 
 Slack is in ps from the flow's own reports, with failing ends in brackets;
-from the detailed route on it is timed on the extraction. The router left no
+from the detailed route on it is timed on the extraction. The partitions are
+timed by the views of P16, so every figure at their ports is an estimate, and
+no flat timing of these runs is recorded. The router left no
 marker in T17 or T18. In T17 every failing end after the ECO was a path into
 a partition (``scan_in``, ``set_ready`` and three ``bc_body`` bits into
 ``u_part0``). Taking one stage off the delay line moved 16 ps from those
