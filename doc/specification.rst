@@ -41,7 +41,7 @@ Logic cells are the synthesized cells less buffers and tie cells (16,605 and
 a86b986 count them. Placed cells are those of runs T29 and P22, without
 taps, fill cells and macros, and the design's placed figure is derived from
 them (31,634 + 4 x 84,957). The ceilings are the locked limits of the two
-sign-off configurations, twice the plan's estimates, and stay as they are.
+sign-off configurations, set at twice the plan's estimates.
 
 The partition is hardened once and placed four times. Its size is set by the
 parameter ``LANES`` (vertex lanes, 1 to 3, planned 3). ``LANES`` is fixed at
