@@ -88,7 +88,7 @@ Top unit                       Flops  Cells      Largest contents
 The flops are those of the synthesis report of the release build. Its netlist
 is flat, so a cell is counted with the unit whose flops or outputs it drives,
 by a trace of that netlist made once outside the flow, and a cell that feeds
-several units is shared evenly among them. The remaining 17 of the 16,605
+several units is split evenly among them. The remaining 17 of the 16,605
 cells are the reset synchronizers, the partition reset flop, two gates at
 the ports, four buffers and a tie cell.
 
