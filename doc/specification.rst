@@ -53,20 +53,21 @@ testbench takes the expected rate from the design itself.
 Estimate and design
 ~~~~~~~~~~~~~~~~~~~
 
-The plan estimated 28,000 cells for the top and 72,000 for each partition,
-about 316,000 in all. These are the statement of work's figures for placed
-cells, and the top's is what that total leaves after four partitions. It was
-not built up from the top's units. The top holds no arithmetic. Its 16,600
-logic cells are 6,277 flops on the 448-bit geometry path, the 576-bit return
-bus and the status counters, with one or two gates for each bit (table
-below). Its layout adds 15,029 cells net, 7,766 of them hold buffers and 2,796
-port buffers, which brings the placed top of T29 to 31,634, 13% above the
-estimate. The partition's estimate was for three lanes, which synthesize to
-83,952 cells against 68,178 for two in the sizing runs, about 16,000 cells a
-lane. With two lanes the partition has 67,955 logic cells, 4,045 under the
-estimate, and P22 places 84,957, 11,248 of them hold buffers. The design's
-288,420 logic cells are 27,580 under 316,000, of which the top accounts for
-11,400 and the four partitions for 16,180.
+The plan estimated 28,000 cells for the top and 72,000 for each partition.
+These are the statement of work's figures, and they sum to its total of about
+316,000 placed cells, of which the top's is what is left after four
+partitions. Neither document builds it up from the top's units. Apart from its
+counters the top does no arithmetic. Its 16,600 logic cells are 6,277 flops on
+the 448-bit geometry path, the 576-bit return bus and the status counters,
+with one or two gates for each bit (table below). Its layout adds 15,029 cells
+net, 7,766 of them hold buffers and 2,796 port buffers, which brings the
+placed top of T29 to 31,634, 13% above the estimate. The partition's estimate
+was for three lanes, which synthesize to 83,952 cells against 68,178 for two
+in the sizing runs, about 16,000 cells a lane. With two lanes the partition
+has 67,955 logic cells, 4,045 under the estimate, and P22 places 84,957,
+11,248 of them hold buffers. The design's 288,420 logic cells are 27,580 under
+316,000, of which the top accounts for 11,400 and the four partitions for
+16,180.
 
 ============================== ====== ========== =============================================
 Top unit                       Flops  Cells      Largest contents
