@@ -48,8 +48,10 @@ P10    pairs in R180 and R0      0               0               15%         +5.
 =====  ========================  ==============  ==============  ==========  ==============  ============
 
 Slack is ``core_clk`` in ps, setup at SS and hold at FF, on the routes'
-estimated wires. Before the repair on the routes, P10 missed setup by 6.8 ps
-at five endpoints and hold by 23.8 ps at 247.
+estimated wires. Those estimates carried no wire parasitics, since the
+technology LEF gives the layers none (the run record *Partition on extracted
+wires*), so the slacks time the cells alone. Before the repair on the routes,
+P10 missed setup by 6.8 ps at five endpoints and hold by 23.8 ps at 247.
 
 The placement of P10 met setup by only 3.6 ps (P8: 23.4 ps), and its clock
 tree stage ended at -72.5 ps, with the landing gates at -69.5 ps and the
@@ -60,3 +62,6 @@ the next; their RTL causes are in the clock tree record.
 The router still rates 15% of the die above what detailed routing can fill
 (146% at worst, at the west edge of the bank 0 channel), which it judges
 closable. The partition now has about 12,000 hold buffers.
+
+Not run on P9 and P10: detailed routing (the run record *Partition detailed
+route* starts from P10's floorplan) and any timing with wire parasitics.
