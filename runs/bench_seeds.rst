@@ -44,3 +44,6 @@ planted by hand in a copy of the RTL still fail the runs: a pick slot lost
 after every grant of one local layer (``layers``, 0.110 primitives per
 cycle) and picks parked for up to 5,000 cycles after the last new entry
 (``config``, did not drain).
+
+The extra seeds were run on the RTL alone, not on the synthesized or routed
+netlists, and they are part of neither CI nor the sign-off runs.
