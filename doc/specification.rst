@@ -25,19 +25,73 @@ plan.
 Levels and size
 ---------------
 
-=========== ================= ========================== ================= ==============================
-Level       Module            Instances                  Cells (estimate)  Macros
-=========== ================= ========================== ================= ==============================
-Top         ``nyeri_lbr``     1                          28,000            4 ``fakeram7_64x256`` (FIFO)
-Partition   ``lbr_partition`` 4 (``u_part0`` north to    72,000 each       4 ``fakeram7_64x256`` (store)
-                              ``u_part3`` south)
-=========== ================= ========================== ================= ==============================
+=========== ================= =============== ============ ============ ========= ==============================
+Level       Module            Instances       Logic cells  Placed cells Ceiling   Macros
+=========== ================= =============== ============ ============ ========= ==============================
+Top         ``nyeri_lbr``     1               16,600       31,634       56,000    4 ``fakeram7_64x256`` (FIFO)
+Partition   ``lbr_partition`` 4 (``u_part0``  67,955 each  84,957 each  144,000   4 ``fakeram7_64x256`` (store)
+                              north to
+                              ``u_part3``
+                              south)
+Design                                        288,420      371,462                20
+=========== ================= =============== ============ ============ ========= ==============================
+
+Logic cells are the synthesized cells less buffers and tie cells (16,605 and
+68,263 with them), as the sign-off runs of the release build of commit
+a86b986 count them. Placed cells are those of runs T29 and P22, without
+taps, fill cells and macros, and the design's placed figure is derived from
+them (31,634 + 4 x 84,957). The ceilings are the locked limits of the two
+sign-off configurations, set at twice the plan's estimates.
 
 The partition is hardened once and placed four times. Its size is set by the
 parameter ``LANES`` (vertex lanes, 1 to 3, planned 3). ``LANES`` is fixed at
-the first synthesis to the value whose cell count comes nearest 72,000, and
-the partition's identification register returns it, so that the testbench
-takes the expected rate from the design itself.
+the first synthesis to the value whose cell count comes nearest the plan's
+estimate of 72,000, which gave 2 (the run record *Partition sizing by vertex
+lanes*), and the partition's identification register returns it, so that the
+testbench takes the expected rate from the design itself.
+
+Estimate and design
+~~~~~~~~~~~~~~~~~~~
+
+The plan estimated 28,000 cells for the top and 72,000 for each partition.
+These are the statement of work's figures, and they sum to its total of about
+316,000 placed cells, of which the top's is what is left after four
+partitions. Neither document builds it up from the top's units. Apart from its
+counters the top does no arithmetic. Its 16,600 logic cells are 6,277 flops on
+the 448-bit geometry path, the 576-bit return bus and the status counters,
+with one or two gates for each bit (table below). Its layout adds 15,029 cells
+net, 7,766 of them hold buffers and 2,796 port buffers, which brings the
+placed top of T29 to 31,634, 13% above the estimate. The partition's estimate
+was for three lanes, which synthesize to 83,952 cells against 68,178 for two
+in the sizing runs, about 16,000 cells a lane. With two lanes the partition
+has 67,955 logic cells, 4,045 under the estimate, and P22 places 84,957,
+11,248 of them hold buffers. The design's 288,420 logic cells are 27,580 under
+316,000, of which the top accounts for 11,400 and the four partitions for
+16,180.
+
+============================== ====== ========== =============================================
+Top unit                       Flops  Cells      Largest contents
+============================== ====== ========== =============================================
+``prim_fifo``                  3,210  7,528      four 448-bit prefetch entries and their head
+                                                 select, 896 SRAM input flops, the 448-bit
+                                                 write buffer
+``pass_bus``                   1,152  2,886      two 576-bit stages, a reset gate for each
+                                                 flop, an inverter at each output
+``top_status``                 359    2,218      five 32-bit saturating counters, sixteen
+                                                 8-bit layer counts, the read multiplexer
+``geo_in``                     899    1,819      448-bit main and skid registers and their
+                                                 multiplexer
+``bcast``                      468    1,496      432-bit body register, inverters driving the
+                                                 four links, credit counters
+``ahb_slave``, ``cfg_bridge``  182    641        request and acknowledge handshake, held data
+============================== ====== ========== =============================================
+
+The flops are those of the synthesis report of the release build. Its netlist
+is flat, so a cell is counted with the unit whose flops or outputs it drives,
+by a trace of that netlist made once outside the flow, and a cell that feeds
+several units is split evenly among them. The remaining 17 of the 16,605
+cells are the reset synchronizers, the partition reset flop, two gates at
+the ports, four buffers and a tie cell.
 
 The shared wrappers in ``rtl/common`` (``lbr_clock_gate``, ``lbr_sync``,
 ``lbr_reset_sync``, ``lbr_sram_64x256``) are the only way to instantiate a
@@ -402,7 +456,8 @@ east        setup ports 0 to 3
 south       ``mfs_data``
 =========== ===================================================================
 
-The east edge carries 1,552 setup-port pins on 370 um, one pin per 0.24 um,
+The east edge carries 1,552 setup-port pins, one pin per 0.24 um of the
+planned 370 um edge,
 which the M4 and M6 track pitches (48 and 64 nm) hold with room to spare.
 Every west and north port that has a load meets a ``BUFx6f`` of its own, which
 repair may neither resize nor remove, so that the port's load and drive are
@@ -417,19 +472,23 @@ clock to each partition pin early by the partition's insertion delay, taken
 from the partition's timing model, so that the partition's flops line up with
 the top's flops. Without this the setup-port paths, whose budget counts from
 the top's mean register arrival, would lose the partition's tree latency
-(about 250 to 300 ps) from a 333 ps window. Flat timing across the levels
-checks the alignment at SS and FF. The SRAM clock pins hang on the register
-tree of their level.
+(about 250 to 300 ps in the plan, 332.7 ps at SS in P22's sign-off run) from a
+333 ps window. Flat timing across the levels checks the alignment at SS and
+FF. The SRAM clock pins hang on the register tree of their level.
 
 In the layout the four partition pins are fed from the ``core_clk`` pin by a
 small balanced tree of their own, built apart from the top's register tree.
 The top's tree hangs behind a delay line of buffers that stand side by side
 at its root, common to every top flop. Its length sets the mean arrival at
-the top's flops equal to the partitions' pin arrival plus the mean of the
-partition model's ``min_clock_tree_path`` and ``max_clock_tree_path`` at SS
-(301 ps). The line is set again on the global routes, and once more on the
-extraction, where it balances the worst paths into and out of the
-partitions.
+the top's flops equal to the partitions' pin arrival plus the partition's
+mean register clock arrival behind its pin, which the partition's views
+carry for pin slews of 20 to 80 ps. The clock tree stage sets the line by
+whole stages. The ECO stage sets it again on the extracted wires, to within
+half a stage, and then moves its stages to a faster or slower threshold
+voltage until the top's flops lie within 4 ps of the partitions' flops. In
+T29 the line has 16 stages, and the ECO stage's log puts the top's flops at
+528.9 ps and the partitions' at 525.0 ps at SS. These arrivals rest on the
+partition's views and are estimates, which flat timing checks.
 
 The fabric tree starts at the ``fab_clk`` pin on the north edge and serves the
 north end of the column (AHB slave and bridge) and the middle strip.
@@ -446,6 +505,7 @@ The static drop limit of 3% per rail (18.9 mV at 0.63 V) is shared between the
 levels because their drops add: 1% (6.3 mV) inside a partition and 2% (12.6
 mV) at the top. Each SRAM is taken at 2.5 mW (about 4.0 mA at 0.63 V), 50 mW
 for the 20 macros, which is an estimate since the macro has no power model.
+Every static drop figure rests on that assumption and is an estimate too.
 
 A partition's current enters its M6 straps through its M5 straps all along
 their length, and the top's drop is judged with that current spread along
@@ -456,16 +516,23 @@ points.
 Sizes and margins
 -----------------
 
+The outline and die sections give the plan's derivations, made before the
+first synthesis, and then the figures that the synthesis and layout runs
+gave, each with its run.
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The outline is ``(cell area + 6,224 um2) / 0.63``, where 6,224 um2 is the four
 store macros (4 x 33.25 x 46.8 um) and the cell area comes from the first
-synthesis, counting scan flops. About 12,500 scan flops at 0.3645 um2
-(``SDFHx1``) take 4,556 um2 and nine 24-bit multipliers about 2,860 um2.
+synthesis, counting scan flops. The plan took about 12,500 scan flops at
+0.3645 um2 (``SDFHx1``), 4,556 um2, and nine 24-bit multipliers of about
+2,860 um2. The synthesis of the release build holds 19,212 flops and two
+lanes of multipliers, and its figures give the outline in section RTL freeze
+and outlines.
 
 ============================= ============== ======================
-Case                          Cell area      Outline at 63%
+Planned case                  Cell area      Outline at 63%
 ============================= ============== ======================
 estimate before scan          10,500 um2     26,600 um2
 with scan flops counted       12,000 um2     29,000 um2 (323 x 90 um)
@@ -491,17 +558,20 @@ total                                            370.4 um
 
 West to east the die holds the 45 um column, a 2 um channel, the 323 um
 partition, a 2 um channel and the east strip, about 372 um, so the die is
-about 372 um square. As built, the column is 24 um wider than this plan, 70.4
-um, because the routes between the FIFO SRAMs' pins, the broadcast register
-and the partition pins overflowed the 10 um of rows beside the SRAM stack.
-The middle strip then grows to 96 rows (25.9 um) to keep the die square, at
-403.92 um, while the partition's outline stays as the plan gives it. The partition width is trimmed at the first synthesis to
-keep the die square.
+about 372 um square. As built, the column is wider than this plan. In T16 the
+routes between the FIFO SRAMs' pins, the broadcast register and the partition
+pins overflowed the 10 um of rows beside the SRAM stack, and T17 widened the
+column by 24 um (the run record *Top closure*, section Column width). The
+middle strip then grows to 96 rows to keep the die square, while the
+partition's outline stays as the plan gives it. The release build's floorplan
+log reads a die of 403.920 um square, a column of 70.360 um and a middle strip
+of 96 rows (25.9 um).
 
-The column holds 45 x 370 - 6,224 = about 10,400 um2 of rows beside the FIFO
-macros, for an estimated 4,500 um2 of top cells (under 50% utilization). The
-middle strip (323 x 2.43 um, 785 um2) holds 1,152 pass-through flops (420 um2)
-and their buffers (about 85 um2), about 64%.
+In the plan the column holds 45 x 370 - 6,224 = about 10,400 um2 of rows
+beside the FIFO macros, for an estimated 4,500 um2 of top cells (under 50%
+utilization), and the middle strip (323 x 2.43 um, 785 um2) holds 1,152
+pass-through flops (420 um2) and their buffers (about 85 um2), about 64%.
+T29 places 4,674 um2 of standard cells in all, by its sign-off run.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -509,7 +579,9 @@ RTL freeze and outlines
 The RTL of both levels is frozen at commit ``bbb31e7``, the last change to
 ``rtl/``. The runs since then called for no RTL change. The outlines, with
 63% starting utilization over the first synthesis with scan flops counted,
-are:
+are given below. The partition's 10,836.5 um2 is the cell area of its
+synthesis, which the release build repeats, and 1,400.6 um2 is what the
+swap of its 19,212 flops for scan flops adds.
 
 ============== =============================================== ================ ==============
 Level          Derivation                                      Outline          die_area_um2
@@ -540,16 +612,18 @@ local skew                                              -36
 logic and wire                                          480
 ======================================================= =========
 
-At about 32 ps per RVT level with its wire at SS this is about 15 levels. The
-multiplier's three stages are cut against 480 ps. SLVT cells may be used on
-long paths within the cap of 25% of instances per level.
+The budget is planned. At about 32 ps per RVT level with its wire at SS it
+allows about 15 levels. The multiplier's three stages are cut against 480 ps,
+and the slack that the runs reached is in the run record *Layout runs*. SLVT
+cells may be used on long paths within the cap of 25% of instances per level.
 
 The store read stage starts at the macro's clock pin. The read takes 218 ps at
 the typical corner, 240 ps with the 10% derate (estimate). After 21 ps of
 uncertainty, 35 ps of setup and 36 ps of skew, about 380 ps remain for the
 bank select, the read-buffer entry select and the wire from the macro pins.
 The design target for that logic is 280 ps, which keeps about 100 ps against
-the typical-only macro model.
+the typical-only macro model. Every slack on a path from an SRAM rests on
+that model and is an estimate.
 
 The paths from the SRAM input flops to the macro pins hold about three hold
 buffers (about 90 ps at SS) and no logic, so the pick and landing logic has the
@@ -562,8 +636,10 @@ The loop, given cycle by cycle in the interface specification, section Credit
 link, is four cycles from a send to the cycle in which its credit can be spent
 again (the top's send flop, the landing register, the partition's credit flop
 and the top's credit register), and five from one send to the next send that
-the returned credit allows, which is what the credit-loop bench measures. The limit is six, so one relay stage can be
-added each way if the layout needs it. A link sustains one body per cycle when
+the returned credit allows, which is what the credit-loop bench measures.
+In the release build it measured 5 cycles on every link (``make
+credit-loop``). The limit is six, so one relay stage can be added each way if
+the layout needs it. None was added. A link sustains one body per cycle when
 its credits at least equal its loop length. Six credits, equal to the six
 landing slots, cover the loop even with both relay stages, and leave two slots
 of slack at four cycles.
@@ -576,7 +652,8 @@ cycles: 1,000 with three lanes, 500 with two and 333 with one. The sustained
 workload gives each partition at most one layer per primitive, so its input
 rate is the same figure in primitives per 1,000 cycles. The testbench prints
 ``FIGURE accept_per_kcycle`` and ``FIGURE stated_per_kcycle``, and the goal
-holds their ratio at 0.98 or more.
+holds their ratio at 0.98 or more. With two lanes the ``workload`` run of
+T29's sign-off run printed 500 and 500.
 
 Reaching that rate needs one read per cycle from both the FIFO and the store,
 which the four-entry prefetch and read buffers give (a buffer of B entries
@@ -696,14 +773,18 @@ one datapath stage for P4 to P12, output buffer 2, ``LANES`` = 3. The model
 leaves out the arithmetic, the scissor drop, lanes below three, the layer
 state and configuration writes, and stages P5 to P12, which advance with P4.
 With 2 landing slots, or with 2 entries per bank, the run did not finish in
-five minutes (17 million states without the liveness pass), so the landing
-buffer's second slot is covered by the credit model and the free-list order
-with several free entries by the testbench.
+five minutes (17 million states without the liveness pass). The landing
+buffer's second slot is therefore checked only in the credit model, which has
+two slots but no cycle timing, and the free-list order with several free
+entries only by the testbench, whose ``capacity`` run uses every store entry
+three times.
 
 Results
 ~~~~~~~
 
-Both models run with two threads on the project machine.
+The results below are those recorded with the models in commit 400e22d, run
+by ``make model`` with two threads. The models have not changed since, and
+``make model`` is outside CI and the release build.
 
 ===================== ========== ============ ======== ======
 Model                 States     Rules fired  Time     Result
@@ -756,3 +837,15 @@ The models needed these rules, which the sections above state:
 * The broadcast sends to all targets of the head in one cycle or to none.
 * The pipeline's enable comes from the output buffer's flops, and
   ``set_ready`` only pops the output buffer.
+
+Sources of figures
+------------------
+
+Measured figures in this document come from the release build of commit
+a86b986 (partition P22, top T29, the run record *Release build*) unless
+another run is named. Estimates and derivations of the plan are marked as
+planned, and figures that rest on the SRAM's typical-only model, its assumed
+power or the partition's views are marked as estimates. Not run: the
+protocol models in the release build, timing with an SRAM model of any
+corner but typical, static drop with a measured SRAM power, and any test on
+silicon.
