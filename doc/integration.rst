@@ -1,115 +1,888 @@
 Nyeri-LBR integration notes
 ===========================
 
-Nyeri-LBR is delivered as one hardened block, about 372 um square in ASAP7,
-with four copies of the hardened partition ``lbr_partition`` inside it. The GPU
-places eight blocks, one for each graphics cluster. The hand-off views are the
-GDS, LEF, Liberty timing models, netlist, SPEF and SDC of the block, and the
-LEF and timing models of the partition.
+This is the reference manual for placing Nyeri-LBR in a chip. Every figure
+comes from the release build of commit a86b986 (the run record *Release
+build*): the routed partition is run P22 and the routed top run T29. A figure
+from another run names it. Figures marked *(est.)* rest on the SRAM's
+typical-only timing model, on the SRAM power assumption, or on the
+partition's abstract and timing model, and are estimates (section
+Estimates).
+
+The design
+----------
+
+Nyeri-LBR is the layered render-target broadcast router of a desktop GPU. It
+takes one primitive per core cycle from a clip-and-cull unit over a 448-bit
+valid/ready port, holds it in a 128-entry FIFO and broadcasts it over credit
+links to four identical partitions, which transform, snap and clip it per
+layer and send 384-bit records to four setup units. An AHB-Lite slave on the
+fabric clock reaches the registers, and a 576-bit memory-fabric return bus
+passes through two fabric register stages. The functions, ports and registers
+are given in the specification and the interface specification.
+
+========================  ===================================================
+Item                      Value (T29, P22)
+========================  ===================================================
+process, cell view        ASAP7, the approved cell view of the specification
+core clock ``core_clk``   714 ps (1.40 GHz) at SS, 0.63 V, 100 C
+fabric clock ``fab_clk``  1,111 ps (900 MHz), asynchronous to ``core_clk``
+top ``nyeri_lbr``         403.92 x 403.92 um (163,151 um2), 16,605 cells
+                          synthesized, 31,634 placed, 6,277 registers
+partition                 ``lbr_partition``, hardened once and placed four
+                          times (``u_part0`` north to ``u_part3`` south),
+                          324.108 x 91.800 um (29,753 um2), 68,263 cells
+                          synthesized, 84,957 placed, 19,212 registers
+SRAM macros               20 ``fakeram7_64x256`` (33.25 x 46.8 um): 4 FIFO
+                          macros in the top, 4 store macros in each partition
+verdicts                  P22 SIGNOFF PASS (28 checks); T29 SIGNOFF OPEN, the
+                          static IR drop alone open (section Power)
+========================  ===================================================
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of each level to ``build/handoff/LEVEL/``
+for the levels ``nyeri_lbr`` and ``lbr_partition``. The chip takes the top's
+views. The partition's views are needed for flat timing (section Flat timing)
+and for a hierarchical check of the top's layout.
+
+=========================  ==========================================================
+File                       Content
+=========================  ==========================================================
+``LEVEL.gds``              layout of the level, the standard cells' layout merged in;
+                           the top's GDS holds the partition's layout as the cell
+                           ``lbr_partition``, placed four times; the SRAM is an
+                           empty structure (section The SRAM in the GDS)
+``LEVEL.lef``              abstract: outline, signal pins, supply pins and
+                           obstructions (section Outline, pins and keep-outs)
+``LEVEL.v``                netlist of the routed level, without filler and tap cells
+``LEVEL.spef``             parasitics of the routed level, one extraction for every
+                           corner, since the kit has one set of extraction rules
+``LEVEL.func.sdc``         constraints of the functional mode, as signed off
+``LEVEL.shift.sdc``        constraints of the scan shift mode, as signed off
+``LEVEL_ss.lib``           timing model at SS (0.63 V, 100 C)
+``LEVEL_tt.lib``           timing model at TT (0.70 V, 25 C)
+``LEVEL_ff.lib``           timing model at FF (0.77 V, 0 C)
+=========================  ==========================================================
+
+How the views are written:
+
+* Each corner's timing model is written in a session of its own, from the
+  level's functional constraints with every ``set_driving_cell`` removed,
+  so that no driver is counted into the arcs from the pins; the rest of the
+  constraints, the 10 fF output load among them, stays. The slow corner's
+  session runs first and extracts the parasitics, which the other two read.
+  There is no timing model of the shift mode; the shift mode is judged in
+  each level's sign-off.
+* The abstract and the netlist are written once, in the slow corner's
+  session. The abstract marks every occupied layer as blocked over the whole
+  outline.
+* The constraints are copies of the level's own constraints, driving cells
+  included. They count the port budgets from the mean register clock
+  arrival through the procedure ``at_mean_arrival``, which they read from
+  the sign-off command's ``sdc.tcl``. A timer without that file must put
+  the block's mean register arrival (section Clocks) in its place.
+* The top was built and signed off on the partition's views of P22 in
+  ``build/lbr_partition/views/``. Their abstract and their TT and FF models
+  are the same files as the partition's hand-off views. The SS models differ
+  only in the rounding of some table indexes and values, because the
+  hand-off session extracts the parasitics anew. The views also hold
+  ``clock.txt``, the partition's mean register clock arrival (section
+  Clocks).
+
+Estimates
+~~~~~~~~~
+
+=================================================  ===============================================
+Figure                                             Rests on
+=================================================  ===============================================
+every slack on a path through an SRAM, each        the SRAM's timing model, typical only (0.7 V,
+level's minimum period in its timing model         25 C), used at every corner with a derate of
+                                                   0.90 early and 1.10 late
+every power, current and static drop figure        the SRAM's typical power model plus 2.5 mW
+                                                   assumed per macro, added by the sign-off
+                                                   command; activity from a run without cell
+                                                   delays
+the top's timing across the partition boundary     the partition's timing model (P22 views); flat
+(sign-off of T29)                                  timing checks it (section Flat timing)
+the top's power and static drop                    each partition counted at 77.17 mW from its own
+                                                   run (P22), drawn at its supply pins
+the top's delay line setting                       the partition's mean register arrival in
+                                                   ``clock.txt``
+the top's DRC and LVS                              the SRAM taken as its LEF pins; in LVS the
+                                                   partition traced to its pins and not checked
+                                                   inside
+=================================================  ===============================================
+
+The SRAM in the GDS
+~~~~~~~~~~~~~~~~~~~
+
+The kit has no layout of ``fakeram7_64x256``. The GDS is streamed with it
+named as a black box, which is the only cell allowed to have no layout. The
+stream writes it as a structure named ``fakeram7_64x256`` that holds no
+shape at all: no boundary, no pin and no obstruction. That structure is
+referenced at every SRAM placement: four times in ``lbr_partition``
+(16 placements through the four partitions) and four times in ``nyeri_lbr``
+(the FIFO macros, mirrored), 20 in all. The wires of the level end on the
+SRAM's M4 pin positions of the kit's LEF.
+
+The integrator must:
+
+* merge the SRAM's layout into the structure ``fakeram7_64x256``, with the
+  origin, the 33.25 x 46.8 um outline and the M4 pins of the kit's LEF, in
+  both levels' GDS or in the chip's GDS once;
+* run DRC and LVS with the SRAM's layout in place. Sign-off took the SRAM as
+  its LEF pins, ran the DRC deck on a sample of windows (337 of 1,681 at the
+  top, 66 of 330 in the partition), and, as the kit has no LVS deck, traced
+  the metal to the cells' pins without extracting devices;
+* replace the SRAM's typical-only timing and assumed power by the vendor's
+  views at each corner, and repeat the timing and drop checks. The clock of
+  the FIFO macro ``u_fifo.u_odd_low.u_macro`` is driven from beside the
+  delay line, over 200 um from its clock pin, and reaches it with a slew of
+  222 ps at SS (31 to 55 ps at the other three FIFO macros), which a vendor
+  model must cover.
+
+Outline, pins and keep-outs
+---------------------------
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The die is 403.92 um square with a core margin of 1.08 um. Coordinates are
+in um from the die's south-west corner (T29 layout).
+
+=====================  ===================  ===================  ==============================================
+Region                 x                    y                    Contents
+=====================  ===================  ===================  ==============================================
+west column            1.08 to 71.44        1.08 to 402.84       geometry input registers, the four FIFO SRAMs
+                                                                 (x 1.08 to 34.33, y 105.50 to 298.46),
+                                                                 broadcast register, AHB slave and bridge,
+                                                                 reset synchronizers, top scan chains, the
+                                                                 clock delay line beside ``core_clk``
+channel                71.44 to 73.44       full height          no cells
+``u_part0``            73.44 to 397.548     311.04 to 402.84     partition, orientation N
+channel                73.44 to 397.548     309.00 to 311.04     no cells
+``u_part1``            73.44 to 397.548     217.20 to 309.00     partition, orientation N
+middle strip           73.44 to 397.548     189.272 to 215.200   both return-bus register stages and their
+                                                                 port buffers (96 rows, which run on into the
+                                                                 column and the east strip), 2 um channels
+                                                                 with no cells on either side
+``u_part2``            73.44 to 397.548     95.472 to 187.272    partition, orientation N
+channel                73.44 to 397.548     93.432 to 95.472     no cells
+``u_part3``            73.44 to 397.548     1.632 to 93.432      partition, orientation N
+east strip             399.548 to 402.84    1.08 to 402.84       a buffer for every setup-port bit, behind a
+                                                                 2 um channel with no cells
+=====================  ===================  ===================  ==============================================
+
+The channels between the partitions are plain: they hold no cell, filler or
+tap, only the top's routes. In each partition the four store SRAMs stand
+along the south edge of the western half (y 0.576 to 47.4 um), their west
+edges at x 0.54, 48.10, 81.35 and 128.91 um.
+
+Keep-outs and routing layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================================  ==================================================================
+Item                                Value
+==================================  ==================================================================
+halo round the top's macros         2.0 um in x and y, round each FIFO SRAM and each partition
+halo round the partition's SRAMs    1.08 um in x and y
+partition abstract                  blocks M1 to M6 (and the threshold-voltage layers) over its whole
+                                    outline; supply pins on M6
+top abstract                        blocks M1 to M9 (and the threshold-voltage layers) over its whole
+                                    outline; supply pins on M9
+partition routing                   signals M2 to M6, clocks M4 to M6; sign-off finds no net above M6
+top routing                         signals M2 to M7, clocks M4 to M7, power to M9; sign-off finds no
+                                    signal above M7 and no supply above M9
+over the partitions                 the top's M7: the return bus and the M7 supply straps
+over the top                        nothing: the chip routes no signal over the block
+==================================  ==================================================================
+
+Pins of the top
+~~~~~~~~~~~~~~~
+
+The top has 3,347 pins: 3,345 signal pins and the two supply pins. The table
+lists the signal pins by edge in their order along the edge (from the south
+on the west and east edges, from the west on the north and south edges), a
+bus split where its pins lie more than 20 um apart. The west edge carries no
+M4 pin beside the FIFO SRAM stack (y 105.5 to 298.5 um), so ``geo_data`` is
+split below and above it with its bits mixed. The scan ports of ``u_part2``
+stand on M6 over the SRAM stack. The table was generated by
+``scripts/pin_edges.py`` from T29's abstract (``nyeri_lbr.lef``).
+
+=====  =====  ===============================  ======  ====  ======================
+Edge   Layer  Pins                             Dir     Bits  At (um along the edge)
+=====  =====  ===============================  ======  ====  ======================
+west   M4     ``scan_in[3:1]``                 input   3     0.732 to 0.828
+west   M4     ``scan_en``                      input   1     75.180
+west   M4     ``core_clk``                     input   1     89.004
+west   M4     ``scan_in[35:28]``               input   8     92.508 to 92.844
+west   M4     ``scan_out[35:28]``              output  8     92.892 to 93.228
+west   M4     ``geo_data[447:1]``, mixed bits  input   215   95.196 to 105.468
+west   M6     ``scan_out[27:20]``              output  8     183.760 to 185.552
+west   M6     ``scan_in[27:20]``               input   8     183.888 to 185.680
+west   M4     ``geo_data[445:0]``, mixed bits  input   233   298.476 to 310.380
+west   M4     ``scan_out[19:12],[3:0]``        output  12    302.892 to 315.372
+west   M4     ``scan_in[19:12]``               input   8     307.596 to 309.804
+west   M4     ``geo_ready``                    output  1     310.428
+west   M4     ``geo_valid``                    input   1     310.476
+west   M4     ``core_rst_n``                   input   1     381.372
+west   M4     ``scan_out[11:4]``               output  8     396.684 to 397.452
+west   M4     ``test_mode``                    input   1     398.748
+west   M4     ``scan_in[11:4],[0]``            input   9     401.436 to 403.116
+north  M5     ``ahb_htrans[0]``                input   1     1.116
+north  M5     ``ahb_hprot[3:0]``               input   4     1.164 to 1.308
+north  M5     ``ahb_hburst[2:0]``              input   3     1.356 to 1.452
+north  M5     ``ahb_haddr[31:15]``             input   17    1.500 to 2.268
+north  M5     ``ahb_hsize[2:0]``               input   3     65.772 to 66.588
+north  M5     ``ahb_haddr[14:0]``              input   15    65.820 to 68.652
+north  M5     ``ahb_htrans[1]``                input   1     66.444
+north  M5     ``fab_rst_n``                    input   1     66.492
+north  M5     ``ahb_hsel``                     input   1     66.540
+north  M5     ``ahb_hready``                   input   1     66.636
+north  M5     ``ahb_hreadyout``                output  1     67.260
+north  M5     ``ahb_hrdata[31:0]``             output  32    67.308 to 69.996
+north  M5     ``ahb_hresp``                    output  1     67.884
+north  M5     ``ahb_hwrite``                   input   1     68.460
+north  M5     ``fab_clk``                      input   1     69.132
+north  M5     ``ahb_hwdata[31:0]``             input   32    69.612 to 71.436
+north  M7     ``mfn_data[575:0]``              input   576   74.512 to 396.496
+east   M4     ``set3_data[383:0]``             output  384   8.796 to 73.884
+east   M4     ``set3_ready``                   input   1     47.004
+east   M4     ``set3_valid``                   output  1     47.724
+east   M4     ``set3_layer[1:0]``              output  2     62.892 to 63.708
+east   M4     ``set2_data[383:0]``             output  384   102.636 to 167.724
+east   M4     ``set2_ready``                   input   1     140.844
+east   M4     ``set2_valid``                   output  1     141.564
+east   M4     ``set2_layer[1:0]``              output  2     156.732 to 157.548
+east   M4     ``set1_data[383:0]``             output  384   224.364 to 289.452
+east   M4     ``set1_ready``                   input   1     262.572
+east   M4     ``set1_valid``                   output  1     263.292
+east   M4     ``set1_layer[1:0]``              output  2     278.460 to 279.276
+east   M4     ``set0_data[383:0]``             output  384   318.204 to 383.292
+east   M4     ``set0_ready``                   input   1     356.412
+east   M4     ``set0_valid``                   output  1     357.132
+east   M4     ``set0_layer[1:0]``              output  2     372.300 to 373.116
+south  M7     ``mfs_data[575:0]``              output  576   74.512 to 396.496
+=====  =====  ===============================  ======  ====  ======================
+
+=======  ======  =====  ======  ========  ==========  ==========
+Pin      Use     Layer  Straps  Run       Width (um)  Pitch (um)
+=======  ======  =====  ======  ========  ==========  ==========
+``VDD``  power   M9     37      vertical  1.6         10.8
+``VSS``  ground  M9     38      vertical  1.6         10.8
+=======  ======  =====  ======  ========  ==========  ==========
+
+Pins of the partition
+~~~~~~~~~~~~~~~~~~~~~
+
+The partition has 927 pins: 925 signal pins on M4 and the two supply pins on
+M6. ``core_clk`` stands at the middle of the west edge. The table was
+generated by ``scripts/pin_edges.py`` from P22's abstract
+(``lbr_partition.lef``).
+
+====  =====  ===================  ======  ====  ======================
+Edge  Layer  Pins                 Dir     Bits  At (um along the edge)
+====  =====  ===================  ======  ====  ======================
+west  M4     ``core_clk``         input   1     45.900
+west  M4     ``bc_body[431:0]``   input   432   48.492 to 80.892
+west  M4     ``cfg_wdata[31:0]``  input   32    49.068 to 73.788
+west  M4     ``cfg_addr[7:0]``    input   8     67.884 to 90.828
+west  M4     ``bc_layers[3:0]``   input   4     70.236 to 73.500
+west  M4     ``scan_en``          input   1     71.004
+west  M4     ``bc_valid``         input   1     75.084
+west  M4     ``cfg_busy[3:0]``    output  4     77.724 to 78.588
+west  M4     ``cfg_rdata[31:0]``  output  32    79.740 to 84.444
+west  M4     ``rst_n``            input   1     80.748
+west  M4     ``cfg_req``          input   1     80.940
+west  M4     ``bc_credit``        output  1     81.804
+west  M4     ``cfg_write``        input   1     82.524
+west  M4     ``cfg_ack``          output  1     83.532
+west  M4     ``scan_out[7:0]``    output  8     85.644 to 86.412
+west  M4     ``test_mode``        input   1     90.348
+west  M4     ``scan_in[7:0]``     input   8     90.396 to 90.732
+east  M4     ``set_data[383:0]``  output  384   7.164 to 72.252
+east  M4     ``set_ready``        input   1     45.372
+east  M4     ``set_valid``        output  1     46.092
+east  M4     ``set_layer[1:0]``   output  2     61.260 to 62.076
+====  =====  ===================  ======  ====  ======================
+
+=======  ======  =====  ======  ==========  ==========  ==========
+Pin      Use     Layer  Straps  Run         Width (um)  Pitch (um)
+=======  ======  =====  ======  ==========  ==========  ==========
+``VDD``  power   M6     17      horizontal  0.288       5.4
+``VSS``  ground  M6     17      horizontal  0.288       5.4
+=======  ======  =====  ======  ==========  ==========  ==========
+
+The partition's ``scan_in[i]`` and ``scan_out[i]`` of ``u_partP`` are the
+top's ``scan_in[4+8P+i]`` and ``scan_out[4+8P+i]``, wired through with no
+logic and no inversion.
 
 Clocks
 ------
 
-============ ============================= ==========================================
-Clock        Source                        Notes
-============ ============================= ==========================================
-``core_clk`` GPU core clock, 1.40 GHz      geometry port, setup ports, all core logic
-``fab_clk``  memory fabric clock, 900 MHz  AHB-Lite slave and the pass-through bus;
-                                           asynchronous to ``core_clk``
-============ ============================= ==========================================
+Clock pins
+~~~~~~~~~~
 
-Both clock pins feed the block's own trees. The block's Liberty model gives
-each clock's insertion delay at the pins, and the chip's trees balance to it.
-Inside the block the core tree delivers the clock to each partition early by
-the partition's insertion delay, so the port budgets count from the block's
-mean register arrival. In scan shift both clocks run at 10 ns on their own
-pins.
+==============  ==========  ==============================  ===========  ==========  ==================
+Clock           Level       Pin                             Functional   Shift       Pin capacitance,
+                                                                                     SS model
+==============  ==========  ==============================  ===========  ==========  ==================
+``core_clk``    top         west edge, M4, y 89.004 um      714 ps       10 ns       5.02 fF
+``fab_clk``     top         north edge, M5, x 69.132 um     1,111 ps     10 ns       2.50 fF
+``core_clk``    partition   west edge, M4, y 45.900 um      714 ps       10 ns       11.60 fF
+==============  ==========  ==============================  ===========  ==========  ==================
+
+The two clocks are asynchronous. Every crossing ends at a synchronizer or at
+held data that a synchronized handshake qualifies, and is bounded to one core
+period (714 ps) in both modes. In scan shift each clock runs at 10 ns on its
+own pin.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay of a clock is the mean clock arrival at the level's
+registers, from the clock pin, midway between early and late arrival. The
+port budgets count from it (section Port budgets).
+
+=========================  ========  ========  ========  =========================
+Level, clock               SS        TT        FF        Source
+=========================  ========  ========  ========  =========================
+top, ``core_clk``          492.3 ps  370.6 ps  302.6 ps  T29 sign-off
+top, ``fab_clk``           305.9 ps  236.2 ps  197.2 ps  T29 sign-off
+partition, ``core_clk``    332.7 ps  246.3 ps  198.1 ps  P22 sign-off
+=========================  ========  ========  ========  =========================
+
+Spread
+~~~~~~
+
+The project's clock report (``make clock-report``) reads each level's routed
+database with its hand-off parasitics. Its limit is 5% of the period, 35.7 ps
+for ``core_clk`` and 55.6 ps for ``fab_clk``, on the whole tree and on the
+registers of the port paths.
+
+=========================  ======  ===========  ===================  ========  ========  ==============
+Level, clock               Corner  Registers    Arrival              Mean      Spread    Port registers
+                                                                                         within
+=========================  ======  ===========  ===================  ========  ========  ==============
+top, ``core_clk``          SS      5,027        481.2 to 501.6 ps    491.9 ps  20.4 ps   8.3 ps
+top, ``core_clk``          TT      5,027        363.4 to 378.0 ps    369.8 ps  14.5 ps   4.5 ps
+top, ``core_clk``          FF      5,027        296.5 to 309.3 ps    301.7 ps  12.9 ps   4.5 ps
+top, ``fab_clk``           SS      1,250        297.8 to 311.7 ps    302.6 ps  13.9 ps   9.0 ps
+top, ``fab_clk``           TT      1,250        228.3 to 240.3 ps    232.5 ps  12.0 ps   7.8 ps
+top, ``fab_clk``           FF      1,250        189.7 to 200.3 ps    193.5 ps  10.7 ps   6.9 ps
+partition, ``core_clk``    SS      19,212       317.5 to 343.0 ps    329.3 ps  25.5 ps   12.5 ps
+partition, ``core_clk``    TT      19,212       232.9 to 256.7 ps    243.1 ps  23.8 ps   12.8 ps
+partition, ``core_clk``    FF      19,212       185.9 to 210.1 ps    194.9 ps  24.2 ps   15.1 ps
+=========================  ======  ===========  ===================  ========  ========  ==============
+
+Source: ``make clock-report`` on T29 and P22. Every figure passes. Sign-off
+reads a clock skew of 18.4 ps at the top and 27.5 ps in the partition, a
+port skew of 9.5 ps and 16.3 ps, and a clock slew at the register clock pins
+of at most 29.3 ps and 46.1 ps at TT against 60 ps (T29, P22 sign-off).
+
+Each timing model describes its clock tree by ``min_clock_tree_path`` and
+``max_clock_tree_path`` and bounds the clock by ``minimum_period``:
+
+=========================  ======  ===========================  ==============
+Level, clock               Corner  Clock tree path at a 20 ps   Minimum period
+                                   pin slew, rise (min / max)   *(est.)*
+=========================  ======  ===========================  ==============
+top, ``core_clk``          SS      254.0 / 508.2 ps             696.8 ps
+top, ``core_clk``          TT      211.3 / 396.4 ps             532.0 ps
+top, ``core_clk``          FF      187.2 / 333.3 ps             441.2 ps
+top, ``fab_clk``           SS      287.5 / 312.3 ps             927.6 ps
+top, ``fab_clk``           TT      222.6 / 242.5 ps             662.2 ps
+top, ``fab_clk``           FF      185.8 / 202.5 ps             520.3 ps
+partition, ``core_clk``    SS      281.1 / 329.6 ps             703.4 ps
+partition, ``core_clk``    TT      211.3 / 253.6 ps             630.9 ps
+partition, ``core_clk``    FF      171.6 / 210.5 ps             599.7 ps
+=========================  ======  ===========================  ==============
+
+Source: the hand-off timing models of T29 and P22. The top's shortest clock
+tree path ends at a FIFO SRAM's clock pin, which is clocked ahead of the
+registers.
+
+The top's clock plan for the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``core_clk`` pin feeds two trees. A buffer beside the pin
+(``core_clk_partition_root``) drives a small balanced tree of its own to the
+four partitions' clock pins. A delay line of 16 ``BUFx12f`` stages
+(``core_clk_delay_0`` to ``core_clk_delay_15``, standing side by side beside
+the pin) feeds the root of the top's register tree. The line is common to
+every top register, so it adds no skew among them. Its length sets the top's
+registers level with the partitions' registers, which lie behind each
+partition pin by the partition's own insertion delay.
+
+The rule compares late arrivals at SS. The partitions' registers arrive at
+the partition pin's late arrival plus the partition's mean late register
+arrival behind its pin, read from ``clock.txt`` at the pin's slew. The line
+is set by whole stages within half a stage (8 ps) of that arrival, and then
+its stages move to a faster or slower threshold voltage, about 4 ps each at
+SS, until the top's registers lie within a quarter of a stage (4 ps).
+
+=====================  ======================================
+Partition pin slew     Mean late arrival of the 19,212
+(``clock.txt``, P22)   registers behind the pin, SS
+=====================  ======================================
+20 ps                  328.3 ps
+40 ps                  331.8 ps
+60 ps                  334.8 ps
+80 ps                  337.1 ps
+=====================  ======================================
+
+==============================  ============  =====================  =====================
+T29 stage                       Line stages   Top registers, late,   Partition registers,
+                                              SS                     late, SS
+==============================  ============  =====================  =====================
+clock tree (estimated wires)    17            553.7 ps               547.8 ps *(est.)*
+ECO, on the extraction          17            549.8 ps               524.7 ps *(est.)*
+ECO, one stage taken off        16            532.5 ps               524.7 ps *(est.)*
+ECO, stage 0 made SLVT          16            528.9 ps               525.0 ps *(est.)*
+==============================  ============  =====================  =====================
+
+The line of T29 ends with ``core_clk_delay_0`` in SLVT and the other 15
+stages in LVT, the top's registers 3.9 ps behind the partitions'. A timing
+session on T29's hand-off netlist and parasitics with P22's models, run for
+this manual, reads the partitions' pins at 175.0
+to 181.5 ps at SS (137.2 to 143.5 ps at TT, 116.7 to 122.9 ps at FF), midway
+between early and late, with a slew of 41 to 58 ps at SS, about 310 ps before
+the top's registers (491.9 ps). It also reads the top registers' mean late
+arrival at 528.8 ps at SS, as the ECO stage did. The FIFO SRAMs' clock
+pins hang on copies of tree buffers, ahead of the
+registers that launch into them; the clock report puts the eight macro clock
+pins of the top (four partitions, four SRAMs) at 175.0 to 439.7 ps at SS.
+
+What the integrator must not change:
+
+* any cell or wire of the block's clock trees: the delay line, its
+  threshold voltages, ``core_clk_partition_root`` and the partitions' tree,
+  the SRAM clock buffers and the register trees. The alignment holds only as
+  built;
+* the clock of the partitions' pins against the top's registers: the
+  partitions are clocked about 310 ps early on purpose, and no chip tool may
+  balance or skew the block's internal clock pins;
+* the clock pins' environment as timed: each clock pin is one sink of its
+  own chip clock, and the block's trees were set with the pin driven by the
+  constraints' driving cell (``BUFx4_ASAP7_75t_R``). Both trees inside hang
+  on the one ``core_clk`` pin, so its slew moves them together.
+
+The chip's tree must deliver the clock to the registers that face the
+block's ports at the block's insertion delay after the clock pin (section
+Insertion delay), at each corner, since the port budgets count from that
+arrival.
+
+Port budgets
+------------
+
+A budget is the external delay on a port, counted from the block's mean
+register clock arrival of the port's clock: the time that the neighbour's
+launch flop and the wire up to the pin take (input), or that the wire from
+the pin and the neighbour's capture flop's setup take (output). The minimum
+external delay is 0 on every port, so the block keeps hold with no delay
+outside it. The same budget applies in both directions of a handshake.
+
+Environment of every port, at both levels and in both modes:
+
+===============================  ==========================================================
+Item                             Value
+===============================  ==========================================================
+driver of every input            ``BUFx4_ASAP7_75t_R``, pin Y (``set_driving_cell``); left
+                                 out of the hand-off timing models
+load on every output             10 fF
+clock uncertainty                setup 21 ps (``core_clk``), 33 ps (``fab_clk``); hold 8 ps
+on-chip variation                0.95 early, 1.05 late on cells and nets; 0.90 and 1.10 on
+                                 the SRAM's arcs
+===============================  ==========================================================
+
+Top
+~~~
+
+=====================  =========================================  ============  ===========  ===========  =================
+Interface              Ports                                      Clock         In (func)    Out (func)   Input pin
+                                                                                                          capacitance, SS
+=====================  =========================================  ============  ===========  ===========  =================
+geometry, west         ``geo_valid``, ``geo_data[447:0]`` in;     ``core_clk``  290 ps       290 ps       0.70 to 8.30 fF
+                       ``geo_ready`` out
+setup ports, east      ``setN_ready`` in; ``setN_valid``,         ``core_clk``  360 ps       360 ps       0.69 to 0.90 fF
+                       ``setN_layer[1:0]``, ``setN_data[383:0]``
+                       out
+AHB-Lite, north        ``ahb_hsel``, ``ahb_haddr``,               ``fab_clk``   500 ps       500 ps       0.01 to 13.78 fF
+                       ``ahb_htrans``, ``ahb_hwrite``,
+                       ``ahb_hsize``, ``ahb_hburst``,
+                       ``ahb_hprot``, ``ahb_hwdata``,
+                       ``ahb_hready`` in; ``ahb_hreadyout``,
+                       ``ahb_hresp``, ``ahb_hrdata`` out
+return bus             ``mfn_data[575:0]`` in (north),            ``fab_clk``   555 ps       555 ps       19.91 to 26.26 fF
+                       ``mfs_data[575:0]`` out (south)
+scan, core chains      ``scan_in``, ``scan_out`` bits 0 to 2      ``core_clk``  357 ps       357 ps       0.77 to 15.93 fF
+                       and 4 to 35
+scan, fabric chain     ``scan_in[3]``, ``scan_out[3]``            ``fab_clk``   556 ps       556 ps
+test controls          ``scan_en``, ``test_mode``                 ``core_clk``  357 ps,      none         8.71, 4.55 fF
+                                                                                held at 0
+resets                 ``core_rst_n``, ``fab_rst_n``              own domain    0 ps, at     none         8.67, 14.96 fF
+                                                                                most 714 ps
+                                                                                to the
+                                                                                first flop,
+                                                                                no hold
+=====================  =========================================  ============  ===========  ===========  =================
+
+In shift every port has 3,000 ps in and out, counted from the mean register
+arrival of its interface's clock: ``fab_clk`` for ``fab_rst_n``, the AHB
+ports, the return bus and ``scan_in[3]``/``scan_out[3]``, ``core_clk`` for
+the rest. ``scan_en``, ``test_mode``, ``core_rst_n`` and ``fab_rst_n`` are
+held at 1 in that mode. Input pin capacitances are from T29's SS model.
+
+The budgets assume of the neighbours:
+
+* the clip-and-cull unit raises ``geo_valid`` independently of
+  ``geo_ready`` and holds ``geo_valid`` and ``geo_data`` until the transfer;
+  ``geo_ready`` comes from a flop;
+* each setup unit may raise ``setN_ready`` before or after ``setN_valid``,
+  also only after seeing it, and may drop it at any time; ``setN_valid``,
+  ``setN_layer`` and ``setN_data`` come from flops through one buffer each in
+  the east strip and stay stable until the transfer;
+* the AHB master follows AHB-Lite and takes ERROR responses. The slave
+  decodes ``ahb_haddr[11:2]``, so the fabric gives each block a 4 KB region
+  and drives ``ahb_hsel``; an access waits at most 24 ``fab_clk`` cycles at
+  the nominal clocks (the interface specification, section AHB behaviour);
+* the return bus's neighbours launch and capture it in flops near the
+  block's north and south edges; ``mfs_data`` is ``mfn_data`` two
+  ``fab_clk`` stages later.
+
+Partition
+~~~~~~~~~
+
+The partition's budgets are set by the top's floorplan, each port's far end
+being a top register or a top port. They concern the chip only through the
+top, and flat timing checks them (section Flat timing).
+
+===========================  =================================================  ===========  ===========  ===================================
+Interface                    Ports                                              In (func)    Out (func)   Far end in the top
+===========================  =================================================  ===========  ===========  ===================================
+broadcast link               ``bc_valid``, ``bc_body[431:0]``,                  360 ps       300 ps       broadcast register at mid-height of
+                             ``bc_layers[3:0]`` in; ``bc_credit`` out                                     the west column, about 180 um
+reset                        ``rst_n`` in                                       330 ps                    reset register beside it; 30 ps
+                                                                                                          kept for the partition's reset tree
+configuration                ``cfg_req``, ``cfg_write``, ``cfg_addr[7:0]``,     450 ps       360 ps       bridge at the north end of the
+                             ``cfg_wdata[31:0]`` in; ``cfg_ack``,                                         column, up to 325 um
+                             ``cfg_rdata[31:0]``, ``cfg_busy[3:0]`` out
+setup port                   ``set_ready`` in; ``set_valid``,                   420 ps       420 ps       the top's east port through one
+                             ``set_layer[1:0]``, ``set_data[383:0]`` out                                  strip buffer (360 ps plus the buffer)
+test                         ``scan_en``, ``test_mode``, ``scan_in[7:0]`` in;   357 ps       357 ps       half the period
+                             ``scan_out[7:0]`` out
+===========================  =================================================  ===========  ===========  ===================================
+
+In shift every partition port has 3,000 ps in and out, ``test_mode`` is held
+at 1 and ``scan_en`` is left free, so that the gated registers keep their
+clocks in the timer.
 
 Resets
 ------
 
-``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low and independent.
-Each must be held low for at least 16 cycles of core_clk and 16 cycles of
-fab_clk (17.8 ns at the nominal clocks), and both clocks must run during the
-reset. They may be asserted and released in any order. A core reset alone
-leaves the AHB bus and the pass-through bus working, and AHB transfers get
-ERROR responses until the core has left reset. A fabric reset alone leaves
-geometry traffic running. The block synchronizes both edges of each reset
-itself.
+=================  ===========================  ==================================================
+Pin                Where                        Path
+=================  ===========================  ==================================================
+``core_rst_n``     west edge, M4, y 381.372 um  ``lbr_reset_sync`` on ``core_clk`` (``u_core_reset``);
+                                                the synchronized reset drives the top's core logic
+                                                and the partition reset register ``part_rst_n``,
+                                                which drives each partition's ``rst_n``
+``fab_rst_n``      north edge, M5, x 66.492 um  ``lbr_reset_sync`` on ``fab_clk`` (``u_fab_reset``)
+                                                for the fabric domain, and a second one on
+                                                ``core_clk`` (``u_fab_reset_core``) for the core
+                                                side of the bridge
+partition          ``rst_n``, west edge         registered once more in the partition; the partition
+``rst_n``                                       has no synchronizer and does not use its
+                                                ``test_mode`` pin
+=================  ===========================  ==================================================
 
-AHB-Lite
---------
+Both reset pins are active low and may be asserted and released at any time
+with respect to either clock. Each synchronizer is two plain flops, which
+synchronize both assertion and release, and the logic uses the synchronized
+reset synchronously. Both clocks must run during a reset. A partition enters
+and leaves reset two core cycles after the top.
 
-The slave decodes ``ahb_haddr[11:2]`` and ignores the upper bits, so the chip's
-fabric decoder assigns each block a 4 KB region at a 4 KB aligned base and
-drives ``ahb_hsel`` for it. Only 32-bit aligned accesses are valid. The
-registers are in the interface specification, section Registers. Accesses
-insert wait states while they cross to the core clock (at most 24 fab_clk
-cycles). ``ahb_hburst`` and ``ahb_hprot`` are not used, and the block never
-splits or retries a transfer.
+Minimum length: each reset pin must stay low for at least 16 ``core_clk``
+cycles and at least 16 ``fab_clk`` cycles (17.8 ns at the nominal clocks),
+alone or together with the other pin. The longest chain that a core reset
+must clear takes about 8 core and 4 fabric cycles (10.2 ns); the
+specification, section Minimum reset length, gives it step by step.
 
-Pass-through bus
-----------------
+Each domain alone (the interface specification, sections Core reset alone
+and Fabric reset alone, gives each edge):
 
-The 576-bit memory-fabric return bus to the neighbouring texture cluster
-enters on the north edge (``mfn_data``) and leaves on the south edge
-(``mfs_data``) two fab_clk cycles later, through two register stages in the
-middle of the block. Each side has a budget of 555 ps, so the neighbours must
-launch and capture it in flops close to the block's edges. The bus is 0 while
-the fabric domain is in reset and is not affected by a core reset.
+======================  =================================================================================
+Reset                   Effect
+======================  =================================================================================
+``core_rst_n`` alone    clears all core state: the FIFO, the credit counters (back to 6), the partitions,
+                        the layer state and the counters. ``fab_clk`` and AHB keep running and the return
+                        bus is not disturbed. AHB transfers get ERROR responses from 4 ``fab_clk`` cycles
+                        after the core's edge A2 until its edge R2, and a waiting access is aborted with
+                        ERROR
+``fab_rst_n`` alone     clears the AHB slave, the fabric side of the bridge and the return-bus registers
+                        (``mfs_data`` is 0); a synchronized copy clears the core side of the bridge.
+                        Geometry traffic and the setup ports are not disturbed. The slave starts with
+                        an ERROR response
+======================  =================================================================================
 
-Neighbours
-----------
+Test-mode bypass: in each ``lbr_reset_sync`` the output is
+``test_mode ? rst_in_n : stage2``. With ``test_mode`` at 1 the reset pin
+reaches the domain's logic directly, past the two synchronizer flops, so the
+tester controls reset without the synchronizer's delay. The partitions'
+``rst_n`` still passes ``part_rst_n`` and the partition's own reset register.
+In scan shift the tester holds both reset pins high, which the shift
+constraints state. In the functional mode ``test_mode`` is 0, and each reset
+pin is bounded to one core period (714 ps) to its synchronizer with no hold
+check.
 
-The block expects of its neighbours:
+Test
+----
 
-* The clip-and-cull unit raises ``geo_valid`` independently of ``geo_ready``
-  and holds ``geo_valid`` and ``geo_data`` stable until the transfer.
-  ``geo_ready`` comes from a flop. The port budget is 290 ps each way.
-* Each setup unit may raise ``setN_ready`` before or after ``setN_valid``,
-  including only after it sees ``setN_valid``, and may drop it at any time.
-  ``setN_valid``, ``setN_layer`` and ``setN_data`` come from flops (through
-  buffers in the east strip) and stay stable until the transfer. The budget is
-  360 ps each way.
-* The AHB master follows AHB-Lite and handles ERROR responses, which the block
-  gives for invalid sizes and alignments, while the core is in reset, and once
-  after a fabric reset.
+=======  ============  ==============  =================================================
+Mode     ``scan_en``   ``test_mode``   Clocks and resets
+=======  ============  ==============  =================================================
+func     0             0               ``core_clk`` 714 ps, ``fab_clk`` 1,111 ps
+shift    1             1               each clock at 10 ns (100 MHz) on its own pin; both
+                                       reset pins held high
+=======  ============  ==============  =================================================
 
-No port accepts a transfer while the logic behind it is in reset.
+Scan flops are ``SDFH`` cells stitched by location after the first global
+placement. Chains never mix clocks. The 12 synchronizer flops of the top are
+plain flops and stay out of the chains. Clock gates take their test enable
+from ``scan_en``, which reaches every scan flop and clock gate through a
+buffer tree that the placement stage builds.
 
-Physical
---------
+Chains
+~~~~~~
 
-============================ ==============================================
-Item                         Value
-============================ ==============================================
-outline                      square, about 372 um
-pins                         west: core clock, core reset, geometry port,
-                             scan; north: fabric clock and reset, AHB,
-                             ``mfn_data``; east: setup ports; south:
-                             ``mfs_data``
-routing layers               M1 to M7 for signals, M8 and M9 power mesh
-power                        bump array on M9 over the block
-static IR drop               2% at the top level and 1% in the partitions,
-                             3% in all; 2.5 mW assumed per SRAM macro
-macros                       20 ``fakeram7_64x256`` (4 in the top, 4 in each
-                             partition)
-scan                         36 chains on ``scan_in``/``scan_out``, shift at
-                             100 MHz with ``scan_en`` = ``test_mode`` = 1
-                             and both reset pins held high
-============================ ==============================================
+The chip sees 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: four of
+the top and eight of each partition. Lengths and polarities were traced on
+the hand-off netlists of T29 and P22 for this manual and agree with the
+project's scan flush of the same build; polarity 1 means that
+``scan_out`` carries the inverse of the bit shifted in.
 
-The chip routes no signal over the block, because the block uses every layer
-up to M9. The SRAM macro has only a typical-corner timing view, so the block's
-timing and power figures that include SRAM paths are estimates.
+=========  ===================  ============  =========================================  =============  ================
+Level      Chain                Clock         Ports                                      Flops          Polarity
+=========  ===================  ============  =========================================  =============  ================
+top        0, 1, 2              ``core_clk``  ``scan_in[2:0]``, ``scan_out[2:0]``        1,674, 1,673,  0, 1, 0
+                                                                                         1,674
+top        3                    ``fab_clk``   ``scan_in[3]``, ``scan_out[3]``            1,244          0
+partition  0 to 7 of            ``core_clk``  ``scan_in[4+8P+7:4+8P]``,                  2,402, 2,402,  0, 0, 0, 1, 0,
+           ``u_partP``                        ``scan_out[4+8P+7:4+8P]``                  2,402, 2,401,  1, 1, 1
+                                                                                         2,402, 2,401,
+                                                                                         2,401, 2,401
+=========  ===================  ============  =========================================  =============  ================
 
-Partition views
----------------
+Every scan flop is in a chain: 6,265 at the top and 19,212 in each
+partition, 83,113 in all. The longest chain has 2,402 flops, so one load
+takes 2,402 shift cycles, 24.02 us at 100 MHz.
 
-The partition is hardened once and placed four times. Its LEF abstract has
-the link and configuration pins on the west edge with ``core_clk`` at the
-middle, the setup port on the east edge and the power pins on its M6 straps,
-and it blocks M1 to M6. Its timing models are made per corner (SS and FF) and
-mode (func and shift) from the partition's own constraints, and give the
-insertion delay that the top's tree uses. Flat timing across the levels
-confirms the block's sign-off.
+Shift timing
+~~~~~~~~~~~~
+
+=============================  ===============  ===============  ==========================
+Level                          Setup, shift,    Hold, shift,     Source
+                               SS               FF
+=============================  ===============  ===============  ==========================
+partition                      +6,076.0 ps      +4.9 ps          P22 sign-off
+top                            +240.2 ps        +1.3 ps          T29 sign-off
+flat, top with four            +224.5 ps        +3.3 ps          ``make flat-timing``, T29
+partitions                                                       with P22
+=============================  ===============  ===============  ==========================
+
+The top's and the flat figure of setup are crossings between the clocks,
+which stay bounded to 714 ps in shift; the shift paths themselves have
+nanoseconds to spare.
+
+Scan flush
+~~~~~~~~~~
+
+``make scan-flush`` writes the gate netlist of each level's latest stitched
+layout database (the routed database in the release build), traces every
+chain from ``scan_in[i]`` through buffers and inverters to ``scan_out[i]``,
+and simulates a flush of a 96-bit pattern (a walking one, a walking zero and
+random bits) through each chain in the shift mode at 10 ns, with both reset
+pins high. At the top the partitions are black boxes, and the check proves
+that each partition's scan ports are wired straight to the top's ports
+``4+8P+i``. Copies with a chain cut (partition chain 1, top chain 3) and two
+chains swapped (partition chain 5) must fail, and did.
+
+In the release build every chain passed with 0 mismatches in 96 bits: 8
+chains in the partition and 4 at the top (the run record *Release build*).
+
+Power
+-----
+
+Supply pins and grid
+~~~~~~~~~~~~~~~~~~~~
+
+=========  ======  =====  ==============  ==================  ==========  ===========  ============
+Level      Net     Layer  Pin shapes      Run                 Width       Spacing      Pitch
+=========  ======  =====  ==============  ==================  ==========  ===========  ============
+top        VDD     M9     37 straps       north to south      1.6 um      3.8 um       10.8 um
+top        VSS     M9     38 straps       north to south      1.6 um      3.8 um       10.8 um
+partition  VDD     M6     17 straps       west to east        0.288 um    0.096 um     5.4 um
+partition  VSS     M6     17 straps       west to east        0.288 um    0.096 um     5.4 um
+=========  ======  =====  ==============  ==================  ==========  ===========  ============
+
+========  ==========================  ==========================  ============================================
+Layer     Partition (P22)             Top (T29)                   Use
+========  ==========================  ==========================  ============================================
+M1, M2    0.018 um rails              0.018 um rails              standard-cell rails, following the rows
+M4        SRAM pins                   SRAM pins                   the SRAMs' own supply pins, reached from M5
+M5        0.12 um, spacing 0.072,     0.12 um, spacing 0.072,     vertical straps
+          pitch 1.62 um               pitch 2.7 um
+M6        0.288 um, spacing 0.096,    0.288 um, spacing 0.096,    horizontal straps; the partition's pins
+          pitch 5.4 um                pitch 5.4 um
+M7        none                        0.544 um, spacing 0.48,     vertical straps, down to the partitions'
+                                      pitch 10.8 um               M6 pins over the partitions
+M8        none                        1.6 um, spacing 3.8,        horizontal mesh
+                                      pitch 10.8 um, offset 2.0
+M9        none                        1.6 um, spacing 3.8,        vertical mesh; the top's pins
+                                      pitch 10.8 um, offset 2.0
+========  ==========================  ==========================  ============================================
+
+The top's grid was analysed with a bump array over the block: 64 VDD and 64
+VSS pads of 16 um on a 50 um lattice, the VDD lattice from (14.46, 14.46) um
+and the VSS lattice offset by half a pitch, each pad feeding the M9 straps of
+its net that it covers (384 VDD and 352 VSS source points in sign-off). The
+drop figures below assume that feed, so the chip's bumps or grid must feed
+the M9 straps at least as densely.
+
+Power and current
+~~~~~~~~~~~~~~~~~
+
+Sign-off computes power at TT (0.70 V) on the testbench's workload, and the
+static drop at 0.70 V. All figures are estimates *(est.)* for the SRAM's
+share, and at the top for the partitions' share.
+
+=========================================  =====================  ======================
+Figure                                     Partition (P22)        Top (T29)
+=========================================  =====================  ======================
+power on the workload, TT                  77.2 mW                364.8 mW
+of which SRAMs (model, plus 2.5 mW         27.0 mW                27.0 mW (FIFO); the
+assumed per macro)                                                partitions' in their
+                                                                  77.2 mW each
+of which partitions                                               308.7 mW (4 x 77.2)
+clock network                              11.3 mW                4.7 mW
+leakage                                    0.60 mW                0.58 mW (without the
+                                                                  partitions)
+current per rail, VDD in and VSS out       110 mA                 521 mA
+(power / 0.70 V)
+average per bump (64 per rail)                                    8.1 mA
+largest current in one grid segment        0.35 mA VDD,           16.1 mA VDD,
+                                           0.36 mA VSS            22.1 mA VSS
+=========================================  =====================  ======================
+
+Source: the power and IR checks of the P22 and T29 sign-off runs; the
+currents per rail and per bump divide those figures.
+
+Static drop
+~~~~~~~~~~~
+
+The locked sign-off limits share 3% of the supply between the levels:
+1% inside a partition and 2% at the top.
+
+==========================================  =====================  =====================  ===========
+Analysis                                    VDD                    VSS                    Limit
+==========================================  =====================  =====================  ===========
+partition, sign-off (P22)                   0.22% (1.54 mV)        0.26% (1.82 mV)        1%
+top, ``make ir-spread`` (T29)               1.30% (9.1 mV)         0.98% (6.8 mV)         2%
+top, sign-off (T29), open                   7.73% (54.1 mV)        5.97% (41.8 mV)        2%
+rail from bump to partition cell            1.52%                  1.24%                  3%
+(partition sign-off plus ``ir-spread``)
+==========================================  =====================  =====================  ===========
+
+The project states the rail at 1.56%, the partition's worse rail (0.26%)
+plus the top's worse rail (1.30%), against 3% (the run record *Release
+build*). The top's worst points lie in ``u_part0`` (VDD) and ``u_part3``
+(VSS) at x = 235.494 um, the middle of the partitions' M6 straps. All drops
+are *(est.)*.
+
+The top's sign-off item is open. Sign-off draws each partition's whole
+current at the middle of each of its 34 M6 supply straps, so most of its
+figure lies in the last microns of M6 round those points, while inside the
+partition the current enters the straps all along them through the M5 straps
+every 1.62 um. It stays open under a pending row whose reason starts with
+'tool:' in the open-items list of the sign-off configuration
+(``signoff/pending``). What stands in for it is ``make ir-spread``: the
+router's analysis of the top grid with each partition's strap cut into 1.62
+um pieces (6,800 pieces) that draw the current evenly, with the sign-off
+run's instance powers, 77.2 mW for each partition and the bump array at 0.70
+V. It reads 1.30% and 0.98% against 2% on T29, the same with the straps
+whole, and fails as it must at a limit of 0.01% (``make ir-spread-bad``).
+The same solver as sign-off with the straps cut read 0.73% and 0.81% on T24
+(the run record *Closing the sign-off misses*, section Static drop at the
+top). ``make ir-spread`` draws 354.8 mW, the sign-off powers without the 10
+mW assumed for the four FIFO SRAMs.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the whole hierarchy at gate level: one session per
+corner and mode, SS and FF, func and shift (four sessions).
+
+* It reads the cell libraries of the corner (RVT, LVT and SLVT logic, RVT
+  and LVT sequential cells) and the SRAM's typical model, but not the
+  partition's timing model, so that each of the four partition instances
+  links to the partition's netlist.
+* It reads the hand-off netlists of both levels, the top's parasitics, and
+  the partition's parasitics under each of the four instances.
+* It reads the top's constraints of the mode with the clock tree built and
+  every clock propagated. In shift it frees ``scan_en`` and cuts it as a
+  static input, because the timer passes no clock edge through a clock gate
+  whose test enable is held.
+* It reports the worst setup and hold slack and the endpoints under 0 ps,
+  and fails if any. ``make flat-timing-bad`` raises the passing slack to
+  1,000 ps and must fail, and did.
+
+=======  ======  ============  ===========  ======================
+Mode     Corner  Setup         Hold         Result
+=======  ======  ============  ===========  ======================
+func     SS      +7.1 ps       +14.8 ps     pass, 4 instances
+func     FF      +114.3 ps     +3.3 ps      pass, 4 instances
+shift    SS      +224.5 ps     +14.8 ps     pass, 4 instances
+shift    FF      +458.1 ps     +3.3 ps      pass, 4 instances
+=======  ======  ============  ===========  ======================
+
+Source: ``make flat-timing`` on T29 with P22, release build of commit
+a86b986. Slacks on SRAM paths are *(est.)*. For comparison, T29's sign-off
+on the partition's models reads setup +6.3 ps at SS and hold +1.3 ps at FF
+in the functional mode (at TT +110.2 ps and +8.2 ps), and P22's sign-off
++5.5 ps and +4.9 ps.
+
+Which views for which analysis:
+
+=================================  ========================================================
+Analysis                           Views
+=================================  ========================================================
+setup, chip level                  ``nyeri_lbr_ss.lib`` (0.63 V, 100 C)
+hold, chip level                   ``nyeri_lbr_ff.lib`` (0.77 V, 0 C), and
+                                   ``nyeri_lbr_ss.lib`` for hold at SS
+typical timing, power              ``nyeri_lbr_tt.lib`` (0.70 V, 25 C); sign-off's power
+                                   is at TT
+flat, any corner                   ``nyeri_lbr.v`` and ``lbr_partition.v`` with both
+                                   ``.spef`` files (one extraction for all corners), the
+                                   corner's cell libraries and the SRAM's typical model,
+                                   with the level's ``.func.sdc`` or ``.shift.sdc``
+scan shift                         the shift constraints, flat; no timing model covers the
+                                   shift mode
+placement and routing              ``nyeri_lbr.lef``
+layout merge, DRC, LVS             ``nyeri_lbr.gds`` with the SRAM's layout merged in
+=================================  ========================================================
+
+The project judges TT only in sign-off and power; flat timing runs at SS and
+FF.
+
+Not covered by the hand-off
+---------------------------
+
+* the SRAM's layout, its timing at SS and FF and its power model (section
+  The SRAM in the GDS);
+* power, current and drop at SS or FF, and any dynamic drop or
+  electromigration limit;
+* antenna rules, which the kit does not have;
+* a full DRC run (sign-off ran the deck on sampled windows) and an LVS with
+  device extraction.
