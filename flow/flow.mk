@@ -99,7 +99,7 @@ view_env = FLOW_SDC=$(PART_VIEW_SDC) $(if $(filter cts groute route eco,$(PART_V
 view_command = $(call step_env,views,$(PART),$(PART_VIEW_DB),$(PART_VIEWS),$(call view_env,$(1))) $(PNR) flow/views.tcl
 $(PART_VIEWS)/inputs.stamp: $(PART_VIEW_DB)
 $(PART_VIEWS)/inputs.stamp: STAMP_COMMAND = $(foreach corner,ss tt ff,$(call view_command,$(corner)))
-$(PART_VIEWS)/inputs.stamp: STAMP_INPUTS = flow/views.tcl $(call level_inputs,$(PART)) $(PART_VIEW_DB) $(PART_VIEW_SPEF)
+$(PART_VIEWS)/inputs.stamp: STAMP_INPUTS = flow/views.tcl flow/supply_pins.tcl $(call level_inputs,$(PART)) $(PART_VIEW_DB) $(PART_VIEW_SPEF)
 $(PART_VIEW_FILES) &: $(PART_VIEWS)/inputs.stamp
 	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(PART).func.sdc > $(PART_VIEW_SDC)
 	$(foreach corner,ss tt ff,$(call view_command,$(corner)) > $(PART_VIEWS)/views_$(corner).log 2>&1 \

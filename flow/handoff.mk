@@ -60,7 +60,7 @@ define handoff_rules
 $(HANDOFF)/$(1)/inputs.stamp: $(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
 	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
 $(HANDOFF)/$(1)/inputs.stamp: STAMP_COMMAND = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)))
-$(HANDOFF)/$(1)/inputs.stamp: STAMP_INPUTS = flow/handoff.tcl $(call level_inputs,$(1)) \
+$(HANDOFF)/$(1)/inputs.stamp: STAMP_INPUTS = flow/handoff.tcl flow/supply_pins.tcl $(call level_inputs,$(1)) \
 	$(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
 	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
 $(call handoff_files,$(1)) $(HANDOFF)/$(1)/SHA256SUMS &: $(HANDOFF)/$(1)/inputs.stamp

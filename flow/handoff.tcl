@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] supply_pins.tcl]
 
 set output $::env(FLOW_OUTPUT)
 set spef $output/$level.spef
@@ -19,6 +20,9 @@ write_timing_model -corner $corners -cell_name $level -library_name ${level}_$co
 # fillers and taps carry no signal, so the netlist leaves them out
 if {$corners eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $output/$level.lef
+    if {$level eq "lbr_partition"} {
+        cut_supply_pins $output/$level.lef
+    }
     set physical {}
     foreach library [[ord::get_db] getLibs] {
         foreach cell [$library getMasters] {

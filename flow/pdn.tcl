@@ -72,6 +72,25 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
+# an M7 strap that crosses a cut in a partition's supply pins gets its via
+# array split in two, with cuts too close at the seam
+if {$level eq "nyeri_lbr"} {
+    set v6_vias {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] && [$box getBlockVia] ne "NULL" && [[[$box getBlockVia] getBottomLayer] getName] eq "M6"} {
+                    dict incr v6_vias [[$box getBlockVia] getName]
+                }
+            }
+        }
+    }
+    puts "pdn: M6 to M7 vias $v6_vias"
+    if {[dict size $v6_vias] != 1} {
+        error "pdn: M6 to M7 vias of [dict size $v6_vias] sizes, so an M7 strap crosses a cut in the partition's supply pins"
+    }
+}
+
 # bump array
 # each rail's bumps are pads on a lattice, VSS offset by half a pitch, and a
 # source is every point at a 4 um step where a pad covers an M9 strap of its net

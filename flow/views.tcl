@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] supply_pins.tcl]
 
 # timing view, one corner a session
 # The constraints come without their driving cells, which the model would
@@ -14,6 +15,7 @@ write_timing_model -corner $corners -cell_name $level -library_name ${level}_$co
 # inputs toggle at 0.2 a cycle, as in the placed power estimate
 if {$corners eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUTPUT)/$level.lef
+    cut_supply_pins $::env(FLOW_OUTPUT)/$level.lef
     set_power_activity -input -activity 0.2
     report_power -corner ss -format json > $::env(FLOW_OUTPUT)/power.json
 }
