@@ -92,7 +92,7 @@ reset-xcheck-bad:
 	@$(call sim_fail,reset_xcheck_tb,$(RESET_FAULT_TOP) tests/reset_xcheck_tb.sv,$(CHECKS)/reset/nyeri_lbr_fault.log,$(RESET_LINES),set0_valid is x)
 
 # scan shift through every chain of the latest stitched layout
-SCAN_STAGES := cts groute route
+SCAN_STAGES := cts groute route eco final
 SCAN_LINES := ^chain |^ERROR
 scan_database = $(lastword $(wildcard $(foreach stage,$(SCAN_STAGES),$(BUILD)/$(1)/$(stage)/$(stage).odb)))
 
