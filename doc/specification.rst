@@ -459,9 +459,11 @@ south       ``mfs_data``
 The east edge carries 1,552 setup-port pins, one pin per 0.24 um of the
 planned 370 um edge,
 which the M4 and M6 track pitches (48 and 64 nm) hold with room to spare.
-Every west and north port that has a load meets a ``BUFx6f`` of its own, which
-repair may neither resize nor remove, so that the port's load and drive are
-those of one known cell.
+Every west and north port that has a load meets a buffer of its own, placed
+as a ``BUFx6f`` at the pin, which repair may not remove, so that the port's
+load and drive are those of one cell. The ECO stage may resize it for setup
+or hold. In T29 the 448 ``geo_data`` inputs meet 140 ``BUFx6f``, 68
+``BUFx4`` and 240 ``BUFx2`` buffers, one each.
 
 Clocking
 --------
