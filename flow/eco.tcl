@@ -26,6 +26,15 @@ proc read_last_extraction {} {
     }
 }
 
+# pins over the slew limit in either mode, the held nets' pins among them
+proc slew_misses {} {
+    free_held_ports
+    set count [sta::max_slew_violation_count]
+    read_functional_mode
+    read_last_extraction
+    return $count
+}
+
 proc cell_states {} {
     set states [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -76,7 +85,9 @@ proc approved_masters {} {
 # slew margin in repair_design instead buffered every net near the limit and
 # cost setup on the critical ones.
 # The functional mode's constant scan enable reads slews of about half on
-# its tree, so the shift mode, with the enable free, is read too.
+# its tree, so the shift mode, with the enable free, is read too. Sign-off
+# judges the slews of the nets that both modes hold (test mode and resets)
+# as well, so they are read last with every held port free.
 proc size_slow_drivers {limit} {
     set block [ord::get_db_block]
     set report $::env(FLOW_OUTPUT)/slow_pins.rpt
@@ -84,6 +95,8 @@ proc size_slow_drivers {limit} {
     report_check_types -max_slew -violators > $report
     read_shift_mode
     set_max_transition $limit [current_design]
+    report_check_types -max_slew -violators >> $report
+    free_held_ports
     report_check_types -max_slew -violators >> $report
     read_functional_mode
     read_last_extraction
@@ -504,7 +517,7 @@ set rounds 3
 set markers_file $::env(FLOW_OUTPUT)/drc.rpt
 for {set round 1} {$round <= $rounds + 1} {incr round} {
     set patch [expr {$round > $rounds}]
-    set slews [sta::max_slew_violation_count]
+    set slews [slew_misses]
     puts "eco: round $round starts with $slews pins over their slew limit"
     set aligning [expr {$round == 1 && $level eq "nyeri_lbr"}]
     if {!$patch && !$aligning && [worst_slack -max] >= 0 && [llength [hold_misses]] == 0 && $slews == 0} {
@@ -529,7 +542,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
         # limit, meant for sign-off's extraction, which reads slews about 10%
         # higher, added 54 buffers in the first round and cost 118 ps of setup.
         if {$slews > 0} {
+            free_held_ports
             repair_design
+            read_functional_mode
+            read_last_extraction
         }
         size_slow_drivers $slew_target
         set moves {size vt_swap}
@@ -768,4 +784,4 @@ write_def $::env(FLOW_OUTPUT)/eco.def
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 report_slack_by_clock eco
-puts "eco: [sta::max_slew_violation_count] pins over their slew limit"
+puts "eco: [slew_misses] pins over their slew limit"
