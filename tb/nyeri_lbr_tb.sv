@@ -18,8 +18,8 @@ module nyeri_lbr_tb;
   localparam longint FAB_PERIOD_PS = 1111;
   localparam longint FAB_HIGH_PS = 555;
 
-  // a bound far above the bridge latency, which is fixed
-  localparam int ACCESS_LIMIT = 64;
+  // the access bound of the interface specification, section AHB behaviour
+  localparam int ACCESS_LIMIT = 24;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
