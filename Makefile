@@ -1,6 +1,9 @@
 BUILD := build
 KIT := $(BUILD)/kit
 PYTHON := python3
+ifeq ($(wildcard $(FLOW_HOME)/platforms/asap7),)
+$(error FLOW_HOME must name the open flow scripts' flow folder, which holds platforms/asap7)
+endif
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 PART_RTL := $(sort $(wildcard rtl/common/*.v rtl/part/*.v))
