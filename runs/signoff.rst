@@ -3,8 +3,10 @@ Sign-off runs
 
 Whole runs of the sign-off command, one level at a time, with ``-j 4``
 unless the run names ``-j 8``. The runs of record are those of the release
-build, P22 and T29 (the run record *Release build*); the runs below, on P19
-and T26, came before the partition's clock spread was mended. The
+1.0 build, P22 and T30 (the run record *Release 1.0 build*), and before it
+those of the build of commit a86b986, P22 and T29 (the run record *Release
+build*); the runs below, on P19 and T26, came before the partition's clock
+spread was mended. The
 figures of each run also stand in ``runs/signoff.csv``, which the command
 writes with ``--record``. Power and static drop take each SRAM at the
 assumed 2.5 mW, the top's timing takes the partitions from their views, and
