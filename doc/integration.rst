@@ -2,11 +2,11 @@ Nyeri-LBR integration notes
 ===========================
 
 This is the reference manual for placing Nyeri-LBR in a chip. Every figure
-comes from the release build of commit a86b986 (the run record *Release
-build*): the routed partition is run P22 and the routed top run T29. A figure
-from another run names it. Figures marked *(est.)* rest on the SRAM's
-typical-only timing model, on the SRAM power assumption, or on the
-partition's abstract and timing model, and are estimates (section
+comes from the release build of commit e0ef373, in which the routed
+partition is run P22, rebuilt bit for bit, and the routed top is run T30. A
+figure from another run or build names it. Figures marked *(est.)* rest on
+the SRAM's typical-only timing model, on the SRAM power assumption, or on
+the partition's abstract and timing model, and are estimates (section
 Estimates).
 
 The design
@@ -22,21 +22,24 @@ passes through two fabric register stages. The functions, ports and registers
 are given in the specification and the interface specification.
 
 ========================  ===================================================
-Item                      Value (T29, P22)
+Item                      Value (T30, P22)
 ========================  ===================================================
 process, cell view        ASAP7, the approved cell view of the specification
 core clock ``core_clk``   714 ps (1.40 GHz) at SS, 0.63 V, 100 C
 fabric clock ``fab_clk``  1,111 ps (900 MHz), asynchronous to ``core_clk``
 top ``nyeri_lbr``         403.92 x 403.92 um (163,151 um2), 16,605 cells
-                          synthesized, 31,634 placed, 6,277 registers
+                          synthesized, 33,176 placed, 6,277 registers
 partition                 ``lbr_partition``, hardened once and placed four
                           times (``u_part0`` north to ``u_part3`` south),
                           324.108 x 91.800 um (29,753 um2), 68,263 cells
                           synthesized, 84,957 placed, 19,212 registers
 SRAM macros               20 ``fakeram7_64x256`` (33.25 x 46.8 um): 4 FIFO
                           macros in the top, 4 store macros in each partition
-verdicts                  P22 SIGNOFF PASS (28 checks); T29 SIGNOFF OPEN, the
-                          static IR drop alone open (section Power)
+verdicts                  P22 SIGNOFF PASS (28 checks). T30 passes 28
+                          checks, the static drop among them (section
+                          Power). Its record check, which compares its
+                          figures with those recorded for T29, failed on
+                          the cell area and does not apply to a release run
 ========================  ===================================================
 
 Hand-off views
@@ -64,7 +67,11 @@ File                       Content
 ``LEVEL_ss.lib``           timing model at SS (0.63 V, 100 C)
 ``LEVEL_tt.lib``           timing model at TT (0.70 V, 25 C)
 ``LEVEL_ff.lib``           timing model at FF (0.77 V, 0 C)
+``SHA256SUMS``             SHA-256 sum of each file above, for ``sha256sum -c``
 =========================  ==========================================================
+
+Both folders of the release build pass ``sha256sum -c SHA256SUMS``, which
+was run for this manual.
 
 How the views are written:
 
@@ -77,15 +84,18 @@ How the views are written:
   each level's sign-off.
 * The abstract and the netlist are written once, in the slow corner's
   session. The abstract marks every occupied layer as blocked over the whole
-  outline.
+  outline. The partition's abstract gives each M6 supply strap as 30
+  pieces (section Static drop), and the top's abstract gives its M9
+  straps whole.
 * The constraints are copies of the level's own constraints, driving cells
   included. They count the port budgets from the mean register clock
   arrival through the procedure ``at_mean_arrival``, which they read from
   the sign-off command's ``sdc.tcl``. A timer without that file must put
   the block's mean register arrival (section Clocks) in its place.
 * The top was built and signed off on the partition's views of P22 in
-  ``build/lbr_partition/views/``. Their abstract and their TT and FF models
-  are the same files as the partition's hand-off views. The SS models differ
+  ``build/lbr_partition/views/``. Their abstract, with the supply pins in
+  pieces, and their TT and FF models are the same files as the partition's
+  hand-off views. The SS models differ
   only in the rounding of some table indexes and values, because the
   hand-off session extracts the parasitics anew. The views also hold
   ``clock.txt``, the partition's mean register clock arrival (section
@@ -105,9 +115,10 @@ every power, current and static drop figure        the SRAM's typical power mode
                                                    command; activity from a run without cell
                                                    delays
 the top's timing across the partition boundary     the partition's timing model (P22 views); flat
-(sign-off of T29)                                  timing checks it (section Flat timing)
+(sign-off of T30)                                  timing checks it (section Flat timing)
 the top's power and static drop                    each partition counted at 77.17 mW from its own
-                                                   run (P22), drawn at its supply pins
+                                                   run (P22), drawn at the middles of the pieces
+                                                   of its supply pins
 the top's delay line setting                       the partition's mean register arrival in
                                                    ``clock.txt``
 the top's DRC and LVS                              the SRAM taken as its LEF pins; in LVS the
@@ -140,8 +151,12 @@ The integrator must:
   views at each corner, and repeat the timing and drop checks. The clock of
   the FIFO macro ``u_fifo.u_odd_low.u_macro`` is driven from beside the
   delay line, over 200 um from its clock pin, and reaches it with a slew of
-  222 ps at SS (31 to 55 ps at the other three FIFO macros), which a vendor
-  model must cover.
+  221 ps at SS, 213 ps at TT and 209 ps at FF (31 to 53 ps at SS at the
+  other three FIFO macros), which a vendor model must cover. These slews
+  were read on T30 for this manual, by the timing session of section The
+  top's clock plan for the partitions, and differ from T29's by at most
+  2 ps. The typical model's slew limit is 227 ps, 6 ps above the slew at
+  SS.
 
 Outline, pins and keep-outs
 ---------------------------
