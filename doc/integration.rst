@@ -686,8 +686,8 @@ Chains
 
 The chip sees 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: four of
 the top and eight of each partition. Lengths and polarities were traced on
-the hand-off netlists of T29 and P22 for this manual and agree with the
-project's scan flush of the same build; polarity 1 means that
+the hand-off netlists of T30 and P22 for this manual, with the chain tracer
+of the scan flush, and are the same as T29's. Polarity 1 means that
 ``scan_out`` carries the inverse of the bit shifted in.
 
 =========  ===================  ============  =========================================  =============  ================
@@ -714,8 +714,8 @@ Level                          Setup, shift,    Hold, shift,     Source
                                SS               FF
 =============================  ===============  ===============  ==========================
 partition                      +6,076.0 ps      +4.9 ps          P22 sign-off
-top                            +240.2 ps        +1.3 ps          T29 sign-off
-flat, top with four            +224.5 ps        +3.3 ps          ``make flat-timing``, T29
+top                            +240.0 ps        +2.8 ps          T30 sign-off
+flat, top with four            +221.7 ps        +3.1 ps          ``make flat-timing``, T30
 partitions                                                       with P22
 =============================  ===============  ===============  ==========================
 
@@ -727,17 +727,21 @@ Scan flush
 ~~~~~~~~~~
 
 ``make scan-flush`` writes the gate netlist of each level's latest stitched
-layout database (the routed database in the release build), traces every
+layout database, which is the final stage's in a full build, traces every
 chain from ``scan_in[i]`` through buffers and inverters to ``scan_out[i]``,
 and simulates a flush of a 96-bit pattern (a walking one, a walking zero and
 random bits) through each chain in the shift mode at 10 ns, with both reset
 pins high. At the top the partitions are black boxes, and the check proves
 that each partition's scan ports are wired straight to the top's ports
 ``4+8P+i``. Copies with a chain cut (partition chain 1, top chain 3) and two
-chains swapped (partition chain 5) must fail, and did.
+chains swapped (partition chain 5) must fail.
 
-In the release build every chain passed with 0 mismatches in 96 bits: 8
-chains in the partition and 4 at the top (the run record *Release build*).
+The scan flush was not run on T30 for this manual. In the release build of
+commit a86b986 it read the routed databases of P22 and T29, and every chain
+passed with 0 mismatches in 96 bits, 8 chains in the partition and 4 at the
+top, while the bad copies failed (the run record *Release build*). The flush
+has read the latest database since then, so that the check covers the
+netlist that is handed off.
 
 Power
 -----
@@ -745,17 +749,17 @@ Power
 Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
 
-=========  ======  =====  ==============  ==================  ==========  ===========  ============
-Level      Net     Layer  Pin shapes      Run                 Width       Spacing      Pitch
-=========  ======  =====  ==============  ==================  ==========  ===========  ============
-top        VDD     M9     37 straps       north to south      1.6 um      3.8 um       10.8 um
-top        VSS     M9     38 straps       north to south      1.6 um      3.8 um       10.8 um
-partition  VDD     M6     17 straps       west to east        0.288 um    0.096 um     5.4 um
-partition  VSS     M6     17 straps       west to east        0.288 um    0.096 um     5.4 um
-=========  ======  =====  ==============  ==================  ==========  ===========  ============
+=========  ======  =====  =========================  ==================  ==========  ===========  ============
+Level      Net     Layer  Pin shapes                 Run                 Width       Spacing      Pitch
+=========  ======  =====  =========================  ==================  ==========  ===========  ============
+top        VDD     M9     37 straps                  north to south      1.6 um      3.8 um       10.8 um
+top        VSS     M9     38 straps                  north to south      1.6 um      3.8 um       10.8 um
+partition  VDD     M6     17 straps of 30 pieces     west to east        0.288 um    0.096 um     5.4 um
+partition  VSS     M6     17 straps of 30 pieces     west to east        0.288 um    0.096 um     5.4 um
+=========  ======  =====  =========================  ==================  ==========  ===========  ============
 
 ========  ==========================  ==========================  ============================================
-Layer     Partition (P22)             Top (T29)                   Use
+Layer     Partition (P22)             Top (T30)                   Use
 ========  ==========================  ==========================  ============================================
 M1, M2    0.018 um rails              0.018 um rails              standard-cell rails, following the rows
 M4        SRAM pins                   SRAM pins                   the SRAMs' own supply pins, reached from M5
@@ -786,64 +790,84 @@ static drop at 0.70 V. All figures are estimates *(est.)* for the SRAM's
 share, and at the top for the partitions' share.
 
 =========================================  =====================  ======================
-Figure                                     Partition (P22)        Top (T29)
+Figure                                     Partition (P22)        Top (T30)
 =========================================  =====================  ======================
 power on the workload, TT                  77.2 mW                364.8 mW
-of which SRAMs (model, plus 2.5 mW         27.0 mW                27.0 mW (FIFO); the
+of which SRAMs (model, plus 2.5 mW         27.0 mW                26.9 mW (FIFO); the
 assumed per macro)                                                partitions' in their
                                                                   77.2 mW each
 of which partitions                                               308.7 mW (4 x 77.2)
 clock network                              11.3 mW                4.7 mW
-leakage                                    0.60 mW                0.58 mW (without the
+leakage                                    0.60 mW                0.59 mW (without the
                                                                   partitions)
 current per rail, VDD in and VSS out       110 mA                 521 mA
 (power / 0.70 V)
 average per bump (64 per rail)                                    8.1 mA
-largest current in one grid segment        0.35 mA VDD,           16.1 mA VDD,
-                                           0.36 mA VSS            22.1 mA VSS
+largest current in one grid segment        0.35 mA VDD,           4.4 mA VDD,
+                                           0.36 mA VSS            3.8 mA VSS
 =========================================  =====================  ======================
 
-Source: the power and IR checks of the P22 and T29 sign-off runs; the
-currents per rail and per bump divide those figures.
+Source: the power and IR checks of the P22 and T30 sign-off runs. The
+currents per rail and per bump divide those figures. T29, whose partition
+straps took their current at one point each, read 16.1 mA on VDD and
+22.1 mA on VSS in its largest grid segment.
 
 Static drop
 ~~~~~~~~~~~
 
 The locked sign-off limits share 3% of the supply between the levels:
-1% inside a partition and 2% at the top.
+1% inside a partition and 2% at the top. The rail from a bump to a
+partition cell is judged on the sum of the two levels' sign-off drops.
 
 ==========================================  =====================  =====================  ===========
 Analysis                                    VDD                    VSS                    Limit
 ==========================================  =====================  =====================  ===========
 partition, sign-off (P22)                   0.22% (1.54 mV)        0.26% (1.82 mV)        1%
-top, ``make ir-spread`` (T29)               1.30% (9.1 mV)         0.98% (6.8 mV)         2%
-top, sign-off (T29), open                   7.73% (54.1 mV)        5.97% (41.8 mV)        2%
-rail from bump to partition cell            1.52%                  1.24%                  3%
-(partition sign-off plus ``ir-spread``)
+top, sign-off (T30)                         0.86% (6.03 mV)        1.27% (8.87 mV)        2%
+rail from bump to partition cell            1.08% (7.57 mV)        1.53% (10.69 mV)       3%
+(both sign-off runs added)
+top, ``make ir-spread`` (T30)               1.31% (9.2 mV)         0.98% (6.8 mV)         2%
 ==========================================  =====================  =====================  ===========
 
-The project states the rail at 1.56%, the partition's worse rail (0.26%)
-plus the top's worse rail (1.30%), against 3% (the run record *Release
-build*). The top's worst points lie in ``u_part0`` (VDD) and ``u_part3``
-(VSS) at x = 235.494 um, the middle of the partitions' M6 straps. All drops
-are *(est.)*.
+Both sign-off runs pass their drop items. The top's worst VSS points are at
+the FIFO SRAMs (8.87 mV at ``u_fifo.u_odd_high.u_macro``, 7.50 to 8.53 mV
+at the other three), and its worst VDD points are at top cells in the west
+column beside the SRAM stack (6.03 mV at a clock buffer at x 40.77,
+y 278.91 um). Where the top's grid meets the partitions its drop is at most
+0.59% on VDD (``u_part0``) and 0.45% on VSS (``u_part3``). The worst points
+of the two levels lie apart, so the added rail figures bound the rail from
+above. Source: the IR checks of the P22 and T30 sign-off runs and their
+voltage tables. All drops are *(est.)*.
 
-The top's sign-off item is open. Sign-off draws each partition's whole
-current at the middle of each of its 34 M6 supply straps, so most of its
-figure lies in the last microns of M6 round those points, while inside the
-partition the current enters the straps all along them through the M5 straps
-every 1.62 um. It stays open under a pending row whose reason starts with
-'tool:' in the open-items list of the sign-off configuration
-(``signoff/pending``). What stands in for it is ``make ir-spread``: the
-router's analysis of the top grid with each partition's strap cut into 1.62
-um pieces (6,800 pieces) that draw the current evenly, with the sign-off
-run's instance powers, 77.2 mW for each partition and the bump array at 0.70
-V. It reads 1.30% and 0.98% against 2% on T29, the same with the straps
-whole, and fails as it must at a limit of 0.01% (``make ir-spread-bad``).
-The same solver as sign-off with the straps cut read 0.73% and 0.81% on T24
-(the run record *Closing the sign-off misses*, section Static drop at the
-top). ``make ir-spread`` draws 354.8 mW, the sign-off powers without the 10
-mW assumed for the four FIFO SRAMs.
+Sign-off's drop analysis takes a hardened block's current in at the middle
+of each shape of its supply pins. Inside the partition the current enters
+the M6 straps all along them, through the M5 straps every 1.62 um. The
+partition's abstract therefore gives each M6 strap as 30 pieces, cut midway
+between the top's M7 straps (10.8 um pitch, cuts at partition x = 9.154 +
+k x 10.8 um), with 0.1 um of overlap at each cut (section Pins of the
+partition). The middle of each piece lies at or near an M7 strap pair, so
+the top's analysis takes each partition's current in along its straps, where
+the M7 vias land. The top's power grid stage fails if an M7 strap crosses a
+cut, because the M6 to M7 via array under that strap would be split in two
+with its cuts too close at the seam. A change of the top's M7 pitch or
+offset must therefore move the cuts with it. T29, whose abstract gave each
+strap whole, read 7.73% on VDD and 5.97% on VSS in sign-off, most of it in
+the M6 beside the middles of the straps. The run record *Static drop at the
+top* gives the change and its figures.
+
+``make ir-spread`` is a second analysis of the top grid, by the router, and
+is kept as one of the project's own checks. It cuts every piece of the
+partitions' supply pins again at the partition's M5 strap pitch of 1.62 um
+(7,140 pieces) and draws each partition's 77.2 mW evenly over them, with the
+sign-off run's instance powers and the bump array at 0.70 V. It draws
+354.8 mW in all, the sign-off powers without the 10 mW assumed for the four
+FIFO SRAMs. On T30 it reads 1.31% on VDD and 0.98% on VSS against 2%, the
+same with the abstract's pieces as they stand, and puts both worst points on
+the partitions' pins (``u_part0`` for VDD, ``u_part3`` for VSS). With its
+figures in place of the top's sign-off, the rails come to 1.53% on VDD and
+1.24% on VSS against 3%. Its bad copy (``make ir-spread-bad``, a limit of
+0.01%) failed as it must in the release build of commit a86b986, and was
+not run on T30.
 
 Flat timing
 -----------
