@@ -475,12 +475,12 @@ models, run for this manual, reads the partitions' pins at 170.9 to 179.8 ps
 at SS (132.5 to 141.2 ps at TT, 111.9 to 120.3 ps at FF), midway between
 early and late, with a slew of 41 to 57 ps at SS, about 315 ps before the
 top's registers (491.1 ps). It also reads the top registers' mean late
-arrival at 528.0 ps at SS, against the ECO stage's 528.1 ps. The same
-session on T29 gave the figures that this manual quoted for T29, which
-checks it. The FIFO SRAMs' clock pins hang on copies of tree buffers, ahead
-of the registers that launch into them. The clock report puts the eight
-macro clock pins of the top (four partitions, four SRAMs) at 170.9 to
-438.6 ps at SS.
+arrival at 528.0 ps at SS, against the ECO stage's 528.1 ps. On T29 the
+same session reads 175.0 to 181.5 ps at the partitions' pins and 528.8 ps
+at the top's registers, the figures of the a86b986 build. The FIFO SRAMs'
+clock pins hang on copies of tree buffers, ahead of the registers that
+launch into them. The clock report puts the eight macro clock pins of the
+top (four partitions, four SRAMs) at 170.9 to 438.6 ps at SS.
 
 What the integrator must not change:
 
@@ -887,22 +887,22 @@ corner and mode, SS and FF, func and shift (four sessions).
   whose test enable is held.
 * It reports the worst setup and hold slack and the endpoints under 0 ps,
   and fails if any. ``make flat-timing-bad`` raises the passing slack to
-  1,000 ps and must fail, and did.
+  1,000 ps and must fail. It failed in the release build of commit a86b986
+  and was not run on T30.
 
 =======  ======  ============  ===========  ======================
 Mode     Corner  Setup         Hold         Result
 =======  ======  ============  ===========  ======================
-func     SS      +7.1 ps       +14.8 ps     pass, 4 instances
-func     FF      +114.3 ps     +3.3 ps      pass, 4 instances
-shift    SS      +224.5 ps     +14.8 ps     pass, 4 instances
-shift    FF      +458.1 ps     +3.3 ps      pass, 4 instances
+func     SS      +10.6 ps      +14.6 ps     pass, 4 instances
+func     FF      +114.3 ps     +3.1 ps      pass, 4 instances
+shift    SS      +221.7 ps     +14.6 ps     pass, 4 instances
+shift    FF      +448.1 ps     +3.1 ps      pass, 4 instances
 =======  ======  ============  ===========  ======================
 
-Source: ``make flat-timing`` on T29 with P22, release build of commit
-a86b986. Slacks on SRAM paths are *(est.)*. For comparison, T29's sign-off
-on the partition's models reads setup +6.3 ps at SS and hold +1.3 ps at FF
-in the functional mode (at TT +110.2 ps and +8.2 ps), and P22's sign-off
-+5.5 ps and +4.9 ps.
+Source: ``make flat-timing`` on T30 with P22. Slacks on SRAM paths are
+*(est.)*. For comparison, T30's sign-off on the partition's models reads
+setup +5.9 ps at SS and hold +2.8 ps at FF in the functional mode (at TT
++107.2 ps and +7.9 ps), and P22's sign-off +5.5 ps and +4.9 ps.
 
 Which views for which analysis:
 
