@@ -927,6 +927,38 @@ layout merge, DRC, LVS             ``nyeri_lbr.gds`` with the SRAM's layout merg
 The project judges TT only in sign-off and power; flat timing runs at SS and
 FF.
 
+Runs behind this manual
+-----------------------
+
+The figures were read from these runs of the release build of commit
+e0ef373:
+
+* the sign-off runs of P22 and T30;
+* ``make flat-timing``, ``make clock-report``, ``make ir-spread`` (with the
+  pieces cut again and as they stand), ``make cell-breakdown`` and the cell
+  audit, on T30 and P22;
+* the logs of T30's flow stages.
+
+These were run for this manual on the build's files, writing nothing into
+the build:
+
+* ``scripts/pin_edges.py`` on both abstracts, and ``sha256sum -c`` in both
+  hand-off folders;
+* a timing session at SS, TT and FF on T30, and at SS on T29, where it
+  gives the a86b986 build's figures again;
+* the scan flush's chain tracer on both hand-off netlists;
+* the floorplan check on T30's placed layout, which passes with 0
+  violations, while its bad case fails as it must;
+* reads of the hand-off timing models and of the sign-off voltage tables.
+
+Not run on T30: the scan flush, the four-state reset check, the credit-loop
+bench, the project's equivalence check, and the bad copies of flat timing,
+the clock report, the static drop check and the cell count. Where this
+manual gives their results, it names the release build of commit a86b986.
+T30's sign-off ran the testbench as it stood before its access bound was
+lowered from 64 to 24 fabric cycles. The longest access that it measured
+was 9 cycles.
+
 Not covered by the hand-off
 ---------------------------
 
