@@ -817,7 +817,7 @@ Static drop
 
 The locked sign-off limits share 3% of the supply between the levels:
 1% inside a partition and 2% at the top. The rail from a bump to a
-partition cell is judged on the sum of the two levels' sign-off drops.
+partition cell is given as the sum of the two levels' sign-off drops.
 
 ==========================================  =====================  =====================  ===========
 Analysis                                    VDD                    VSS                    Limit
