@@ -510,10 +510,17 @@ for the 20 macros, which is an estimate since the macro has no power model.
 Every static drop figure rests on that assumption and is an estimate too.
 
 A partition's current enters its M6 straps through its M5 straps all along
-their length, and the top's drop is judged with that current spread along
-the straps (``make ir-spread``). The sign-off analysis draws it at the middle
-of each strap instead, which puts most of its figure in the M6 beside those
-points.
+their length. The sign-off drop analysis takes a block's current in at the
+middle of each shape of its supply pins, so the partition's abstract gives
+each M6 strap as 30 pieces, cut midway between the top's M7 straps (10.8 um
+pitch, cuts at partition x = 9.154 + k x 10.8 um) and overlapping by 0.1 um
+at each cut. The top's analysis then takes the current in along the straps,
+where the M7 vias land. The top's power grid stage fails if an M7 strap
+crosses a cut. T30's sign-off reads 0.86% on VDD and 1.27% on VSS at the
+top, and with P22's 0.22% and 0.26% the rails come to 1.08% and 1.53%
+against 3%. ``make ir-spread``, the project's own analysis with each piece
+cut again at the M5 strap pitch, reads 1.31% and 0.98% on T30 as a second
+check.
 
 Sizes and margins
 -----------------
