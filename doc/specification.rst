@@ -28,19 +28,19 @@ Levels and size
 =========== ================= =============== ============ ============ ========= ==============================
 Level       Module            Instances       Logic cells  Placed cells Ceiling   Macros
 =========== ================= =============== ============ ============ ========= ==============================
-Top         ``nyeri_lbr``     1               16,600       31,634       56,000    4 ``fakeram7_64x256`` (FIFO)
+Top         ``nyeri_lbr``     1               16,600       33,176       56,000    4 ``fakeram7_64x256`` (FIFO)
 Partition   ``lbr_partition`` 4 (``u_part0``  67,955 each  84,957 each  144,000   4 ``fakeram7_64x256`` (store)
                               north to
                               ``u_part3``
                               south)
-Design                                        288,420      371,462                20
+Design                                        288,420      373,004                20
 =========== ================= =============== ============ ============ ========= ==============================
 
 Logic cells are the synthesized cells less buffers and tie cells (16,605 and
 68,263 with them), as the sign-off runs of the release build of commit
-a86b986 count them. Placed cells are those of runs T29 and P22, without
+e0ef373 count them. Placed cells are those of runs T30 and P22, without
 taps, fill cells and macros, and the design's placed figure is derived from
-them (31,634 + 4 x 84,957). The ceilings are the locked limits of the two
+them (33,176 + 4 x 84,957). The ceilings are the locked limits of the two
 sign-off configurations, set at twice the plan's estimates.
 
 The partition is hardened once and placed four times. Its size is set by the
@@ -59,9 +59,9 @@ These are the statement of work's figures, and they sum to its total of about
 partitions. Neither document builds it up from the top's units. Apart from its
 counters the top does no arithmetic. Its 16,600 logic cells are 6,277 flops on
 the 448-bit geometry path, the 576-bit return bus and the status counters,
-with one or two gates for each bit (table below). Its layout adds 15,029 cells
-net, 7,766 of them hold buffers and 2,796 port buffers, which brings the
-placed top of T29 to 31,634, 13% above the estimate. The partition's estimate
+with one or two gates for each bit (table below). Its layout adds 16,571 cells
+net, 8,952 of them hold buffers and 3,260 port buffers, which brings the
+placed top of T30 to 33,176, 18% above the estimate. The partition's estimate
 was for three lanes, which synthesize to 83,952 cells against 68,178 for two
 in the sizing runs, about 16,000 cells a lane. With two lanes the partition
 has 67,955 logic cells, 4,045 under the estimate, and P22 places 84,957,
@@ -462,8 +462,8 @@ which the M4 and M6 track pitches (48 and 64 nm) hold with room to spare.
 Every west and north port that has a load meets a buffer of its own, placed
 as a ``BUFx6f`` at the pin, which repair may not remove, so that the port's
 load and drive are those of one cell. The ECO stage may resize it for setup
-or hold. In T29 the 448 ``geo_data`` inputs meet 140 ``BUFx6f``, 68
-``BUFx4`` and 240 ``BUFx2`` buffers, one each.
+or hold. In T30, as in T29, the 448 ``geo_data`` inputs meet 140
+``BUFx6f``, 68 ``BUFx4`` and 240 ``BUFx2`` buffers, one each.
 
 Clocking
 --------
@@ -488,8 +488,8 @@ carry for pin slews of 20 to 80 ps. The clock tree stage sets the line by
 whole stages. The ECO stage sets it again on the extracted wires, to within
 half a stage, and then moves its stages to a faster or slower threshold
 voltage until the top's flops lie within 4 ps of the partitions' flops. In
-T29 the line has 16 stages, and the ECO stage's log puts the top's flops at
-528.9 ps and the partitions' at 525.0 ps at SS. These arrivals rest on the
+T30 the line has 16 stages, and the ECO stage's log puts the top's flops at
+528.1 ps and the partitions' at 524.3 ps at SS. These arrivals rest on the
 partition's views and are estimates, which flat timing checks.
 
 The fabric tree starts at the ``fab_clk`` pin on the north edge and serves the
@@ -580,7 +580,7 @@ In the plan the column holds 45 x 370 - 6,224 = about 10,400 um2 of rows
 beside the FIFO macros, for an estimated 4,500 um2 of top cells (under 50%
 utilization), and the middle strip (323 x 2.43 um, 785 um2) holds 1,152
 pass-through flops (420 um2) and their buffers (about 85 um2), about 64%.
-T29 places 4,674 um2 of standard cells in all, by its sign-off run.
+T30 places 4,782 um2 of standard cells in all, by its sign-off run.
 
 RTL freeze and outlines
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -646,8 +646,8 @@ link, is four cycles from a send to the cycle in which its credit can be spent
 again (the top's send flop, the landing register, the partition's credit flop
 and the top's credit register), and five from one send to the next send that
 the returned credit allows, which is what the credit-loop bench measures.
-In the release build it measured 5 cycles on every link (``make
-credit-loop``). The limit is six, so one relay stage can be added each way if
+In the release build of commit a86b986 it measured 5 cycles on every link
+(``make credit-loop``). It was not run on T30, whose RTL is the same. The limit is six, so one relay stage can be added each way if
 the layout needs it. None was added. A link sustains one body per cycle when
 its credits at least equal its loop length. Six credits, equal to the six
 landing slots, cover the loop even with both relay stages, and leave two slots
@@ -662,7 +662,7 @@ workload gives each partition at most one layer per primitive, so its input
 rate is the same figure in primitives per 1,000 cycles. The testbench prints
 ``FIGURE accept_per_kcycle`` and ``FIGURE stated_per_kcycle``, and the goal
 holds their ratio at 0.98 or more. With two lanes the ``workload`` run of
-T29's sign-off run printed 500 and 500.
+T30's sign-off run printed 500 and 500.
 
 Reaching that rate needs one read per cycle from both the FIFO and the store,
 which the four-entry prefetch and read buffers give (a buffer of B entries
@@ -851,10 +851,11 @@ Sources of figures
 ------------------
 
 Measured figures in this document come from the release build of commit
-a86b986 (partition P22, top T29, the run record *Release build*) unless
-another run is named. Estimates and derivations of the plan are marked as
-planned, and figures that rest on the SRAM's typical-only model, its assumed
-power or the partition's views are marked as estimates. Not run: the
-protocol models in the release build, timing with an SRAM model of any
-corner but typical, static drop with a measured SRAM power, and any test on
-silicon.
+e0ef373 (partition P22, rebuilt bit for bit, and top T30) unless another
+run or build is named. The run record *Static drop at the top* gives the
+change to the partition's supply pins that T30 is built with. Estimates and
+derivations of the plan are marked as planned, and figures that rest on the
+SRAM's typical-only model, its assumed power or the partition's views are
+marked as estimates. Not run: the protocol models in the release build, the
+credit-loop bench on T30, timing with an SRAM model of any corner but
+typical, static drop with a measured SRAM power, and any test on silicon.
