@@ -8,8 +8,10 @@ R2-5. Every fix except DR-10's is part of the specification.
 
 The last column names what covers each case. A testbench run is named by its
 plusarg, and every one passed in the top's sign-off run of the release build
-of commit a86b986 (T29), on the RTL and again on the synthesized and routed
-netlists. The testbench reaches the partition only through the top. A
+of commit e0ef373 (T30), on the RTL and again on the synthesized and routed
+netlists. That run used the testbench as it stood before its access bound
+was lowered from 64 to 24 fabric cycles, and no access took more than 9. The
+testbench reaches the partition only through the top. A
 protocol model is one of the two of ``make model``, whose results the
 specification gives (section Protocol models). Layout runs are named by
 their id in the run record *Layout runs*. Figures that rest on the
@@ -56,10 +58,10 @@ as marked.
      - ``lbr_clock_gate`` is held open while its domain is in reset.
      - four-state reset check (``make reset-xcheck``) with every
        ``set_ready`` held low, on the RTL and synthesized netlists of both
-       levels in the release build (passes); ``core_reset`` run with a
-       stalled setup port; every testbench run on T29's synthesized and
-       routed netlists from three seeded random start states and from all
-       ones, in its sign-off run (passes)
+       levels in the release build of commit a86b986 (passes);
+       ``core_reset`` run with a stalled setup port; every testbench run on
+       T30's synthesized and routed netlists from three seeded random start
+       states and from all ones, in its sign-off run (passes)
    * - DR-4
      - serious
      - The setup-port output budget counts from the top's mean register
@@ -69,9 +71,9 @@ as marked.
      - The top's tree delivers ``core_clk`` to each partition pin early by
        the partition's insertion delay. The partition clock pin is at the
        middle of its west edge.
-     - flat timing across the levels on P22 and T29 (``make flat-timing``
-       in the release build): setup +7.1 ps at SS and hold +3.3 ps at FF;
-       port budgets in T29's sign-off run (pass, an estimate on the
+     - flat timing across the levels on P22 and T30 (``make flat-timing``
+       in the release build): setup +10.6 ps at SS and hold +3.1 ps at FF;
+       port budgets in T30's sign-off run (pass, an estimate on the
        partition's timing model)
    * - DR-5
      - serious
@@ -80,9 +82,10 @@ as marked.
        insertion, so every cell there fails the 30 um tap rule.
      - The floorplan script places taps in every such row segment. Strips are
        sized by their contents.
-     - floorplan check of tap distance at both levels, in CI and in the
-       release build on P22 and T29 (0 violations); early sign-off run at
-       both levels in CI (the CI trial of commit a86b986 passed)
+     - floorplan check of tap distance at both levels, in CI, in the
+       release build of commit a86b986 on P22 and T29, and on T30's placed
+       layout (0 violations each); early sign-off run at both levels in CI
+       (the CI trial of commit a86b986 passed)
    * - DR-6
      - serious
      - A 296 x 84 um partition at 63% allows 15,664 um2, of which the SRAMs
@@ -119,7 +122,7 @@ as marked.
        adds 55 to 150 ps at SS to the pick and landing paths.
      - SRAM inputs come from flops in the pin channel, SRAM clocks hang on the
        register tree, and about three buffers per input (90 ps) are reserved.
-     - hold at FF in the sign-off runs of P22 (+4.9 ps) and T29 (+1.3 ps),
+     - hold at FF in the sign-off runs of P22 (+4.9 ps) and T30 (+2.8 ps),
        an estimate at the SRAM pins, whose hold comes from the typical-only
        model; about three hold buffers per SRAM input placed in P3 to P6
        (the run record *Partition clock tree*)
@@ -186,5 +189,7 @@ as marked.
 
 Not run: ``make model`` is outside CI and the release build. Its results were
 recorded with the models in commit 400e22d, and the models have not changed
-since. DR-10 has no fix, and its run checks the rate that the design states
+since. The four-state reset check was not run on T30, and its results above
+are those of the release build of commit a86b986, whose RTL and synthesized
+netlists are the same. DR-10 has no fix, and its run checks the rate that the design states
 for itself, not the planned rate of three lanes.
