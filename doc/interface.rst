@@ -267,8 +267,9 @@ other cycle. The number of wait states depends on the phase of the two clocks.
 At the nominal clocks an access takes at most 24 fab_clk cycles. The
 testbench fails a layer-state write that takes longer, and stops a run on
 any access that has not completed after 4,000 cycles. Its ``config`` and
-``resets`` runs measured 9 cycles in the release build of commit a86b986. Write data is taken from
-``ahb_hwdata`` in the data phase.
+``resets`` runs measured 9 cycles in the top's sign-off run of T30, release
+build of commit e0ef373, which ran the testbench with its earlier bound of
+64 cycles. Write data is taken from ``ahb_hwdata`` in the data phase.
 
 An ERROR response takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` =
 1, then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1.
@@ -377,7 +378,7 @@ pulsed in the cycle after the body moves. ``bc_credit`` is never pulsed for a
 body that is still in its slot. Measured from one send to the next send
 that its returned credit allows, the loop is five cycles and must never
 exceed six. The credit-loop bench (``make credit-loop``) measured 5 cycles
-on every link in the release build.
+on every link in the release build of commit a86b986.
 A credit returned and a send on the same link in one cycle are both counted.
 
 Ordering
@@ -520,12 +521,14 @@ the reference model ``lbr_ref_pkg`` for the arithmetic. Its twelve runs
 (``workload``, ``layers``, ``stalls`` with seeds 1 and 2, ``full``,
 ``capacity``, ``config``, ``status``, ``fp``, ``core_reset`` with the
 test-mode bypass, ``fab_reset`` and ``resets``) passed in the top's sign-off
-run of the release build of commit a86b986 (T29) on the RTL, and on the
+run of T30, release build of commit e0ef373, on the RTL, and on the
 synthesized and routed netlists from three seeded random start states and
-from all ones. The partition's ports are reached only through the top. The
+from all ones. That run used the testbench with its earlier access bound of
+64 cycles. The partition's ports are reached only through the top. The
 outputs in the first cycles after reset are checked by the four-state reset
 check at both levels (``make reset-xcheck``, every ``set_ready`` held low),
-and the credit loop by ``make credit-loop``, both in the release build. The
+and the credit loop by ``make credit-loop``, both in the release build of
+commit a86b986 and not on T30. The RTL is the same in both builds. The
 reference model's FP32 vectors run in CI (the CI trial of commit a86b986).
 
 Not run: any run at other than the nominal clock periods, which the sign-off
