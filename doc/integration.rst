@@ -834,9 +834,9 @@ the FIFO SRAMs (8.87 mV at ``u_fifo.u_odd_high.u_macro``, 7.50 to 8.53 mV
 at the other three), and its worst VDD points are at top cells in the west
 column beside the SRAM stack (6.03 mV at a clock buffer at x 40.77,
 y 278.91 um). Where the top's grid meets the partitions its drop is at most
-0.59% on VDD (``u_part0``) and 0.45% on VSS (``u_part3``). The worst points
-of the two levels lie apart, so the added rail figures bound the rail from
-above. Source: the IR checks of the P22 and T30 sign-off runs and their
+0.59% on VDD (``u_part0``) and 0.45% on VSS (``u_part3``). The added rail
+figures bound the rail from above, with margin, because the two levels'
+worst points lie in different places. Source: the IR checks of the P22 and T30 sign-off runs and their
 voltage tables. All drops are *(est.)*.
 
 Sign-off's drop analysis takes a hardened block's current in at the middle
