@@ -2,11 +2,11 @@ Nyeri-LBR integration notes
 ===========================
 
 This is the reference manual for placing Nyeri-LBR in a chip. Every figure
-comes from the release build of commit a86b986 (the run record *Release
-build*): the routed partition is run P22 and the routed top run T29. A figure
-from another run names it. Figures marked *(est.)* rest on the SRAM's
-typical-only timing model, on the SRAM power assumption, or on the
-partition's abstract and timing model, and are estimates (section
+comes from the release build of commit e0ef373, in which the routed
+partition is run P22, rebuilt bit for bit, and the routed top is run T30. A
+figure from another run or build names it. Figures marked *(est.)* rest on
+the SRAM's typical-only timing model, on the SRAM power assumption, or on
+the partition's abstract and timing model, and are estimates (section
 Estimates).
 
 The design
@@ -22,21 +22,24 @@ passes through two fabric register stages. The functions, ports and registers
 are given in the specification and the interface specification.
 
 ========================  ===================================================
-Item                      Value (T29, P22)
+Item                      Value (T30, P22)
 ========================  ===================================================
 process, cell view        ASAP7, the approved cell view of the specification
 core clock ``core_clk``   714 ps (1.40 GHz) at SS, 0.63 V, 100 C
 fabric clock ``fab_clk``  1,111 ps (900 MHz), asynchronous to ``core_clk``
 top ``nyeri_lbr``         403.92 x 403.92 um (163,151 um2), 16,605 cells
-                          synthesized, 31,634 placed, 6,277 registers
+                          synthesized, 33,176 placed, 6,277 registers
 partition                 ``lbr_partition``, hardened once and placed four
                           times (``u_part0`` north to ``u_part3`` south),
                           324.108 x 91.800 um (29,753 um2), 68,263 cells
                           synthesized, 84,957 placed, 19,212 registers
 SRAM macros               20 ``fakeram7_64x256`` (33.25 x 46.8 um): 4 FIFO
                           macros in the top, 4 store macros in each partition
-verdicts                  P22 SIGNOFF PASS (28 checks); T29 SIGNOFF OPEN, the
-                          static IR drop alone open (section Power)
+verdicts                  P22 SIGNOFF PASS (28 checks). T30 passes 28
+                          checks, the static drop among them (section
+                          Power). Its record check, which compares its
+                          figures with those recorded for T29, failed on
+                          the cell area and does not apply to a release run
 ========================  ===================================================
 
 Hand-off views
@@ -64,7 +67,11 @@ File                       Content
 ``LEVEL_ss.lib``           timing model at SS (0.63 V, 100 C)
 ``LEVEL_tt.lib``           timing model at TT (0.70 V, 25 C)
 ``LEVEL_ff.lib``           timing model at FF (0.77 V, 0 C)
+``SHA256SUMS``             SHA-256 sum of each file above, for ``sha256sum -c``
 =========================  ==========================================================
+
+Both folders of the release build pass ``sha256sum -c SHA256SUMS``, which
+was run for this manual.
 
 How the views are written:
 
@@ -77,15 +84,18 @@ How the views are written:
   each level's sign-off.
 * The abstract and the netlist are written once, in the slow corner's
   session. The abstract marks every occupied layer as blocked over the whole
-  outline.
+  outline. The partition's abstract gives each M6 supply strap as 30
+  pieces (section Static drop), and the top's abstract gives its M9
+  straps whole.
 * The constraints are copies of the level's own constraints, driving cells
   included. They count the port budgets from the mean register clock
   arrival through the procedure ``at_mean_arrival``, which they read from
   the sign-off command's ``sdc.tcl``. A timer without that file must put
   the block's mean register arrival (section Clocks) in its place.
 * The top was built and signed off on the partition's views of P22 in
-  ``build/lbr_partition/views/``. Their abstract and their TT and FF models
-  are the same files as the partition's hand-off views. The SS models differ
+  ``build/lbr_partition/views/``. Their abstract, with the supply pins in
+  pieces, and their TT and FF models are the same files as the partition's
+  hand-off views. The SS models differ
   only in the rounding of some table indexes and values, because the
   hand-off session extracts the parasitics anew. The views also hold
   ``clock.txt``, the partition's mean register clock arrival (section
@@ -105,9 +115,10 @@ every power, current and static drop figure        the SRAM's typical power mode
                                                    command; activity from a run without cell
                                                    delays
 the top's timing across the partition boundary     the partition's timing model (P22 views); flat
-(sign-off of T29)                                  timing checks it (section Flat timing)
+(sign-off of T30)                                  timing checks it (section Flat timing)
 the top's power and static drop                    each partition counted at 77.17 mW from its own
-                                                   run (P22), drawn at its supply pins
+                                                   run (P22), drawn at the middles of the pieces
+                                                   of its supply pins
 the top's delay line setting                       the partition's mean register arrival in
                                                    ``clock.txt``
 the top's DRC and LVS                              the SRAM taken as its LEF pins; in LVS the
@@ -140,8 +151,12 @@ The integrator must:
   views at each corner, and repeat the timing and drop checks. The clock of
   the FIFO macro ``u_fifo.u_odd_low.u_macro`` is driven from beside the
   delay line, over 200 um from its clock pin, and reaches it with a slew of
-  222 ps at SS (31 to 55 ps at the other three FIFO macros), which a vendor
-  model must cover.
+  221 ps at SS, 213 ps at TT and 209 ps at FF (31 to 53 ps at SS at the
+  other three FIFO macros), which a vendor model must cover. These slews
+  were read on T30 for this manual, by the timing session of section The
+  top's clock plan for the partitions, and differ from T29's by at most
+  2 ps. The typical model's slew limit is 227 ps, 6 ps above the slew at
+  SS.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -150,7 +165,8 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 The die is 403.92 um square with a core margin of 1.08 um. Coordinates are
-in um from the die's south-west corner (T29 layout).
+in um from the die's south-west corner (T30 layout, the same floorplan as
+T29).
 
 =====================  ===================  ===================  ==============================================
 Region                 x                    y                    Contents
@@ -189,7 +205,7 @@ Item                                Value
 halo round the top's macros         2.0 um in x and y, round each FIFO SRAM and each partition
 halo round the partition's SRAMs    1.08 um in x and y
 partition abstract                  blocks M1 to M6 (and the threshold-voltage layers) over its whole
-                                    outline; supply pins on M6
+                                    outline; supply pins on M6, each strap in 30 pieces
 top abstract                        blocks M1 to M9 (and the threshold-voltage layers) over its whole
                                     outline; supply pins on M9
 partition routing                   signals M2 to M6, clocks M4 to M6; sign-off finds no net above M6
@@ -209,7 +225,8 @@ bus split where its pins lie more than 20 um apart. The west edge carries no
 M4 pin beside the FIFO SRAM stack (y 105.5 to 298.5 um), so ``geo_data`` is
 split below and above it with its bits mixed. The scan ports of ``u_part2``
 stand on M6 over the SRAM stack. The table was generated by
-``scripts/pin_edges.py`` from T29's abstract (``nyeri_lbr.lef``).
+``scripts/pin_edges.py`` from T30's abstract (``nyeri_lbr.lef``), which is
+the same file as T29's.
 
 =====  =====  ===============================  ======  ====  ======================
 Edge   Layer  Pins                             Dir     Bits  At (um along the edge)
@@ -278,9 +295,10 @@ Pins of the partition
 ~~~~~~~~~~~~~~~~~~~~~
 
 The partition has 927 pins: 925 signal pins on M4 and the two supply pins on
-M6. ``core_clk`` stands at the middle of the west edge. The table was
-generated by ``scripts/pin_edges.py`` from P22's abstract
-(``lbr_partition.lef``).
+M6. ``core_clk`` stands at the middle of the west edge. The tables were
+generated by ``scripts/pin_edges.py`` from P22's hand-off abstract of the
+release build (``lbr_partition.lef``). The signal pins are those of the
+a86b986 build, and only the supply pins differ.
 
 ====  =====  ===================  ======  ====  ======================
 Edge  Layer  Pins                 Dir     Bits  At (um along the edge)
@@ -308,12 +326,19 @@ east  M4     ``set_valid``        output  1     46.092
 east  M4     ``set_layer[1:0]``   output  2     61.260 to 62.076
 ====  =====  ===================  ======  ====  ======================
 
-=======  ======  =====  ======  ==========  ==========  ==========
-Pin      Use     Layer  Straps  Run         Width (um)  Pitch (um)
-=======  ======  =====  ======  ==========  ==========  ==========
-``VDD``  power   M6     17      horizontal  0.288       5.4
-``VSS``  ground  M6     17      horizontal  0.288       5.4
-=======  ======  =====  ======  ==========  ==========  ==========
+=======  ======  =====  ======  ======  ==========  ==========  ==========
+Pin      Use     Layer  Straps  Pieces  Run         Width (um)  Pitch (um)
+=======  ======  =====  ======  ======  ==========  ==========  ==========
+``VDD``  power   M6     17      510     horizontal  0.288       5.4
+``VSS``  ground  M6     17      510     horizontal  0.288       5.4
+=======  ======  =====  ======  ======  ==========  ==========  ==========
+
+Each strap runs from x = 0.540 to 323.568 um and is given as 30 pieces, cut
+at x = 9.154 + k x 10.8 um (k = 0 to 28), midway between the top's M7
+straps. Neighbouring pieces overlap by 0.1 um, so each strap stays one
+connected shape. The script lists every piece as a strap of its own (510
+straps with a pitch of 0 and 5.4 um), and the table above gives the straps
+and pieces instead. Section Static drop gives the reason for the pieces.
 
 The partition's ``scan_in[i]`` and ``scan_out[i]`` of ``u_partP`` are the
 top's ``scan_in[4+8P+i]`` and ``scan_out[4+8P+i]``, wired through with no
@@ -330,7 +355,7 @@ Clock           Level       Pin                             Functional   Shift  
                                                                                      SS model
 ==============  ==========  ==============================  ===========  ==========  ==================
 ``core_clk``    top         west edge, M4, y 89.004 um      714 ps       10 ns       5.02 fF
-``fab_clk``     top         north edge, M5, x 69.132 um     1,111 ps     10 ns       2.50 fF
+``fab_clk``     top         north edge, M5, x 69.132 um     1,111 ps     10 ns       2.51 fF
 ``core_clk``    partition   west edge, M4, y 45.900 um      714 ps       10 ns       11.60 fF
 ==============  ==========  ==============================  ===========  ==========  ==================
 
@@ -349,38 +374,38 @@ port budgets count from it (section Port budgets).
 =========================  ========  ========  ========  =========================
 Level, clock               SS        TT        FF        Source
 =========================  ========  ========  ========  =========================
-top, ``core_clk``          492.3 ps  370.6 ps  302.6 ps  T29 sign-off
-top, ``fab_clk``           305.9 ps  236.2 ps  197.2 ps  T29 sign-off
+top, ``core_clk``          490.6 ps  369.3 ps  301.7 ps  T30 sign-off
+top, ``fab_clk``           300.7 ps  231.1 ps  192.3 ps  T30 sign-off
 partition, ``core_clk``    332.7 ps  246.3 ps  198.1 ps  P22 sign-off
 =========================  ========  ========  ========  =========================
 
 Spread
 ~~~~~~
 
-The project's clock report (``make clock-report``) reads each level's routed
-database with its hand-off parasitics. Its limit is 5% of the period, 35.7 ps
-for ``core_clk`` and 55.6 ps for ``fab_clk``, on the whole tree and on the
-registers of the port paths.
+The project's clock report (``make clock-report``) reads each level's final
+layout database with its hand-off parasitics. Its limit is 5% of the period,
+35.7 ps for ``core_clk`` and 55.6 ps for ``fab_clk``, on the whole tree and
+on the registers of the port paths.
 
 =========================  ======  ===========  ===================  ========  ========  ==============
 Level, clock               Corner  Registers    Arrival              Mean      Spread    Port registers
                                                                                          within
 =========================  ======  ===========  ===================  ========  ========  ==============
-top, ``core_clk``          SS      5,027        481.2 to 501.6 ps    491.9 ps  20.4 ps   8.3 ps
-top, ``core_clk``          TT      5,027        363.4 to 378.0 ps    369.8 ps  14.5 ps   4.5 ps
-top, ``core_clk``          FF      5,027        296.5 to 309.3 ps    301.7 ps  12.9 ps   4.5 ps
-top, ``fab_clk``           SS      1,250        297.8 to 311.7 ps    302.6 ps  13.9 ps   9.0 ps
-top, ``fab_clk``           TT      1,250        228.3 to 240.3 ps    232.5 ps  12.0 ps   7.8 ps
-top, ``fab_clk``           FF      1,250        189.7 to 200.3 ps    193.5 ps  10.7 ps   6.9 ps
+top, ``core_clk``          SS      5,027        480.3 to 501.0 ps    491.1 ps  20.7 ps   8.4 ps
+top, ``core_clk``          TT      5,027        362.8 to 377.3 ps    369.3 ps  14.5 ps   4.7 ps
+top, ``core_clk``          FF      5,027        295.8 to 308.7 ps    301.4 ps  13.0 ps   4.3 ps
+top, ``fab_clk``           SS      1,250        295.8 to 312.2 ps    300.0 ps  16.4 ps   12.3 ps
+top, ``fab_clk``           TT      1,250        226.1 to 241.2 ps    230.2 ps  15.1 ps   11.0 ps
+top, ``fab_clk``           FF      1,250        187.3 to 201.2 ps    191.2 ps  13.9 ps   10.0 ps
 partition, ``core_clk``    SS      19,212       317.5 to 343.0 ps    329.3 ps  25.5 ps   12.5 ps
 partition, ``core_clk``    TT      19,212       232.9 to 256.7 ps    243.1 ps  23.8 ps   12.8 ps
 partition, ``core_clk``    FF      19,212       185.9 to 210.1 ps    194.9 ps  24.2 ps   15.1 ps
 =========================  ======  ===========  ===================  ========  ========  ==============
 
-Source: ``make clock-report`` on T29 and P22. Every figure passes. Sign-off
-reads a clock skew of 18.4 ps at the top and 27.5 ps in the partition, a
-port skew of 9.5 ps and 16.3 ps, and a clock slew at the register clock pins
-of at most 29.3 ps and 46.1 ps at TT against 60 ps (T29, P22 sign-off).
+Source: ``make clock-report`` on T30 and P22. Every figure passes. Sign-off
+reads a clock skew of 19.3 ps at the top and 27.5 ps in the partition, a
+port skew of 13.7 ps and 16.3 ps, and a clock slew at the register clock pins
+of at most 29.4 ps and 46.1 ps at TT against 60 ps (T30, P22 sign-off).
 
 Each timing model describes its clock tree by ``min_clock_tree_path`` and
 ``max_clock_tree_path`` and bounds the clock by ``minimum_period``:
@@ -389,18 +414,18 @@ Each timing model describes its clock tree by ``min_clock_tree_path`` and
 Level, clock               Corner  Clock tree path at a 20 ps   Minimum period
                                    pin slew, rise (min / max)   *(est.)*
 =========================  ======  ===========================  ==============
-top, ``core_clk``          SS      254.0 / 508.2 ps             696.8 ps
-top, ``core_clk``          TT      211.3 / 396.4 ps             532.0 ps
-top, ``core_clk``          FF      187.2 / 333.3 ps             441.2 ps
-top, ``fab_clk``           SS      287.5 / 312.3 ps             927.6 ps
-top, ``fab_clk``           TT      222.6 / 242.5 ps             662.2 ps
-top, ``fab_clk``           FF      185.8 / 202.5 ps             520.3 ps
+top, ``core_clk``          SS      253.4 / 505.9 ps             695.9 ps
+top, ``core_clk``          TT      210.8 / 393.7 ps             545.8 ps
+top, ``core_clk``          FF      186.8 / 330.4 ps             463.6 ps
+top, ``fab_clk``           SS      285.5 / 312.8 ps             914.2 ps
+top, ``fab_clk``           TT      220.3 / 243.4 ps             653.9 ps
+top, ``fab_clk``           FF      183.4 / 203.5 ps             513.8 ps
 partition, ``core_clk``    SS      281.1 / 329.6 ps             703.4 ps
 partition, ``core_clk``    TT      211.3 / 253.6 ps             630.9 ps
 partition, ``core_clk``    FF      171.6 / 210.5 ps             599.7 ps
 =========================  ======  ===========================  ==============
 
-Source: the hand-off timing models of T29 and P22. The top's shortest clock
+Source: the hand-off timing models of T30 and P22. The top's shortest clock
 tree path ends at a FIFO SRAM's clock pin, which is clocked ahead of the
 registers.
 
@@ -434,26 +459,28 @@ Partition pin slew     Mean late arrival of the 19,212
 =====================  ======================================
 
 ==============================  ============  =====================  =====================
-T29 stage                       Line stages   Top registers, late,   Partition registers,
+T30 stage                       Line stages   Top registers, late,   Partition registers,
                                               SS                     late, SS
 ==============================  ============  =====================  =====================
 clock tree (estimated wires)    17            553.7 ps               547.8 ps *(est.)*
-ECO, on the extraction          17            549.8 ps               524.7 ps *(est.)*
-ECO, one stage taken off        16            532.5 ps               524.7 ps *(est.)*
-ECO, stage 0 made SLVT          16            528.9 ps               525.0 ps *(est.)*
+ECO, on the extraction          17            549.0 ps               524.0 ps *(est.)*
+ECO, one stage taken off        16            531.7 ps               524.0 ps *(est.)*
+ECO, stage 0 made SLVT          16            528.1 ps               524.3 ps *(est.)*
 ==============================  ============  =====================  =====================
 
-The line of T29 ends with ``core_clk_delay_0`` in SLVT and the other 15
-stages in LVT, the top's registers 3.9 ps behind the partitions'. A timing
-session on T29's hand-off netlist and parasitics with P22's models, run for
-this manual, reads the partitions' pins at 175.0
-to 181.5 ps at SS (137.2 to 143.5 ps at TT, 116.7 to 122.9 ps at FF), midway
-between early and late, with a slew of 41 to 58 ps at SS, about 310 ps before
-the top's registers (491.9 ps). It also reads the top registers' mean late
-arrival at 528.8 ps at SS, as the ECO stage did. The FIFO SRAMs' clock
-pins hang on copies of tree buffers, ahead of the
-registers that launch into them; the clock report puts the eight macro clock
-pins of the top (four partitions, four SRAMs) at 175.0 to 439.7 ps at SS.
+The line of T30 ends with ``core_clk_delay_0`` in SLVT and the other 15
+stages in LVT, the top's registers 3.8 ps behind the partitions'. A timing
+session on T30's final layout database and hand-off parasitics with P22's
+models, run for this manual, reads the partitions' pins at 170.9 to 179.8 ps
+at SS (132.5 to 141.2 ps at TT, 111.9 to 120.3 ps at FF), midway between
+early and late, with a slew of 41 to 57 ps at SS, about 315 ps before the
+top's registers (491.1 ps). It also reads the top registers' mean late
+arrival at 528.0 ps at SS, against the ECO stage's 528.1 ps. On T29 the
+same session reads 175.0 to 181.5 ps at the partitions' pins and 528.8 ps
+at the top's registers, the figures of the a86b986 build. The FIFO SRAMs'
+clock pins hang on copies of tree buffers, ahead of the registers that
+launch into them. The clock report puts the eight macro clock pins of the
+top (four partitions, four SRAMs) at 170.9 to 438.6 ps at SS.
 
 What the integrator must not change:
 
@@ -504,25 +531,25 @@ Top
 Interface              Ports                                      Clock         In (func)    Out (func)   Input pin
                                                                                                           capacitance, SS
 =====================  =========================================  ============  ===========  ===========  =================
-geometry, west         ``geo_valid``, ``geo_data[447:0]`` in;     ``core_clk``  290 ps       290 ps       0.70 to 8.30 fF
+geometry, west         ``geo_valid``, ``geo_data[447:0]`` in;     ``core_clk``  290 ps       290 ps       0.69 to 9.47 fF
                        ``geo_ready`` out
-setup ports, east      ``setN_ready`` in; ``setN_valid``,         ``core_clk``  360 ps       360 ps       0.69 to 0.90 fF
+setup ports, east      ``setN_ready`` in; ``setN_valid``,         ``core_clk``  360 ps       360 ps       1.28 to 1.50 fF
                        ``setN_layer[1:0]``, ``setN_data[383:0]``
                        out
-AHB-Lite, north        ``ahb_hsel``, ``ahb_haddr``,               ``fab_clk``   500 ps       500 ps       0.01 to 13.78 fF
+AHB-Lite, north        ``ahb_hsel``, ``ahb_haddr``,               ``fab_clk``   500 ps       500 ps       0.01 to 12.20 fF
                        ``ahb_htrans``, ``ahb_hwrite``,
                        ``ahb_hsize``, ``ahb_hburst``,
                        ``ahb_hprot``, ``ahb_hwdata``,
                        ``ahb_hready`` in; ``ahb_hreadyout``,
                        ``ahb_hresp``, ``ahb_hrdata`` out
-return bus             ``mfn_data[575:0]`` in (north),            ``fab_clk``   555 ps       555 ps       19.91 to 26.26 fF
+return bus             ``mfn_data[575:0]`` in (north),            ``fab_clk``   555 ps       555 ps       19.91 to 26.35 fF
                        ``mfs_data[575:0]`` out (south)
-scan, core chains      ``scan_in``, ``scan_out`` bits 0 to 2      ``core_clk``  357 ps       357 ps       0.77 to 15.93 fF
+scan, core chains      ``scan_in``, ``scan_out`` bits 0 to 2      ``core_clk``  357 ps       357 ps       1.35 to 13.30 fF
                        and 4 to 35
 scan, fabric chain     ``scan_in[3]``, ``scan_out[3]``            ``fab_clk``   556 ps       556 ps
-test controls          ``scan_en``, ``test_mode``                 ``core_clk``  357 ps,      none         8.71, 4.55 fF
+test controls          ``scan_en``, ``test_mode``                 ``core_clk``  357 ps,      none         7.78, 4.55 fF
                                                                                 held at 0
-resets                 ``core_rst_n``, ``fab_rst_n``              own domain    0 ps, at     none         8.67, 14.96 fF
+resets                 ``core_rst_n``, ``fab_rst_n``              own domain    0 ps, at     none         8.72, 14.51 fF
                                                                                 most 714 ps
                                                                                 to the
                                                                                 first flop,
@@ -533,7 +560,7 @@ In shift every port has 3,000 ps in and out, counted from the mean register
 arrival of its interface's clock: ``fab_clk`` for ``fab_rst_n``, the AHB
 ports, the return bus and ``scan_in[3]``/``scan_out[3]``, ``core_clk`` for
 the rest. ``scan_en``, ``test_mode``, ``core_rst_n`` and ``fab_rst_n`` are
-held at 1 in that mode. Input pin capacitances are from T29's SS model.
+held at 1 in that mode. Input pin capacitances are from T30's SS model.
 
 The budgets assume of the neighbours:
 
@@ -659,8 +686,8 @@ Chains
 
 The chip sees 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``: four of
 the top and eight of each partition. Lengths and polarities were traced on
-the hand-off netlists of T29 and P22 for this manual and agree with the
-project's scan flush of the same build; polarity 1 means that
+the hand-off netlists of T30 and P22 for this manual, with the chain tracer
+of the scan flush, and are the same as T29's. Polarity 1 means that
 ``scan_out`` carries the inverse of the bit shifted in.
 
 =========  ===================  ============  =========================================  =============  ================
@@ -687,8 +714,8 @@ Level                          Setup, shift,    Hold, shift,     Source
                                SS               FF
 =============================  ===============  ===============  ==========================
 partition                      +6,076.0 ps      +4.9 ps          P22 sign-off
-top                            +240.2 ps        +1.3 ps          T29 sign-off
-flat, top with four            +224.5 ps        +3.3 ps          ``make flat-timing``, T29
+top                            +240.0 ps        +2.8 ps          T30 sign-off
+flat, top with four            +221.7 ps        +3.1 ps          ``make flat-timing``, T30
 partitions                                                       with P22
 =============================  ===============  ===============  ==========================
 
@@ -700,17 +727,21 @@ Scan flush
 ~~~~~~~~~~
 
 ``make scan-flush`` writes the gate netlist of each level's latest stitched
-layout database (the routed database in the release build), traces every
+layout database, which is the final stage's in a full build, traces every
 chain from ``scan_in[i]`` through buffers and inverters to ``scan_out[i]``,
 and simulates a flush of a 96-bit pattern (a walking one, a walking zero and
 random bits) through each chain in the shift mode at 10 ns, with both reset
 pins high. At the top the partitions are black boxes, and the check proves
 that each partition's scan ports are wired straight to the top's ports
 ``4+8P+i``. Copies with a chain cut (partition chain 1, top chain 3) and two
-chains swapped (partition chain 5) must fail, and did.
+chains swapped (partition chain 5) must fail.
 
-In the release build every chain passed with 0 mismatches in 96 bits: 8
-chains in the partition and 4 at the top (the run record *Release build*).
+The scan flush was not run on T30 for this manual. In the release build of
+commit a86b986 it read the routed databases of P22 and T29, and every chain
+passed with 0 mismatches in 96 bits, 8 chains in the partition and 4 at the
+top, while the bad copies failed (the run record *Release build*). The flush
+has read the latest database since then, so that the check covers the
+netlist that is handed off.
 
 Power
 -----
@@ -718,17 +749,17 @@ Power
 Supply pins and grid
 ~~~~~~~~~~~~~~~~~~~~
 
-=========  ======  =====  ==============  ==================  ==========  ===========  ============
-Level      Net     Layer  Pin shapes      Run                 Width       Spacing      Pitch
-=========  ======  =====  ==============  ==================  ==========  ===========  ============
-top        VDD     M9     37 straps       north to south      1.6 um      3.8 um       10.8 um
-top        VSS     M9     38 straps       north to south      1.6 um      3.8 um       10.8 um
-partition  VDD     M6     17 straps       west to east        0.288 um    0.096 um     5.4 um
-partition  VSS     M6     17 straps       west to east        0.288 um    0.096 um     5.4 um
-=========  ======  =====  ==============  ==================  ==========  ===========  ============
+=========  ======  =====  =========================  ==================  ==========  ===========  ============
+Level      Net     Layer  Pin shapes                 Run                 Width       Spacing      Pitch
+=========  ======  =====  =========================  ==================  ==========  ===========  ============
+top        VDD     M9     37 straps                  north to south      1.6 um      3.8 um       10.8 um
+top        VSS     M9     38 straps                  north to south      1.6 um      3.8 um       10.8 um
+partition  VDD     M6     17 straps of 30 pieces     west to east        0.288 um    0.096 um     5.4 um
+partition  VSS     M6     17 straps of 30 pieces     west to east        0.288 um    0.096 um     5.4 um
+=========  ======  =====  =========================  ==================  ==========  ===========  ============
 
 ========  ==========================  ==========================  ============================================
-Layer     Partition (P22)             Top (T29)                   Use
+Layer     Partition (P22)             Top (T30)                   Use
 ========  ==========================  ==========================  ============================================
 M1, M2    0.018 um rails              0.018 um rails              standard-cell rails, following the rows
 M4        SRAM pins                   SRAM pins                   the SRAMs' own supply pins, reached from M5
@@ -759,64 +790,84 @@ static drop at 0.70 V. All figures are estimates *(est.)* for the SRAM's
 share, and at the top for the partitions' share.
 
 =========================================  =====================  ======================
-Figure                                     Partition (P22)        Top (T29)
+Figure                                     Partition (P22)        Top (T30)
 =========================================  =====================  ======================
 power on the workload, TT                  77.2 mW                364.8 mW
-of which SRAMs (model, plus 2.5 mW         27.0 mW                27.0 mW (FIFO); the
+of which SRAMs (model, plus 2.5 mW         27.0 mW                26.9 mW (FIFO); the
 assumed per macro)                                                partitions' in their
                                                                   77.2 mW each
 of which partitions                                               308.7 mW (4 x 77.2)
 clock network                              11.3 mW                4.7 mW
-leakage                                    0.60 mW                0.58 mW (without the
+leakage                                    0.60 mW                0.59 mW (without the
                                                                   partitions)
 current per rail, VDD in and VSS out       110 mA                 521 mA
 (power / 0.70 V)
 average per bump (64 per rail)                                    8.1 mA
-largest current in one grid segment        0.35 mA VDD,           16.1 mA VDD,
-                                           0.36 mA VSS            22.1 mA VSS
+largest current in one grid segment        0.35 mA VDD,           4.4 mA VDD,
+                                           0.36 mA VSS            3.8 mA VSS
 =========================================  =====================  ======================
 
-Source: the power and IR checks of the P22 and T29 sign-off runs; the
-currents per rail and per bump divide those figures.
+Source: the power and IR checks of the P22 and T30 sign-off runs. The
+currents per rail and per bump divide those figures. T29, whose partition
+straps took their current at one point each, read 16.1 mA on VDD and
+22.1 mA on VSS in its largest grid segment.
 
 Static drop
 ~~~~~~~~~~~
 
 The locked sign-off limits share 3% of the supply between the levels:
-1% inside a partition and 2% at the top.
+1% inside a partition and 2% at the top. The rail from a bump to a
+partition cell is given as the sum of the two levels' sign-off drops.
 
 ==========================================  =====================  =====================  ===========
 Analysis                                    VDD                    VSS                    Limit
 ==========================================  =====================  =====================  ===========
 partition, sign-off (P22)                   0.22% (1.54 mV)        0.26% (1.82 mV)        1%
-top, ``make ir-spread`` (T29)               1.30% (9.1 mV)         0.98% (6.8 mV)         2%
-top, sign-off (T29), open                   7.73% (54.1 mV)        5.97% (41.8 mV)        2%
-rail from bump to partition cell            1.52%                  1.24%                  3%
-(partition sign-off plus ``ir-spread``)
+top, sign-off (T30)                         0.86% (6.03 mV)        1.27% (8.87 mV)        2%
+rail from bump to partition cell            1.08% (7.57 mV)        1.53% (10.69 mV)       3%
+(both sign-off runs added)
+top, ``make ir-spread`` (T30)               1.31% (9.2 mV)         0.98% (6.8 mV)         2%
 ==========================================  =====================  =====================  ===========
 
-The project states the rail at 1.56%, the partition's worse rail (0.26%)
-plus the top's worse rail (1.30%), against 3% (the run record *Release
-build*). The top's worst points lie in ``u_part0`` (VDD) and ``u_part3``
-(VSS) at x = 235.494 um, the middle of the partitions' M6 straps. All drops
-are *(est.)*.
+Both sign-off runs pass their drop items. The top's worst VSS points are at
+the FIFO SRAMs (8.87 mV at ``u_fifo.u_odd_high.u_macro``, 7.50 to 8.53 mV
+at the other three), and its worst VDD points are at top cells in the west
+column beside the SRAM stack (6.03 mV at a clock buffer at x 40.77,
+y 278.91 um). Where the top's grid meets the partitions its drop is at most
+0.59% on VDD (``u_part0``) and 0.45% on VSS (``u_part3``). The added rail
+figures bound the rail from above, with margin, because the two levels'
+worst points lie in different places. Source: the IR checks of the P22 and T30 sign-off runs and their
+voltage tables. All drops are *(est.)*.
 
-The top's sign-off item is open. Sign-off draws each partition's whole
-current at the middle of each of its 34 M6 supply straps, so most of its
-figure lies in the last microns of M6 round those points, while inside the
-partition the current enters the straps all along them through the M5 straps
-every 1.62 um. It stays open under a pending row whose reason starts with
-'tool:' in the open-items list of the sign-off configuration
-(``signoff/pending``). What stands in for it is ``make ir-spread``: the
-router's analysis of the top grid with each partition's strap cut into 1.62
-um pieces (6,800 pieces) that draw the current evenly, with the sign-off
-run's instance powers, 77.2 mW for each partition and the bump array at 0.70
-V. It reads 1.30% and 0.98% against 2% on T29, the same with the straps
-whole, and fails as it must at a limit of 0.01% (``make ir-spread-bad``).
-The same solver as sign-off with the straps cut read 0.73% and 0.81% on T24
-(the run record *Closing the sign-off misses*, section Static drop at the
-top). ``make ir-spread`` draws 354.8 mW, the sign-off powers without the 10
-mW assumed for the four FIFO SRAMs.
+Sign-off's drop analysis takes a hardened block's current in at the middle
+of each shape of its supply pins. Inside the partition the current enters
+the M6 straps all along them, through the M5 straps every 1.62 um. The
+partition's abstract therefore gives each M6 strap as 30 pieces, cut midway
+between the top's M7 straps (10.8 um pitch, cuts at partition x = 9.154 +
+k x 10.8 um), with 0.1 um of overlap at each cut (section Pins of the
+partition). The middle of each piece lies at or near an M7 strap pair, so
+the top's analysis takes each partition's current in along its straps, where
+the M7 vias land. The top's power grid stage fails if an M7 strap crosses a
+cut, because the M6 to M7 via array under that strap would be split in two
+with its cuts too close at the seam. A change of the top's M7 pitch or
+offset must therefore move the cuts with it. T29, whose abstract gave each
+strap whole, read 7.73% on VDD and 5.97% on VSS in sign-off, most of it in
+the M6 beside the middles of the straps. The run record *Static drop at the
+top* gives the change and its figures.
+
+``make ir-spread`` is a second analysis of the top grid, by the router, and
+is kept as one of the project's own checks. It cuts every piece of the
+partitions' supply pins again at the partition's M5 strap pitch of 1.62 um
+(7,140 pieces) and draws each partition's 77.2 mW evenly over them, with the
+sign-off run's instance powers and the bump array at 0.70 V. It draws
+354.8 mW in all, the sign-off powers without the 10 mW assumed for the four
+FIFO SRAMs. On T30 it reads 1.31% on VDD and 0.98% on VSS against 2%, the
+same with the abstract's pieces as they stand, and puts both worst points on
+the partitions' pins (``u_part0`` for VDD, ``u_part3`` for VSS). With its
+figures in place of the top's sign-off, the rails come to 1.53% on VDD and
+1.24% on VSS against 3%. Its bad copy (``make ir-spread-bad``, a limit of
+0.01%) failed as it must in the release build of commit a86b986, and was
+not run on T30.
 
 Flat timing
 -----------
@@ -836,22 +887,22 @@ corner and mode, SS and FF, func and shift (four sessions).
   whose test enable is held.
 * It reports the worst setup and hold slack and the endpoints under 0 ps,
   and fails if any. ``make flat-timing-bad`` raises the passing slack to
-  1,000 ps and must fail, and did.
+  1,000 ps and must fail. It failed in the release build of commit a86b986
+  and was not run on T30.
 
 =======  ======  ============  ===========  ======================
 Mode     Corner  Setup         Hold         Result
 =======  ======  ============  ===========  ======================
-func     SS      +7.1 ps       +14.8 ps     pass, 4 instances
-func     FF      +114.3 ps     +3.3 ps      pass, 4 instances
-shift    SS      +224.5 ps     +14.8 ps     pass, 4 instances
-shift    FF      +458.1 ps     +3.3 ps      pass, 4 instances
+func     SS      +10.6 ps      +14.6 ps     pass, 4 instances
+func     FF      +114.3 ps     +3.1 ps      pass, 4 instances
+shift    SS      +221.7 ps     +14.6 ps     pass, 4 instances
+shift    FF      +448.1 ps     +3.1 ps      pass, 4 instances
 =======  ======  ============  ===========  ======================
 
-Source: ``make flat-timing`` on T29 with P22, release build of commit
-a86b986. Slacks on SRAM paths are *(est.)*. For comparison, T29's sign-off
-on the partition's models reads setup +6.3 ps at SS and hold +1.3 ps at FF
-in the functional mode (at TT +110.2 ps and +8.2 ps), and P22's sign-off
-+5.5 ps and +4.9 ps.
+Source: ``make flat-timing`` on T30 with P22. Slacks on SRAM paths are
+*(est.)*. For comparison, T30's sign-off on the partition's models reads
+setup +5.9 ps at SS and hold +2.8 ps at FF in the functional mode (at TT
++107.2 ps and +7.9 ps), and P22's sign-off +5.5 ps and +4.9 ps.
 
 Which views for which analysis:
 
@@ -875,6 +926,38 @@ layout merge, DRC, LVS             ``nyeri_lbr.gds`` with the SRAM's layout merg
 
 The project judges TT only in sign-off and power; flat timing runs at SS and
 FF.
+
+Runs behind this manual
+-----------------------
+
+The figures were read from these runs of the release build of commit
+e0ef373:
+
+* the sign-off runs of P22 and T30;
+* ``make flat-timing``, ``make clock-report``, ``make ir-spread`` (with the
+  pieces cut again and as they stand), ``make cell-breakdown`` and the cell
+  audit, on T30 and P22;
+* the logs of T30's flow stages.
+
+These were run for this manual on the build's files, writing nothing into
+the build:
+
+* ``scripts/pin_edges.py`` on both abstracts, and ``sha256sum -c`` in both
+  hand-off folders;
+* a timing session at SS, TT and FF on T30, and at SS on T29, where it
+  gives the a86b986 build's figures again;
+* the scan flush's chain tracer on both hand-off netlists;
+* the floorplan check on T30's placed layout, which passes with 0
+  violations, while its bad case fails as it must;
+* reads of the hand-off timing models and of the sign-off voltage tables.
+
+Not run on T30: the scan flush, the four-state reset check, the credit-loop
+bench, the project's equivalence check, and the bad copies of flat timing,
+the clock report, the static drop check and the cell count. Where this
+manual gives their results, it names the release build of commit a86b986.
+T30's sign-off ran the testbench as it stood before its access bound was
+lowered from 64 to 24 fabric cycles. The longest access that it measured
+was 9 cycles.
 
 Not covered by the hand-off
 ---------------------------
