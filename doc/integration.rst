@@ -284,12 +284,12 @@ east   M4     ``set0_layer[1:0]``              output  2     372.300 to 373.116
 south  M7     ``mfs_data[575:0]``              output  576   74.512 to 396.496
 =====  =====  ===============================  ======  ====  ======================
 
-=======  ======  =====  ======  ========  ==========  ==========
-Pin      Use     Layer  Straps  Run       Width (um)  Pitch (um)
-=======  ======  =====  ======  ========  ==========  ==========
-``VDD``  power   M9     37      vertical  1.6         10.8
-``VSS``  ground  M9     38      vertical  1.6         10.8
-=======  ======  =====  ======  ========  ==========  ==========
+=======  ======  =====  ======  ======  ========  ==========  ==========
+Pin      Use     Layer  Straps  Pieces  Run       Width (um)  Pitch (um)
+=======  ======  =====  ======  ======  ========  ==========  ==========
+``VDD``  power   M9     37      1       vertical  1.6         10.8
+``VSS``  ground  M9     38      1       vertical  1.6         10.8
+=======  ======  =====  ======  ======  ========  ==========  ==========
 
 Pins of the partition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -329,16 +329,15 @@ east  M4     ``set_layer[1:0]``   output  2     61.260 to 62.076
 =======  ======  =====  ======  ======  ==========  ==========  ==========
 Pin      Use     Layer  Straps  Pieces  Run         Width (um)  Pitch (um)
 =======  ======  =====  ======  ======  ==========  ==========  ==========
-``VDD``  power   M6     17      510     horizontal  0.288       5.4
-``VSS``  ground  M6     17      510     horizontal  0.288       5.4
+``VDD``  power   M6     17      30      horizontal  0.288       5.4
+``VSS``  ground  M6     17      30      horizontal  0.288       5.4
 =======  ======  =====  ======  ======  ==========  ==========  ==========
 
 Each strap runs from x = 0.540 to 323.568 um and is given as 30 pieces, cut
 at x = 9.154 + k x 10.8 um (k = 0 to 28), midway between the top's M7
 straps. Neighbouring pieces overlap by 0.1 um, so each strap stays one
-connected shape. The script lists every piece as a strap of its own (510
-straps with a pitch of 0 and 5.4 um), and the table above gives the straps
-and pieces instead. Section Static drop gives the reason for the pieces.
+connected shape. The script counts the pieces on one centre line as one
+strap. Section Static drop gives the reason for the pieces.
 
 The partition's ``scan_in[i]`` and ``scan_out[i]`` of ``u_partP`` are the
 top's ``scan_in[4+8P+i]`` and ``scan_out[4+8P+i]``, wired through with no

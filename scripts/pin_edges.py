@@ -136,17 +136,19 @@ def main():
     print(table(("Edge", "Layer", "Pins", "Dir", "Bits", "At (um along the edge)"), rows))
 
     # supply straps by net and layer, with their width and pitch
+    # shapes on one centre line are the pieces of one strap
     rows = []
     for (pin, use, layer), boxes in sorted(supplies.items()):
         vertical = all(x2 - x1 < y2 - y1 for x1, y1, x2, y2 in boxes)
         widths = sorted({round((x2 - x1) if vertical else (y2 - y1), 3) for x1, y1, x2, y2 in boxes})
-        centres = sorted((x1 + x2) / 2 if vertical else (y1 + y2) / 2 for x1, y1, x2, y2 in boxes)
+        centres = sorted({round((x1 + x2) / 2 if vertical else (y1 + y2) / 2, 3) for x1, y1, x2, y2 in boxes})
         steps = sorted({round(b - a, 3) for a, b in zip(centres, centres[1:])})
-        rows.append((f"``{pin}``", use, layer, len(boxes), "vertical" if vertical else "horizontal",
+        pieces = len(boxes) / len(centres)
+        rows.append((f"``{pin}``", use, layer, len(centres), f"{pieces:g}", "vertical" if vertical else "horizontal",
                      "/".join(f"{value:g}" for value in widths), "/".join(f"{value:g}" for value in steps) or "-"))
     if rows:
         print()
-        print(table(("Pin", "Use", "Layer", "Straps", "Run", "Width (um)", "Pitch (um)"), rows))
+        print(table(("Pin", "Use", "Layer", "Straps", "Pieces", "Run", "Width (um)", "Pitch (um)"), rows))
 
 
 if __name__ == "__main__":
