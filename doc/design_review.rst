@@ -58,7 +58,7 @@ as marked.
      - ``lbr_clock_gate`` is held open while its domain is in reset.
      - four-state reset check (``make reset-xcheck``) with every
        ``set_ready`` held low, on the RTL and synthesized netlists of both
-       levels in the release build of commit a86b986 (passes);
+       levels in the release build of commit e0ef373 (passes);
        ``core_reset`` run with a stalled setup port; every testbench run on
        T30's synthesized and routed netlists from three seeded random start
        states and from all ones, in its sign-off run (passes)
@@ -82,10 +82,9 @@ as marked.
        insertion, so every cell there fails the 30 um tap rule.
      - The floorplan script places taps in every such row segment. Strips are
        sized by their contents.
-     - floorplan check of tap distance at both levels, in CI, in the
-       release build of commit a86b986 on P22 and T29, and on T30's placed
-       layout (0 violations each); early sign-off run at both levels in CI
-       (the CI trial of commit a86b986 passed)
+     - floorplan check of tap distance at both levels, in CI and in the
+       release build of commit e0ef373 on P22 and T30 (0 violations each);
+       early sign-off run at both levels in CI
    * - DR-6
      - serious
      - A 296 x 84 um partition at 63% allows 15,664 um2, of which the SRAMs
@@ -189,7 +188,5 @@ as marked.
 
 Not run: ``make model`` is outside CI and the release build. Its results were
 recorded with the models in commit 400e22d, and the models have not changed
-since. The four-state reset check was not run on T30, and its results above
-are those of the release build of commit a86b986, whose RTL and synthesized
-netlists are the same. DR-10 has no fix, and its run checks the rate that the design states
+since. DR-10 has no fix, and its run checks the rate that the design states
 for itself, not the planned rate of three lanes.

@@ -735,12 +735,10 @@ that each partition's scan ports are wired straight to the top's ports
 ``4+8P+i``. Copies with a chain cut (partition chain 1, top chain 3) and two
 chains swapped (partition chain 5) must fail.
 
-The scan flush was not run on T30 for this manual. In the release build of
-commit a86b986 it read the routed databases of P22 and T29, and every chain
+In the release build of commit e0ef373 the scan flush read the final
+databases of P22 and T30, the netlists that are handed off. Every chain
 passed with 0 mismatches in 96 bits, 8 chains in the partition and 4 at the
-top, while the bad copies failed (the run record *Release build*). The flush
-has read the latest database since then, so that the check covers the
-netlist that is handed off.
+top, while the bad copies failed (the run record *Release 1.0 build*).
 
 Power
 -----
@@ -865,8 +863,7 @@ same with the abstract's pieces as they stand, and puts both worst points on
 the partitions' pins (``u_part0`` for VDD, ``u_part3`` for VSS). With its
 figures in place of the top's sign-off, the rails come to 1.53% on VDD and
 1.24% on VSS against 3%. Its bad copy (``make ir-spread-bad``, a limit of
-0.01%) failed as it must in the release build of commit a86b986, and was
-not run on T30.
+0.01%) failed as it must in the release build of commit e0ef373.
 
 Flat timing
 -----------
@@ -886,8 +883,7 @@ corner and mode, SS and FF, func and shift (four sessions).
   whose test enable is held.
 * It reports the worst setup and hold slack and the endpoints under 0 ps,
   and fails if any. ``make flat-timing-bad`` raises the passing slack to
-  1,000 ps and must fail. It failed in the release build of commit a86b986
-  and was not run on T30.
+  1,000 ps and must fail. It failed in the release build of commit e0ef373.
 
 =======  ======  ============  ===========  ======================
 Mode     Corner  Setup         Hold         Result
@@ -930,7 +926,8 @@ Runs behind this manual
 -----------------------
 
 The figures were read from these runs of the release build of commit
-e0ef373:
+e0ef373, or from a scratch build of the same code whose hand-off files have
+the same SHA-256 sums and whose own checks printed the same lines:
 
 * the sign-off runs of P22 and T30;
 * ``make flat-timing``, ``make clock-report``, ``make ir-spread`` (with the
@@ -950,13 +947,15 @@ the build:
   violations, while its bad case fails as it must;
 * reads of the hand-off timing models and of the sign-off voltage tables.
 
-Not run on T30: the scan flush, the four-state reset check, the credit-loop
-bench, the project's equivalence check, and the bad copies of flat timing,
-the clock report, the static drop check and the cell count. Where this
-manual gives their results, it names the release build of commit a86b986.
-T30's sign-off ran the testbench as it stood before its access bound was
-lowered from 64 to 24 fabric cycles. The longest access that it measured
-was 9 cycles.
+The release build of commit e0ef373 also ran the scan flush, the four-state
+reset check, the credit-loop bench, the project's equivalence check and the
+bad copies of every own check, all of which passed or failed as they must
+(the run record *Release 1.0 build*). The project's equivalence check reads
+each level's routed database from before the ECO stage, and the sign-off
+command's equivalence check reads the final netlists. The sign-off testbench
+ran with its access bound of 24 fabric cycles, and the longest access that
+it measured was 9 cycles. Not run: the protocol models, and any timing,
+power or drop analysis with a vendor model of the SRAM.
 
 Not covered by the hand-off
 ---------------------------

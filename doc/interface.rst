@@ -268,8 +268,7 @@ At the nominal clocks an access takes at most 24 fab_clk cycles. The
 testbench fails a layer-state write that takes longer, and stops a run on
 any access that has not completed after 4,000 cycles. Its ``config`` and
 ``resets`` runs measured 9 cycles in the top's sign-off run of T30, release
-build of commit e0ef373, which ran the testbench with its earlier bound of
-64 cycles. Write data is taken from ``ahb_hwdata`` in the data phase.
+build of commit e0ef373. Write data is taken from ``ahb_hwdata`` in the data phase.
 
 An ERROR response takes two cycles: ``ahb_hreadyout`` = 0 with ``ahb_hresp`` =
 1, then ``ahb_hreadyout`` = 1 with ``ahb_hresp`` = 1.
@@ -528,8 +527,7 @@ from all ones. That run used the testbench with its earlier access bound of
 outputs in the first cycles after reset are checked by the four-state reset
 check at both levels (``make reset-xcheck``, every ``set_ready`` held low),
 and the credit loop by ``make credit-loop``, both in the release build of
-commit a86b986 and not on T30. The RTL is the same in both builds. The
-reference model's FP32 vectors run in CI (the CI trial of commit a86b986).
+commit e0ef373. The reference model's FP32 vectors run in CI.
 
 Not run: any run at other than the nominal clock periods, which the sign-off
 runs applied alone, and any test on silicon.

@@ -646,8 +646,8 @@ link, is four cycles from a send to the cycle in which its credit can be spent
 again (the top's send flop, the landing register, the partition's credit flop
 and the top's credit register), and five from one send to the next send that
 the returned credit allows, which is what the credit-loop bench measures.
-In the release build of commit a86b986 it measured 5 cycles on every link
-(``make credit-loop``). It was not run on T30, whose RTL is the same. The limit is six, so one relay stage can be added each way if
+In the release build of commit e0ef373 it measured 5 cycles on every link
+(``make credit-loop``). The limit is six, so one relay stage can be added each way if
 the layout needs it. None was added. A link sustains one body per cycle when
 its credits at least equal its loop length. Six credits, equal to the six
 landing slots, cover the loop even with both relay stages, and leave two slots
@@ -856,6 +856,6 @@ run or build is named. The run record *Static drop at the top* gives the
 change to the partition's supply pins that T30 is built with. Estimates and
 derivations of the plan are marked as planned, and figures that rest on the
 SRAM's typical-only model, its assumed power or the partition's views are
-marked as estimates. Not run: the protocol models in the release build, the
-credit-loop bench on T30, timing with an SRAM model of any corner but
+marked as estimates. Not run: the protocol models in the release build,
+timing with an SRAM model of any corner but
 typical, static drop with a measured SRAM power, and any test on silicon.

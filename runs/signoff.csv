@@ -15,17 +15,17 @@ lbr_partition,timed_endpoints,100098
 lbr_partition,wire_length_um,571661
 nyeri_lbr,bench_accept_per_kcycle,500
 nyeri_lbr,bench_stated_per_kcycle,500
-nyeri_lbr,cell_area_um2,4674.48
+nyeri_lbr,cell_area_um2,4782.31
 nyeri_lbr,core_area_um2,161411
 nyeri_lbr,die_area_um2,163151
 nyeri_lbr,excepted_endpoints,324
 nyeri_lbr,exceptions,12
-nyeri_lbr,hold_slack_ns,0.001343
+nyeri_lbr,hold_slack_ns,0.00279
 nyeri_lbr,max_delays_ns,0.714
 nyeri_lbr,period_ns,0.714
-nyeri_lbr,power_mw,364.764
-nyeri_lbr,setup_slack_ns,0.006325
+nyeri_lbr,power_mw,364.83
+nyeri_lbr,setup_slack_ns,0.005932
 nyeri_lbr,synth_cells,16605
 nyeri_lbr,throughput_ratio,1
 nyeri_lbr,timed_endpoints,35235
-nyeri_lbr,wire_length_um,746064
+nyeri_lbr,wire_length_um,745108
