@@ -129,6 +129,9 @@ It contains:
   structure `fakeram7_64x256`, into which the integrator merges the
   vendor's layout.
 
+The commits after e0ef373 change only documents and the script that
+writes the pin tables of the integration notes.
+
 Nothing is open at sign-off. The weaknesses above stand, and the figures
 that rest on the SRAM's typical-only model, its assumed power or the
 partition's timing models are estimates.
