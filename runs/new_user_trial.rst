@@ -5,16 +5,16 @@ A fresh clone of commit 2867506 was built by following the README alone,
 with the build folder linked to a cache outside the clone, as a new user
 would. Nothing else in the checkout was read for hints.
 
-=====================  ===========  =============================================
-Command                Wall time    Result
-=====================  ===========  =============================================
-``make handoff``       1,068 s      exit 0, both levels' views in
-                                    ``build/handoff/LEVEL/``, largest process
-                                    2.8 GB
-``make ci``            1,315 s      ``ci: 21 passed, 0 failed``, the layouts of
-                                    the hand-off build reused
-``make handoff`` again 2.6 s        nothing redone
-=====================  ===========  =============================================
+========================  ===========  =============================================
+Command                   Wall time    Result
+========================  ===========  =============================================
+``make handoff``          1,068 s      exit 0, both levels' views in
+                                       ``build/handoff/LEVEL/``, largest process
+                                       2.8 GB
+``make ci``               1,315 s      ``ci: 21 passed, 0 failed``, the layouts of
+                                       the hand-off build reused
+``make handoff``, again   2.6 s        nothing redone
+========================  ===========  =============================================
 
 The ECO stages' last lines gave the README's figures of that commit (P22 and
 T29). Nothing failed. The README left a new user to find these, and now
