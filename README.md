@@ -46,7 +46,7 @@ and the top run T30 (the run record *Layout runs*).
 | static IR drop | 1% partition, 2% top, 3% in all | 0.22% VDD, 0.26% VSS in the partition; 0.86% VDD, 1.27% VSS at the top; worst rail 1.53% (VSS) | sign-off runs (estimates, see below) |
 | clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 25.5 ps at SS; top 20.7 ps core, 16.4 ps fabric | `make clock-report` |
 | die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | partition 29,753 um2, top 163,151 um2 | sign-off goals |
-| CI wall time | 30 minutes | see Release 1.0 | CI trial |
+| CI wall time | 30 minutes | 1,266 s, 21 of 21 checks passed, from a clean clone of commit 6009e50 | CI trial |
 
 Power and static drop take each SRAM at the locked 2.5 mW on top of its
 typical model, the top's sign-off timing takes the partitions from their
