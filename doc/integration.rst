@@ -60,8 +60,9 @@ File                       Content
 ``LEVEL.v``                netlist of the routed level, without filler and tap cells
 ``LEVEL.spef``             parasitics of the routed level, one extraction for every
                            corner, since the kit has one set of extraction rules
-``LEVEL.func.sdc``         constraints of the functional mode, as signed off
-``LEVEL.shift.sdc``        constraints of the scan shift mode, as signed off
+``LEVEL.MODE.CORNER.sdc``  constraints of one mode (``func``, ``shift``) at one
+                           corner (``ss``, ``tt``, ``ff``), which read no other file,
+                           six files in all
 ``LEVEL_ss.lib``           timing model at SS (0.63 V, 100 C)
 ``LEVEL_tt.lib``           timing model at TT (0.70 V, 25 C)
 ``LEVEL_ff.lib``           timing model at FF (0.77 V, 0 C)
@@ -85,11 +86,35 @@ How the views are written:
   outline. The partition's abstract gives each M6 supply strap as 30
   pieces (section Static drop), and the top's abstract gives its M9
   straps whole.
-* The constraints are copies of the level's own constraints, driving cells
-  included. They count the port budgets from the mean register clock
-  arrival through the procedure ``at_mean_arrival``, which they read from
-  the sign-off command's ``sdc.tcl``. A timer without that file must put
-  the block's mean register arrival (section Clocks) in its place.
+* The level's own constraints count the port budgets from the mean
+  register clock arrival through the procedure ``at_mean_arrival``, which
+  they read from the sign-off command's ``sdc.tcl``. The hand-off
+  constraints are written from them in a session of each mode and corner on
+  the final layout and its parasitics. There each port delay names the
+  register clock pin that the session finds nearest the mean arrival
+  (``-reference_pin``), the clocks are propagated, and nothing is sourced.
+  Every other constraint, driving cells included, is as in the level's own.
+  A comment above the port delays names each clock's reference pin and its
+  arrival. The pin differs between corners, so a timing run must read the
+  file of its own corner.
+* ``make handoff-sdc-check`` times each level, mode and corner on the final
+  layout twice, in sessions of their own, under the level's own constraints
+  and under the hand-off file alone. The worst setup and hold slack of every
+  path group and every port must agree within 0.05 ps. On T30 and P22 they
+  agree to 0.0001 ps, the precision of the report, in all 12 cases. ``make
+  handoff-sdc-check-bad`` moves one
+  reference pin of ``lbr_partition.func.ss.sdc`` to the clock port, and the
+  check must fail on it.
+* Timers differ in which clock arrival at a reference pin they count. The
+  router counts the early arrival into an output's setup requirement and the
+  late arrival into its hold requirement, and OpenROAD counts the reverse.
+  With the same file, OpenROAD reads T30's output port slacks at SS 58 ps
+  higher on average and at most 75 ps higher, which is the spread between
+  early and late arrival at the reference pin. Its data input port slacks
+  agree with the router's to 0.2 ps on average and 10 ps at most. The
+  sign-off command times in OpenROAD, on its own extraction and its own
+  reference pins, so its output port slacks are higher by about the same
+  spread.
 * The top was built and signed off on the partition's views of P22 in
   ``build/lbr_partition/views/``. Their abstract, with the supply pins in
   pieces, and their TT and FF models are the same files as the partition's
@@ -98,6 +123,25 @@ How the views are written:
   hand-off session extracts the parasitics anew. The views also hold
   ``clock.txt``, the partition's mean register clock arrival (section
   Clocks).
+
+The reference pins, the same in both modes:
+
+=========================  ======  =====================================================================  ========
+Level, clock               Corner  Reference pin                                                          Arrival
+=========================  ======  =====================================================================  ========
+top, ``core_clk``          SS      ``u_fifo.g_entry[2].data[325]$_DFF_P_/CLK``                            491.0 ps
+top, ``core_clk``          TT      ``u_fifo.buffer_data[370]$_DFF_P_/CLK``                                369.2 ps
+top, ``core_clk``          FF      ``u_fifo.buffer_data[421]$_DFF_P_/CLK``                                301.3 ps
+top, ``fab_clk``           SS      ``u_pass.stage_2[460]$_DFF_P_/CLK``                                    300.0 ps
+top, ``fab_clk``           TT      ``u_pass.stage_2[129]$_DFF_P_/CLK``                                    230.2 ps
+top, ``fab_clk``           FF      ``u_pass.stage_2[233]$_DFF_P_/CLK``                                    191.2 ps
+partition, ``core_clk``    SS      ``u_land.g_slot[0].body[330]$_DFF_P_/CLK``                             329.3 ps
+partition, ``core_clk``    TT      ``u_land.g_slot[4].layers[3]$_DFF_P_/CLK``                             243.1 ps
+partition, ``core_clk``    FF      ``u_layer_queues.g_layer[1].u_queue.g_slot[79].index[3]$_DFF_P_/CLK``  194.9 ps
+=========================  ======  =====================================================================  ========
+
+Source: ``make handoff`` and ``make handoff-sdc-check`` on the final layouts
+of T30 and P22. The arrival is midway between early and late.
 
 Estimates
 ~~~~~~~~~

@@ -46,35 +46,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call stream_rules,$(level))))
 $(PART_VIEWS)/$(PART)_tt.lib: $(PART_VIEW_FILES)
 	@test -f $@ || { rm -f $(PART_VIEWS)/inputs.stamp; $(SUBMAKE) --no-print-directory views-part; }
 
-# Hand-off views of each level: GDS, abstract, a timing model of each corner,
-# netlist, parasitics and constraints. Each model is written in a session of
-# its own from the constraints without their driving cells, and the slow
-# corner's session comes first, since it extracts the parasitics.
-model_sdc = $(FLOW_BUILD)/$(1)/final/model.sdc
-handoff_command = $(call step_env,handoff,$(1),$(FLOW_BUILD)/$(1)/final/final.odb,$(HANDOFF)/$(1),\
-	FLOW_SDC=$(call model_sdc,$(1)) FLOW_CLOCK_TREE=1 FLOW_CORNERS=$(2)) $(PNR) flow/handoff.tcl
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef .func.sdc .shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
-
-define handoff_rules
-$(HANDOFF)/$(1)/inputs.stamp: $(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
-	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
-$(HANDOFF)/$(1)/inputs.stamp: STAMP_COMMAND = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)))
-$(HANDOFF)/$(1)/inputs.stamp: STAMP_INPUTS = flow/handoff.tcl flow/supply_pins.tcl $(call level_inputs,$(1)) \
-	$(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
-	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
-$(call handoff_files,$(1)) $(HANDOFF)/$(1)/SHA256SUMS &: $(HANDOFF)/$(1)/inputs.stamp
-	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(1).func.sdc > $(call model_sdc,$(1))
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)) \
-		> $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log 2>&1 \
-		|| { tail -n 30 $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log; exit 1; };)
-	cp $(FLOW_BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(FLOW_CONSTRAINTS)/$(1).func.sdc $(HANDOFF)/$(1)/$(1).func.sdc
-	cp $(FLOW_CONSTRAINTS)/$(1).shift.sdc $(HANDOFF)/$(1)/$(1).shift.sdc
-	cd $(HANDOFF)/$(1) && sha256sum $(notdir $(call handoff_files,$(1))) > SHA256SUMS
-endef
-$(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_rules,$(level))))
-
 # cell libraries of one corner, as the flow reads them
 corner_liberty = $(foreach vt,RVT LVT SLVT,$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 		$(foreach group,SIMPLE AO OA,$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz)) \
@@ -83,6 +54,79 @@ corner_liberty = $(foreach vt,RVT LVT SLVT,$(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t
 corner_tag_ss := SS
 corner_tag_tt := TT
 corner_tag_ff := FF
+
+# a level's libraries of one corner, the partition's timing model among the top's
+level_liberty = $(call corner_liberty,$(corner_tag_$(2))) $(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_$(2).lib)
+
+# Hand-off views of each level: GDS, abstract, a timing model of each corner,
+# netlist, parasitics and constraints. Each model is written in a session of
+# its own from the constraints without their driving cells, and the slow
+# corner's session comes first, since it extracts the parasitics.
+model_sdc = $(FLOW_BUILD)/$(1)/final/model.sdc
+handoff_command = $(call step_env,handoff,$(1),$(FLOW_BUILD)/$(1)/final/final.odb,$(HANDOFF)/$(1),\
+	FLOW_SDC=$(call model_sdc,$(1)) FLOW_CLOCK_TREE=1 FLOW_CORNERS=$(2)) $(PNR) flow/handoff.tcl
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v .spef \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),.$(mode).$(corner).sdc)) \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+
+# The hand-off constraints of a mode and corner are the level's own, with
+# each port delay that counts from the mean register arrival written out
+# against the reference pin that the corner's session on the final layout
+# and its parasitics finds, so that they need no procedure of sign-off.
+HANDOFF_MODES := func shift
+handoff_sdc = $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc
+handoff_sdc_command = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	HANDOFF_LIBERTY="$(call level_liberty,$(1),$(3))" HANDOFF_DATABASE=$(FLOW_BUILD)/$(1)/final/final.odb \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_SDC=$(FLOW_CONSTRAINTS)/$(1).$(2).sdc \
+	HANDOFF_OUTPUT=$(call handoff_sdc,$(1),$(2),$(3)) $(PNR) flow/handoff_sdc.tcl
+handoff_sdc_commands = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(call handoff_sdc_command,$(1),$(mode),$(corner))))
+
+define handoff_rules
+$(HANDOFF)/$(1)/inputs.stamp: $(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
+	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
+$(HANDOFF)/$(1)/inputs.stamp: STAMP_COMMAND = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner))) \
+	$(call handoff_sdc_commands,$(1))
+$(HANDOFF)/$(1)/inputs.stamp: STAMP_INPUTS = flow/handoff.tcl flow/supply_pins.tcl flow/handoff_sdc.tcl $(call level_inputs,$(1)) \
+	$(FLOW_BUILD)/$(1)/final/final.odb $(FLOW_BUILD)/$(1)/final/final.gds \
+	$(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_tt.lib)
+$(call handoff_files,$(1)) $(HANDOFF)/$(1)/SHA256SUMS &: $(HANDOFF)/$(1)/inputs.stamp
+	sed '/^set_driving_cell/d' $(FLOW_CONSTRAINTS)/$(1).func.sdc > $(call model_sdc,$(1))
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_command,$(1),$(corner)) \
+		> $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/$(1)/final/handoff_$(corner).log; exit 1; };)
+	rm -f $(HANDOFF)/$(1)/*.sdc
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_sdc_command,$(1),$(mode),$(corner)) > $(FLOW_BUILD)/$(1)/final/handoff_$(mode)_$(corner)_sdc.log 2>&1 \
+		|| { tail -n 30 $(FLOW_BUILD)/$(1)/final/handoff_$(mode)_$(corner)_sdc.log; exit 1; };))
+	cp $(FLOW_BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cd $(HANDOFF)/$(1) && sha256sum $(notdir $(call handoff_files,$(1))) > SHA256SUMS
+endef
+$(foreach level,$(FLOW_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# Each level, mode and corner is timed on its final layout twice, in
+# sessions of their own: under the committed constraints and under the
+# hand-off file alone. Every path group's and port's worst setup and hold
+# slack must agree within HANDOFF_SDC_LIMIT (ps). The sign-off run's slacks
+# of the same mode and corner are set beside them and not judged, since
+# sign-off extracts anew and picks its own reference pins.
+HANDOFF_CHECK := $(FLOW_BUILD)/handoff_sdc_check
+HANDOFF_SDC_LIMIT ?= 0.05
+handoff_timing_command = TIMING_CORNER=$(2) TIMING_LIBERTY="$(call level_liberty,$(1),$(2))" \
+	TIMING_DATABASE=$(FLOW_BUILD)/$(1)/final/final.odb TIMING_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	TIMING_SDC=$(3) TIMING_REPORT=$(4) $(if $(5),TIMING_COMMITTED=1) $(PNR) scripts/handoff_sdc_timing.tcl
+# level, mode, corner, output folder, hand-off file
+handoff_case_name = $(4)/$(1)_$(2)_$(3)
+handoff_case = { $(call handoff_timing_command,$(1),$(3),$(FLOW_CONSTRAINTS)/$(1).$(2).sdc,$(handoff_case_name)_committed.tsv,1) \
+		> $(handoff_case_name)_committed.log 2>&1 \
+		|| { echo "handoff-sdc: $(1) $(2) $(3) FAIL, the session on the committed constraints stopped"; \
+			tail -n 5 $(handoff_case_name)_committed.log; false; }; } \
+	&& { $(call handoff_timing_command,$(1),$(3),$(5),$(handoff_case_name)_handoff.tsv) > $(handoff_case_name)_handoff.log 2>&1 \
+		|| { echo "handoff-sdc: $(1) $(2) $(3) FAIL, the session on $(5) stopped"; \
+			tail -n 5 $(handoff_case_name)_handoff.log; false; }; } \
+	&& $(PYTHON) scripts/handoff_sdc_compare.py --label "$(1) $(2) $(3)" --limit $(HANDOFF_SDC_LIMIT) \
+		--signoff $(FLOW_BUILD)/signoff/$(1)/timing/$(2)/$(corner_tag_$(3))/sta.tsv \
+		$(handoff_case_name)_committed.tsv $(handoff_case_name)_handoff.tsv
 
 # Flat timing of the top with each partition instance linked to the
 # partition's netlist and parasitics, one session a corner and mode.
@@ -100,11 +144,13 @@ FLAT_INPUTS = $(foreach level,$(FLOW_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HA
 
 # clock arrival at the registers of each level and corner
 CLOCK := $(FLOW_BUILD)/clock_report
-clock_liberty = $(call corner_liberty,$(corner_tag_$(2))) $(if $(filter $(TOP),$(1)),$(PART_VIEWS)/$(PART)_$(2).lib)
-clock_command = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBERTY="$(call clock_liberty,$(1),$(2))" \
+# slew limit (ps) at every SRAM clock pin, at each corner
+CLOCK_SRAM_SLEW_LIMIT ?= 80
+clock_command = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBERTY="$(call level_liberty,$(1),$(2))" \
 	CLOCK_DATABASE=$(FLOW_BUILD)/$(1)/final/final.odb CLOCK_SPEF=$(HANDOFF)/$(1)/$(1).spef \
 	CLOCK_SDC=$(FLOW_CONSTRAINTS)/$(1).func.sdc CLOCK_REPORT=$(3)/$(1)_$(2).txt \
-	$(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) $(PNR) scripts/clock_report.tcl
+	$(if $(CLOCK_SKEW_LIMIT),CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT)) \
+	CLOCK_SRAM_SLEW_LIMIT=$(or $(4),$(CLOCK_SRAM_SLEW_LIMIT)) $(PNR) scripts/clock_report.tcl
 
 # Static drop of the top grid with each partition's current spread along its
 # supply straps, in pieces of the partition's M5 strap pitch, against the
@@ -121,14 +167,35 @@ ir_command = IR_DEF=$(FLOW_BUILD)/$(TOP)/final/final.def IR_LEFS="$(CELL_LEFS)" 
 	IR_VSRC_VDD=$(FLOW_BUILD)/$(TOP)/pdn/bumps_VDD.vsrc IR_VSRC_VSS=$(FLOW_BUILD)/$(TOP)/pdn/bumps_VSS.vsrc \
 	IR_SEGMENT=$(1) IR_LIMIT=$(2) IR_VOLTS=$(IR_VOLTS) IR_OUT=$(3) $(PNR) scripts/ir_spread.tcl
 
-.PHONY: final-part final-top gds-part gds-top handoff flat-timing flat-timing-bad clock-report clock-report-bad \
-	ir-spread ir-spread-bad cell-breakdown cell-breakdown-bad signoff
+.PHONY: final-part final-top gds-part gds-top handoff handoff-sdc-check handoff-sdc-check-bad flat-timing \
+	flat-timing-bad clock-report clock-report-bad clock-report-slew-bad ir-spread ir-spread-bad cell-breakdown \
+	cell-breakdown-bad signoff
 
 final-part: $(FLOW_BUILD)/$(PART)/final/final.odb
 final-top: $(FLOW_BUILD)/$(TOP)/final/final.odb
 gds-part: $(FLOW_BUILD)/$(PART)/final/final.gds
 gds-top: $(FLOW_BUILD)/$(TOP)/final/final.gds
 handoff: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)) $(HANDOFF)/$(level)/SHA256SUMS)
+
+# each case runs even after one has failed, and prints its verdict
+handoff-sdc-check: $(foreach level,$(FLOW_LEVELS),$(call handoff_files,$(level)))
+	@mkdir -p $(HANDOFF_CHECK); failed=0; \
+	$(foreach level,$(FLOW_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		$(call handoff_case,$(level),$(mode),$(corner),$(HANDOFF_CHECK),$(call handoff_sdc,$(level),$(mode),$(corner)))\
+		|| failed=1;))) \
+	test $$failed -eq 0
+
+# The check must fail where the first reference pin of the partition's
+# functional file at SS is moved to the clock's own port.
+handoff-sdc-check-bad: $(call handoff_sdc,$(PART),func,ss)
+	@mkdir -p $(HANDOFF_CHECK)/bad
+	@sed '0,/-reference_pin \[get_pins {[^}]*}\]/s//-reference_pin [get_ports core_clk]/' $< \
+		> $(HANDOFF_CHECK)/bad/$(PART).func.ss.sdc
+	@test $$(grep -c -- '-reference_pin \[get_ports core_clk\]' $(HANDOFF_CHECK)/bad/$(PART).func.ss.sdc) -eq 1
+	@$(call handoff_case,$(PART),func,ss,$(HANDOFF_CHECK)/bad,$(HANDOFF_CHECK)/bad/$(PART).func.ss.sdc) \
+		> $(HANDOFF_CHECK)/bad/log.txt 2>&1; test $$? -eq 1 \
+		&& grep -q '^handoff-sdc: $(PART) func ss FAIL port bc_.* input setup' $(HANDOFF_CHECK)/bad/log.txt \
+		&& echo "the hand-off constraints check fails with one reference pin moved to the clock port as it must"
 
 # each session runs even after one has failed, and prints its verdict
 flat-timing: $(FLAT_INPUTS)
@@ -158,6 +225,15 @@ clock-report-bad: $(HANDOFF)/$(PART)/$(PART).spef
 	@CLOCK_SKEW_LIMIT=1 $(call clock_command,$(PART),ss,$(CLOCK)/bad) > $(CLOCK)/bad/log.txt 2>&1; test $$? -eq 1 \
 		&& grep -q '^clock: .*FAIL' $(CLOCK)/bad/log.txt \
 		&& echo "the clock report fails at a skew limit of 1 ps as it must"
+
+# the check must fail where the SRAM clock slew limit is cut to 1 ps, with
+# the skew limits met
+clock-report-slew-bad: $(HANDOFF)/$(PART)/$(PART).spef
+	@mkdir -p $(CLOCK)/slew_bad
+	@$(call clock_command,$(PART),ss,$(CLOCK)/slew_bad,1) > $(CLOCK)/slew_bad/log.txt 2>&1; \
+		test $$? -eq 1 && grep -q '^clock: .* SRAM clock pin .*FAIL' $(CLOCK)/slew_bad/log.txt \
+		&& ! grep -q '^clock: .*tree skew.*FAIL' $(CLOCK)/slew_bad/log.txt \
+		&& echo "the clock report fails at an SRAM clock slew limit of 1 ps as it must"
 
 ir-spread: $(FLOW_BUILD)/$(TOP)/final/final.def
 	@mkdir -p $(IR)/spread $(IR)/whole
@@ -190,8 +266,10 @@ cell-breakdown-bad:
 	@mkdir -p $(BREAKDOWN)
 	@case=tests/cases/cell_breakdown_bad; $(PYTHON) scripts/cell_breakdown.py $$case/synth.v $$case/floorplan.def \
 		$$case/place.def $$case/final.def > $(BREAKDOWN)/bad.txt 2>&1; test $$? -eq 1 \
-		&& grep -q 'unclassified: spare_0' $(BREAKDOWN)/bad.txt \
-		&& echo "the cell count stops at the spare buffer as it must"
+		&& grep -q 'unclassified: stray_buffer_0' $(BREAKDOWN)/bad.txt \
+		&& grep -q 'unclassified: spare_1 (BUFx4' $(BREAKDOWN)/bad.txt \
+		&& ! grep -q 'unclassified: spare_0' $(BREAKDOWN)/bad.txt \
+		&& echo "the cell count stops at the stray buffer and at the spare name on a buffer as it must"
 
 # Every level from the checkout to GDS, the sign-off command on each level
 # whole, the partition first, then the project's own checks. One whole run
@@ -203,9 +281,13 @@ signoff: eco-part eco-top $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/
 	for level in $(FLOW_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
-	for check in check-part check-top flat-timing flat-timing-bad clock-report clock-report-bad ir-spread ir-spread-bad \
-			audit equiv scan-flush reset-xcheck credit-loop cell-breakdown cell-breakdown-bad; do \
+	for check in check-part check-top handoff-sdc-check handoff-sdc-check-bad flat-timing flat-timing-bad clock-report \
+			clock-report-bad clock-report-slew-bad ir-spread ir-spread-bad audit equiv scan-flush reset-xcheck \
+			credit-loop cell-breakdown cell-breakdown-bad hold-trace hold-trace-bad cell-breakdown-holds \
+			cell-breakdown-holds-bad power-split power-split-bad; do \
 		$(SUBMAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level and check passed"
+
+include flow/trace.mk

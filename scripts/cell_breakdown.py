@@ -12,6 +12,11 @@ REPAIR_STAGES = {"place", "cts", "groute", "eco"}
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)")
+# The kit has no two-input multiplexer, so the spare set has none. Its
+# flip-flop comes in no SLVT flavour in the approved view.
+SPARE_MASTERS = {f"{function}_ASAP7_75t_{vt}" for function in ("INVx2", "BUFx2", "NAND2x1", "NOR2x1", "AOI22x1")
+                 for vt in ("R", "L", "SL")} | {f"DFFHQNx1_ASAP7_75t_{vt}" for vt in ("R", "L")}
+HOLD_KINDS = ("hold buffers", "hold buffers at failing ends")
 KEYWORDS = {"input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1", "tri",
             "parameter", "localparam"}
 IDENTIFIER = r"(\\\S+|[A-Za-z_][\w$]*)"
@@ -124,15 +129,18 @@ class Rules:
             self.port_keys.setdefault(port_key(port), set()).add(direction)
         macros = [name for name, master, _ in components
                   if name in netlist.cells and not STANDARD_CELL.search(master)]
-        self.sram_copies = {re.sub(r"[.\[\]]", "_", name) + "_clock_buffer" for name in macros}
+        self.sram_copies = {re.sub(r"[.\[\]]", "_", name) + suffix for name in macros
+                            for suffix in ("_clock_buffer", "_clock_pin_buffer")}
         in_netlist = netlist.cells.__contains__
         hold = numbered("hold")
+        spare_tie = numbered("spare_tie_")
         eco_hold = numbered("eco_hold")
         rebuffer = numbered("rebuffer")
         design_repair = re.compile(r"^(load_slew|wire)\d+$")
         remap = numbered("remap")
         enable = re.compile(r"^scan_enable(_inverted)?_\d+_\d+$")
         delay = numbered("core_clk_delay_")
+        spare = numbered("spare_")
 
         def swapped(name, master):
             return in_netlist(name) and master.startswith("SDF") and netlist.cells[name].startswith("DFF")
@@ -147,7 +155,9 @@ class Rules:
             ("logic rebuilt by repair", "``remap<n>``", REPAIR_STAGES,
              lambda name, master: remap.match(name) and STANDARD_CELL.search(master)),
             ("tie cells", "tie master, not a netlist name", {"place", "eco"},
-             lambda name, master: master.startswith("TIE") and not in_netlist(name)),
+             lambda name, master: master.startswith("TIE") and not in_netlist(name) and not spare_tie.match(name)),
+            ("spare tie cells", "``spare_tie_<n>``, tie master", set(STAGES),
+             lambda name, master: master.startswith("TIE") and spare_tie.match(name)),
             ("port buffers, inputs", "``port_<port><n>``, input port", {"place"},
              lambda name, master: BUFFER.match(master) and self.port_of(name) == {"input"}),
             ("port buffers, outputs", "``port_<port><n>``, output port", {"place"},
@@ -166,7 +176,7 @@ class Rules:
                  name.startswith("clkbuf_") and "core_clk_partitions" in name))),
             ("clock delay line", "``core_clk_delay_<n>``", {"cts", "groute", "eco"},
              lambda name, master: BUFFER.match(master) and delay.match(name)),
-            ("SRAM clock copies", "``<SRAM>_clock_buffer``", {"cts"},
+            ("SRAM clock buffers", "``<SRAM>_clock_buffer``, ``<SRAM>_clock_pin_buffer``", {"cts"},
              lambda name, master: BUFFER.match(master) and name in self.sram_copies),
             ("hold buffers", "``hold<n>``", REPAIR_STAGES,
              lambda name, master: BUFFER.match(master) and hold.match(name)),
@@ -176,6 +186,8 @@ class Rules:
              lambda name, master: REPEATER.match(master) and rebuffer.match(name)),
             ("slew and load repair buffers", "``load_slew<n>``, ``wire<n>``", REPAIR_STAGES,
              lambda name, master: REPEATER.match(master) and design_repair.match(name)),
+            ("spare cells", "``spare_<n>``, spare master", set(STAGES),
+             lambda name, master: spare.match(name) and master in SPARE_MASTERS),
         ]
         self.outside = [
             ("tap cells, rows", "``TAP_TAPCELL_ROW_*``", {"floorplan"},
@@ -215,13 +227,47 @@ class Rules:
         return matched
 
 
+def read_hold_trace(path):
+    """Return {buffer: path kind} from the hold trace's list of buffers."""
+    kinds = {}
+    with open(path, errors="replace") as file:
+        header = file.readline().rstrip("\n").split("\t")
+        if header[:3] != ["buffer", "master", "kind"]:
+            raise InputError(f"{path}: not a hold trace list (buffer, master, kind, ...)")
+        for number, line in enumerate(file, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header) or not fields[2]:
+                raise InputError(f"{path}, line {number}: cannot read '{line.strip()[:60]}'")
+            kinds[fields[0]] = fields[2]
+    if not kinds:
+        raise InputError(f"{path}: no hold buffers")
+    return kinds
+
+
 def table(rows, placed_total, rst):
     header = ("kind", "stage", "count", "share", "recognised by")
     lines = [(kind, stage, f"{count:,}", f"{100.0 * count / placed_total:.1f}%" if placed and placed_total else "-",
               recognised if rst else recognised.replace("``", ""))
              for kind, stage, count, placed, recognised in rows]
-    widths = [max(len(str(row[column])) for row in [header] + lines) for column in range(5)]
-    right = (False, False, True, True, False)
+    return render_table(header, lines, (False, False, True, True, False), rst)
+
+
+def hold_table(path_kinds, hold_stages, placed_total, rst):
+    """Hold buffers by the kind of path they pad, and the stage that placed them."""
+    stages = [stage for stage in STAGES if stage in hold_stages.values()]
+    counts = Counter((path_kinds[name], stage) for name, stage in hold_stages.items())
+    totals = Counter(path_kinds[name] for name in hold_stages)
+    header = ("hold buffers by path", "count", "share") + tuple(stages)
+    lines = [(kind, f"{total:,}", f"{100.0 * total / placed_total:.1f}%")
+             + tuple(f"{counts[(kind, stage)]:,}" for stage in stages)
+             for kind, total in sorted(totals.items(), key=lambda item: (-item[1], item[0]))]
+    lines.append(("all hold buffers", f"{len(hold_stages):,}", f"{100.0 * len(hold_stages) / placed_total:.1f}%")
+                 + tuple(f"{sum(counts[(kind, stage)] for kind in totals):,}" for stage in stages))
+    return render_table(header, lines, (False,) + (True,) * (len(header) - 1), rst)
+
+
+def render_table(header, lines, right, rst):
+    widths = [max(len(str(row[column])) for row in [header] + lines) for column in range(len(header))]
 
     def render(row):
         cells = [str(value).rjust(width) if align else str(value).ljust(width)
@@ -242,6 +288,8 @@ def main():
     parser.add_argument("defs", type=Path, nargs="+",
                         help="the stage DEFs (<stage>.def) in flow order, the last being the one counted")
     parser.add_argument("--rst", action="store_true", help="print the table as reStructuredText")
+    parser.add_argument("--hold-trace", type=Path,
+                        help="the hold trace's list of buffers, to split the hold buffers by path kind")
     options = parser.parse_args()
 
     try:
@@ -255,6 +303,7 @@ def main():
         for path, stage in zip(options.defs[:-1], stages):
             for name in read_names(path):
                 first_stage.setdefault(name, stage)
+        path_kinds = read_hold_trace(options.hold_trace) if options.hold_trace else None
     except (OSError, ValueError, InputError) as error:
         sys.exit(f"error: {error}")
 
@@ -263,6 +312,7 @@ def main():
     recognised = {}
     unplaced = 0
     failures = []
+    hold_stages = {}
     for name, master, status in components:
         stage = first_stage.get(name, stages[-1])
         matched = rules.classify(name, master, stage)
@@ -274,6 +324,8 @@ def main():
         counts[(kind, shown_stage, placed)] += 1
         recognised[kind] = how
         unplaced += status == "UNPLACED"
+        if kind in HOLD_KINDS:
+            hold_stages[name] = stage
     if failures:
         for failure in failures[:50]:
             print(f"unclassified: {failure}", file=sys.stderr)
@@ -292,11 +344,28 @@ def main():
         print(f"FAIL: the kinds add up to {total}, the DEF holds {declared} components", file=sys.stderr)
         sys.exit(1)
 
+    if path_kinds is not None:
+        missing = sorted(set(hold_stages) - set(path_kinds))
+        extra = sorted(set(path_kinds) - set(hold_stages))
+        if missing or extra:
+            parts = [f"{len(names):,} {where}, first {', '.join(names[:5])}"
+                     for names, where in ((missing, "not traced"), (extra, "not in the DEF")) if names]
+            print(f"FAIL: the DEF holds {len(hold_stages):,} hold buffers and the trace lists {len(path_kinds):,} "
+                  f"({' and '.join(parts)})", file=sys.stderr)
+            sys.exit(1)
+        left = sum(1 for kind in path_kinds.values() if kind == "unclassified")
+        if left:
+            print(f"FAIL: the trace leaves {left:,} hold buffers unclassified", file=sys.stderr)
+            sys.exit(1)
+
     netlist_standard = sum(1 for cell in netlist.cells.values() if STANDARD_CELL.search(cell))
     names = {name for name, _, _ in components}
     kept = sum(1 for name, cell in netlist.cells.items() if STANDARD_CELL.search(cell) and name in names)
     print(f"{options.defs[-1]}, stages {', '.join(stages)}")
     print(table(rows, placed_total, options.rst))
+    if path_kinds is not None:
+        print(f"\n{options.hold_trace}")
+        print(hold_table(path_kinds, hold_stages, placed_total, options.rst))
     print(f"placed cells {placed_total:,} (100.0%), fill, taps and macros {outside_total:,}, "
           f"components {total:,} of {declared:,} in the DEF, {unplaced:,} unplaced")
     print(f"netlist standard cells {netlist_standard:,}: {kept:,} kept, {netlist_standard - kept:,} gone")

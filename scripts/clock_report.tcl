@@ -114,5 +114,32 @@ foreach clock [all_clocks] {
         puts $report [format "  %8.1f ps  %s" [lindex $register 1] [lindex $register 0]]
     }
 }
+
+# slew at each SRAM clock pin, the worse edge
+set slew_limit [expr {[info exists ::env(CLOCK_SRAM_SLEW_LIMIT)] ? $::env(CLOCK_SRAM_SLEW_LIMIT) : ""}]
+set sram_pins 0
+foreach inst [get_cells -hierarchical -filter "ref_name == fakeram7_64x256"] {
+    foreach pin [get_pins -of_objects $inst -filter "is_register_clock == 1"] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew_limit eq ""} {
+            set verdict "no limit"
+        } elseif {$slew > $slew_limit} {
+            set verdict [format "limit %.1f ps FAIL" $slew_limit]
+            set failed 1
+        } else {
+            set verdict [format "limit %.1f ps pass" $slew_limit]
+        }
+        set line [format "clock: %s %s SRAM clock pin %s slew %.1f ps, %s" $level $corner [get_full_name $pin] \
+            $slew $verdict]
+        puts $line
+        puts $report $line
+        incr sram_pins
+    }
+}
+if {$sram_pins == 0} {
+    puts "clock: $level $corner has no SRAM clock pins FAIL"
+    puts $report "clock: $level $corner has no SRAM clock pins FAIL"
+    set failed 1
+}
 close $report
 exit $failed
