@@ -50,6 +50,8 @@ tree_env = $(if $(filter groute route eco,$(1)),FLOW_CLOCK_TREE=1)
 
 # scripts that a stage sources beside its own
 stage_scripts_place := flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+stage_scripts_cts := flow/spares.tcl
+stage_scripts_eco := flow/spares.tcl
 # the top's own clock plan, read by its clock tree, global route and ECO stages
 top_scripts_cts := flow/top_clock.tcl
 top_scripts_groute := flow/top_clock.tcl
@@ -107,7 +109,8 @@ $(PART_VIEW_FILES) &: $(PART_VIEWS)/inputs.stamp
 
 # targets by level
 .PHONY: floorplan-part floorplan-top scan-part scan-top pdn-part pdn-top place-part place-top cts-part cts-top \
-	groute-part groute-top route-part route-top eco-part eco-top views-part check-part check-top check-floorplan-bad
+	groute-part groute-top route-part route-top eco-part eco-top views-part check-part check-top check-floorplan-bad \
+	scan-chains-bad
 
 floorplan-part: $(FLOW_BUILD)/$(PART)/floorplan/floorplan.odb
 floorplan-top: $(FLOW_BUILD)/$(TOP)/floorplan/floorplan.odb
@@ -130,13 +133,15 @@ views-part: $(PART_VIEW_FILES)
 FLOW_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef)
 
-check-part: place-part
+# on the final layout, so that the spare cells placed after the clock tree
+# are listed too
+check-part: $(FLOW_BUILD)/$(PART)/final/final.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$(PART).tcl $(FLOW_LEFS) \
-		$(FLOW_BUILD)/$(PART)/place/place.def
+		$(FLOW_BUILD)/$(PART)/final/final.def
 
-check-top: place-top
+check-top: $(FLOW_BUILD)/$(TOP)/final/final.def
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings/$(TOP).tcl $(FLOW_LEFS) \
-		--lef $(PART_VIEWS)/$(PART).lef $(FLOW_BUILD)/$(TOP)/place/place.def
+		--lef $(PART_VIEWS)/$(PART).lef $(FLOW_BUILD)/$(TOP)/final/final.def
 
 # the check must reject a layout that breaks its rules
 check-floorplan-bad:
@@ -149,6 +154,16 @@ check-floorplan-bad:
 	grep -q 'FAIL macros: u_store.u_macro is turned' $(FLOW_BUILD)/floorplan_bad.txt
 	grep -q 'FAIL layers: .* M7' $(FLOW_BUILD)/floorplan_bad.txt
 	grep -q 'FAIL scan: u_land.valid_reg' $(FLOW_BUILD)/floorplan_bad.txt
+	grep -q 'FAIL scan: spare_1 ' $(FLOW_BUILD)/floorplan_bad.txt
+	grep -q '^scan: spare_0 .* outside the chains' $(FLOW_BUILD)/floorplan_bad.txt
 	grep -q 'FAIL chains: scan_in.0. reaches no scan flop' $(FLOW_BUILD)/floorplan_bad.txt
+
+# the chain tracer must list a tied spare flop and reject the other plain flops
+scan-chains-bad:
+	mkdir -p $(FLOW_BUILD)
+	$(PYTHON) scripts/scan_chains.py tests/cases/scan_spares_bad.v --chains 0 > $(FLOW_BUILD)/scan_spares_bad.txt; test $$? -eq 1
+	grep -q '^scan: spare_0 .* outside the chains, a spare cell' $(FLOW_BUILD)/scan_spares_bad.txt
+	grep -q '^scan: spare_1 .* is a plain flop outside the chains' $(FLOW_BUILD)/scan_spares_bad.txt
+	grep -q 'u_land.valid_reg.* is a plain flop outside the chains' $(FLOW_BUILD)/scan_spares_bad.txt
 
 .PRECIOUS: $(FLOW_BUILD)/%.odb $(PART_VIEW_FILES)

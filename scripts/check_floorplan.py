@@ -12,6 +12,7 @@ from pathlib import Path
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # only the synchronizer wrappers name their registers stage1 and stage2
 SYNCHRONIZER = re.compile(r"\.stage[12](\[[0-9]+\])?(\$|$)")
+SPARE = re.compile(r"spare_[0-9]+$")
 # pin edge of an SRAM whose pins sit on its west side in R0, by DEF orientation
 PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
@@ -339,11 +340,29 @@ def main():
                 checker.fail("taps", f"{name} is {microns(distance):.2f} um from a tap along its row")
     print(f"taps: {len(taps)}, farthest cell {microns(worst):.2f} um from a tap along its row")
 
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+
+    def tied(inst, pin):
+        net = net_of.get((inst, pin))
+        return net is not None and any(design["components"].get(other, ("", None))[0].startswith("TIE")
+                                       for other, _ in design["nets"].get(net, []))
+
     # scan flops
-    plain = [name for name in flops if not design["components"][name][0].startswith("SDF") and not SYNCHRONIZER.search(name)]
+    # spare flops of the settings' kinds stay out of the chains, with clock and data tied
+    spare_cells = settings.get("spare_cells", [])
+    spares = [name for name in flops if SPARE.match(name) and design["components"][name][0] in spare_cells
+              and tied(name, "CLK") and tied(name, "D")]
+    plain = [name for name in flops if not design["components"][name][0].startswith("SDF") and not SYNCHRONIZER.search(name)
+             and name not in spares]
     scan = [name for name in flops if design["components"][name][0].startswith("SDF")]
     synchronizers = [name for name in flops if SYNCHRONIZER.search(name)]
-    print(f"scan: {len(scan)} scan flops, {len(synchronizers)} synchronizer stages")
+    print(f"scan: {len(scan)} scan flops, {len(synchronizers)} synchronizer stages, {len(spares)} spare flops")
+    for name in spares:
+        print(f"scan: {name} ({design['components'][name][0]}) is outside the chains, "
+              "a spare cell for metal-only changes with clock and data tied")
     for name in plain:
         checker.fail("scan", f"{name} ({design['components'][name][0]}) is no scan flop")
     for name in synchronizers:
@@ -352,10 +371,6 @@ def main():
 
     # scan chains from their ports through buffers and inverters
     chains = re.findall(r"(\w+)\s+\{([^}]*)\}", " ".join(settings.get("scan_chains", [])))
-    net_of = {}
-    for net, connections in design["nets"].items():
-        for connection in connections:
-            net_of[connection] = net
 
     def loads(net, pin_names):
         return [(inst, pin) for inst, pin in design["nets"].get(net, []) if pin in pin_names and inst != "PIN"]

@@ -18,6 +18,11 @@ PASSING = [
     (re.compile(r"^INV\w*_ASAP7"), "A", "Y", 1),
 ]
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7")
+PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7")
+TIE = re.compile(r"^TIE\w*_ASAP7")
+# only the synchronizer wrappers name their registers stage1 and stage2
+SYNCHRONIZER = re.compile(r"\.stage[12](\[[0-9]+\])?(\$|$)")
+SPARE = re.compile(r"^spare_[0-9]+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7")
 SCAN_OUT = re.compile(r"^scan_out\[\d+\]$")
 
@@ -63,6 +68,12 @@ class Netlist:
         if bit is not None:
             return nets[len(nets) - 1 - bit] if bit < len(nets) else None
         return nets[0] if nets else None
+
+    def tied(self, instance, pin):
+        """Whether the pin's net is driven by a tie cell."""
+        net = self.net(instance, pin)
+        return net is not None and any(other != "assign" and TIE.match(self.cells[other])
+                                       for other, _ in self.loads.get(net, []))
 
     def reach(self, net):
         """Scan inputs and scan outputs reached from a net through buffers and inverters."""
@@ -215,7 +226,20 @@ def main():
     outside = len(scan_flops) - len(listed)
     print(f"scan: {len(scan_flops)} scan flops, {len(listed)} in the traced chains, {outside} outside them")
 
-    if broken or outside or not table:
+    # plain flops: synchronizer stages, and spares with clock and data tied
+    plain = [name for name, cell in netlist.cells.items() if PLAIN_FLOP.match(cell)]
+    synchronizers = [name for name in plain if SYNCHRONIZER.search(name)]
+    spares = [name for name in plain if SPARE.match(name) and netlist.tied(name, "CLK") and netlist.tied(name, "D")]
+    for name in spares:
+        print(f"scan: {name} ({netlist.cells[name]}) is outside the chains, "
+              "a spare cell for metal-only changes with clock and data tied")
+    stray = [name for name in plain if name not in synchronizers and name not in spares]
+    for name in stray:
+        print(f"scan: {name} ({netlist.cells[name]}) is a plain flop outside the chains")
+    print(f"scan: {len(plain)} plain flops, {len(synchronizers)} synchronizer stages, {len(spares)} spares, "
+          f"{len(stray)} others")
+
+    if broken or outside or stray or not table:
         return 1
     if arguments.out:
         with open(arguments.out, "w") as out:
