@@ -108,7 +108,7 @@ SCAN_TOP = $(CHECKS)/scan/nyeri_lbr
 SCAN_TOP_WORDS = +define+SCAN_TOP tests/lbr_partition_shell.v
 
 scan-flush:
-	@$(MAKE) --no-print-directory -k scan-flush-part scan-flush-top scan-flush-bad
+	@$(MAKE) --no-print-directory -k scan-flush-part scan-flush-top scan-flush-bad scan-chains-bad
 
 scan-flush-part: $(SIM_CELL_COPIES)/cells.txt
 	@$(call scan_netlist,lbr_partition,$(SCAN_PART),0-7)
