@@ -104,6 +104,11 @@ set spare_stage cts
 set route_setup_margin 5
 
 # ECO
+# The routed tree is held within this spread (ps), against 35.7 ps in the
+# clock report. The geometry registers lead by about 20 ps, which routing
+# stretched to 23, and the rest of the tree spread over 20.
+set clock_spread_target 30
+set clock_spread_guard 6
 # hold slack (ps, fast corner) that the ECO keeps at every end in both
 # modes, above the +5 ps that release 1.1 asks of sign-off
 set eco_hold_margin 6
