@@ -671,13 +671,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     # packed into one congested spot, so those nets lose their wires and are
     # routed afresh along their guides by the next call. The last call's
     # markers stay, since nets ripped then would be left open.
-    # A call stops after 24 of the router's iterations: four markers that
-    # one call could not clear had it grind on for 20 minutes, where ripping
-    # their nets for the next call serves better.
     set calls 5
-    set eco_route_iterations 24
     for {set call 1} {$call <= $calls} {incr call} {
-        detailed_route -output_drc $markers_file -verbose 1 -droute_end_iter $eco_route_iterations
+        detailed_route -output_drc $markers_file -verbose 1
         set report [open $markers_file]
         set text [read $report]
         close $report
