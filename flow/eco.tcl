@@ -161,7 +161,10 @@ proc size_slow_drivers {limit} {
 # hold margin, counting 8 ps for each. A buffer that a port's net joins is
 # the port's own buffer, which sign-off's electrical check wants, so it
 # stays, sized down to the smallest buffer where its hold padding is not
-# needed. Returns the names of the cells that the removed buffers drove.
+# needed. In a partition, the paths from its inputs keep the setup that the
+# top's wires to its pins need, so there hold buffers go on paths under a
+# wider margin too. Returns the names of the cells that the removed buffers
+# drove.
 proc on_port_net {inst} {
     foreach pin [$inst getITerms] {
         set net [$pin getNet]
@@ -206,8 +209,13 @@ proc size_port_buffer {inst margin} {
 proc trim_hold_buffers {margin} {
     set loads {}
     set candidates {}
-    foreach end [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 \
-            -slack_max $::trim_setup_margin] {
+    set ends [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 \
+        -slack_max $::trim_setup_margin]
+    if {[info exists ::port_trim_setup_margin]} {
+        lappend ends {*}[find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss \
+            -group_path_count 5000 -endpoint_path_count 1 -slack_max $::port_trim_setup_margin]
+    }
+    foreach end $ends {
         foreach pin [[$end path] pins] {
             set cell [get_cells -quiet -of_objects $pin]
             if {$cell eq ""} {
@@ -558,7 +566,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     set slews [slew_misses]
     puts "eco: round $round starts with $slews pins over their slew limit"
     set aligning [expr {$round == 1 && $level eq "nyeri_lbr"}]
-    if {!$patch && !$aligning && [worst_slack -max] >= 0 && [llength [hold_misses]] == 0 && $slews == 0} {
+    set placing_spares [expr {$round == 1 && $spare_stage eq "eco"}]
+    if {!$patch && !$aligning && !$placing_spares && [worst_slack -max] >= 0 && [llength [hold_misses]] == 0 && $slews == 0} {
         set round $rounds
         continue
     }
@@ -566,13 +575,13 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     global_route -start_incremental
     set moved_nets {}
     set trimmed_loads {}
+    # spare cells, in the first round, so that the rounds after it repair
+    # what their places cost
+    if {$placing_spares} {
+        source [file join [file dirname [info script]] spares.tcl]
+    }
     if {$patch} {
-        set spares_placed 0
-        if {$spare_stage eq "eco"} {
-            source [file join [file dirname [info script]] spares.tcl]
-            set spares_placed 1
-        }
-        if {[buffer_scan_outputs] == 0 && !$spares_placed} {
+        if {[buffer_scan_outputs] == 0} {
             global_route -end_incremental
             break
         }

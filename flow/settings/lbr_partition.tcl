@@ -49,9 +49,10 @@ set clock_skew_limit 40
 set tree_setup_margin 10
 # The broadcast inputs have a minimum delay of 0 from the mean register
 # arrival, and their registers sit behind clock gates that the tree reaches
-# late, so those gates are clocked this far (ps, slow corner) ahead.
+# late, so those gates are clocked this far (ps, slow corner) ahead. At 25 ps
+# the top's paths into bc_body missed setup by up to 11.4 ps.
 set early_input_ports {bc_valid bc_body* bc_layers*}
-set early_gate_lead 25
+set early_gate_lead 12
 set early_gate_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 # each store SRAM is clocked this far (ps, fast corner) ahead of the earliest
 # flop that launches into it, against its fixed 50 ps hold
@@ -80,6 +81,10 @@ set route_setup_margin 5
 # hold slack (ps, fast corner) that the ECO keeps at every end in both
 # modes, above the +5 ps that release 1.1 asks of sign-off
 set eco_hold_margin 6
+# Hold buffers that the fast corner no longer needs are taken off the paths
+# from the inputs whose setup slack is under this (ps, SS), since the top's
+# wires from its ports and registers to the pins take up to 66 ps there.
+set port_trim_setup_margin 70
 # The routed tree is held within this spread (ps, slow corner), against
 # 35.7 ps (5% of the period) in the clock report, which reads the sign-off
 # extraction. A tree cell moves only where each of its registers lies at
