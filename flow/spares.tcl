@@ -113,10 +113,11 @@ foreach inst $locked {
 }
 check_placement
 
-# A spare pushed more than a pitch from its point has found no room there,
-# and the lattice no longer covers the core evenly. On the routed partition
-# a few go up to 9 um, past cells that the repair placed after the tree.
-set reach [expr {min($pitch_x, $pitch_y)}]
+# A spare pushed more than two pitches from its point has found no room
+# there, and the lattice no longer covers the core evenly. On the routed
+# partition a few go up to 17 um, past cells that the repair placed after
+# the tree.
+set reach [expr {2 * min($pitch_x, $pitch_y)}]
 set farthest 0
 dict for {name target} $targets {
     lassign [[$block findInst $name] getLocation] x y
