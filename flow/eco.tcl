@@ -211,7 +211,7 @@ proc trim_hold_buffers {margin} {
     set candidates {}
     set ends [find_timing_paths -path_delay max -corner ss -group_path_count 50 -endpoint_path_count 1 \
         -slack_max $::trim_setup_margin]
-    if {[info exists ::port_trim_setup_margin]} {
+    if {[info exists ::port_trim_setup_margin] && [info exists ::port_trim_in_eco]} {
         lappend ends {*}[find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss \
             -group_path_count 5000 -endpoint_path_count 1 -slack_max $::port_trim_setup_margin]
     }

@@ -69,10 +69,10 @@ set spare_tie_cell TIELOx1_ASAP7_75t_R
 set spare_pitch {16.0 16.0}
 set spare_clearance 12.0
 set spare_count 402
-# The lattice is placed in the ECO stage's last round, on the routed layout.
-# Placed after the clock tree, it moved the routes enough that three runs of
-# the ECO stage left markers at the SRAM pin edges on M6.
-set spare_stage eco
+# The partition carries no lattice for now. Placed after the clock tree
+# (P26, P27) or in the ECO stage on the routed layout (P31c), it kept the
+# ECO stage's routing at the SRAM pin edges from converging.
+set spare_stage none
 
 # global route
 set route_setup_margin 5
