@@ -30,42 +30,6 @@ if {$level eq "nyeri_lbr"} {
     report_slack_by_clock leveled
 }
 repair_in_both_modes -global_routing $route_setup_margin $hold_margin $hold_buffer_percent
-
-# surplus hold buffers on the input paths
-# In a partition the paths from its inputs keep the setup that the top's
-# wires to its pins need, so hold buffers that the fast corner no longer
-# needs come off the paths whose setup is under the settings' margin, one at
-# a time while hold through them stays above the hold margin, counting 8 ps
-# for each. Taken off in the ECO stage instead, they made thousands of nets
-# route again and left markers.
-if {[info exists port_trim_setup_margin]} {
-    estimate_parasitics -global_routing
-    set trimmed 0
-    set names {}
-    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -corner ss \
-            -group_path_count 5000 -endpoint_path_count 1 -slack_max $port_trim_setup_margin] {
-        foreach pin [[$end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell ne "" && [regexp {^hold[0-9]+$} [get_full_name $cell]]} {
-                lappend names [get_full_name $cell]
-            }
-        }
-    }
-    foreach name [lsort -unique $names] {
-        set worst ""
-        foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner ff \
-                -group_path_count 20] {
-            if {$worst eq "" || [$path slack] < $worst} {
-                set worst [$path slack]
-            }
-        }
-        if {$worst ne "" && $worst * 1e12 - 8.0 >= $hold_margin} {
-            remove_buffers [get_cells $name]
-            incr trimmed
-        }
-    }
-    puts "groute: $trimmed surplus hold buffers taken off the input paths"
-}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_OUTPUT)/congestion_repaired.rpt
