@@ -190,3 +190,83 @@ Not run: ``make model`` is outside CI and the release build. Its results were
 recorded with the models in commit 400e22d, and the models have not changed
 since. DR-10 has no fix, and its run checks the rate that the design states
 for itself, not the planned rate of three lanes.
+
+Release 1.1 clock plan review
+-----------------------------
+
+The plan's section on release 1.1 (clock plan and hold recovery) was worked
+through concrete cases with numbers against the statement of work, the
+released design's documents and run records, and the sign-off command's
+help, and was corrected for each finding below. Runs are named by their id
+in the run record *Layout runs*. Release 1.1 did not close in this round,
+so the last column says what the trials covered and what is still to run on
+a release 1.1 build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 40 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CR-1
+     - serious
+     - A partition clock pin on the long edge or inside the outline lands in
+       the same place in all four instances, so the outer partitions hang on
+       142 to 188 um of unbuffered M7 wire, and the partition's middle lies
+       on the fourth store SRAM.
+     - The pin stays at the middle of the west edge. Targets of 250 ps
+       (partition) and 420 ps (top).
+     - clock reports of P30 at SS, TT and FF (298.7 ps at SS) and of T36b
+       (463.6 ps); not met, open
+   * - CR-2
+     - serious
+     - The hold-buffer targets did not follow from the stated causes, since
+       cutting latency alone leaves the SRAM, scan and port kinds in place.
+     - Every hold buffer is traced by kind first, and each kind gets its
+       cause and fix.
+     - hold trace by kind of P22 and T30 (``make hold-trace``, in the
+       placed-cell breakdown); traces of T31, T35 and T36 in the trials; a
+       release 1.1 build is still to run
+   * - CR-3
+     - serious
+     - Typed reference arrivals in the committed constraints break the early
+       sign-off run and drop the reference pin's derate.
+     - The committed constraints keep the helper. The hand-off constraints
+       are written from the final session, one file per mode and corner,
+       with the reference pin named.
+     - ``handoff-sdc-check`` and its bad copy ``handoff-sdc-check-bad``, run
+       on P22 and T30 (no difference over 0.00 ps)
+   * - CR-4
+     - serious
+     - Spare scan flops fail the scan flush and the floorplan check, a kept
+       spare flop stops the tree builder, and the breakdown's bad case used
+       a buffer named ``spare_0``.
+     - Plain spare flops, clock and data tied, not kept, listed by name
+       outside the chains. The bad case's cell is renamed.
+     - the bad cases of the scan tracer, the floorplan check and the
+       breakdown; the lattice itself is not on the main line (open)
+   * - CR-5
+     - serious
+     - Moving ``core_clk`` puts it behind the FIFO SRAM stack, in the strip
+       measured at 73% density and 152% overflow.
+     - ``core_clk`` and every other pin stay where they are.
+     - no pin moved in any trial; no 1.1 abstract was handed off
+   * - CR-6
+     - minor
+     - The power target could not be measured from the top's sign-off figure
+       alone.
+     - The hold buffers' share is read from the per-instance power, the
+       partition counted four times.
+     - ``power-split`` on the sign-off runs of P22 and T30 (8.49 mW of
+       hold buffers in 364.83 mW); no 1.1 sign-off run
+   * - CR-7
+     - minor
+     - Repairing hold only on routed wires would put thousands of buffers
+       into routed databases beside the SRAM channels.
+     - Hold is repaired at the usual stages, against a clock estimate that
+       matches the routed partition pins.
+     - the top's trials T35 and T36 (set-output hold buffers 1,291 to 32);
+       no 1.1 build

@@ -18,7 +18,7 @@ is that of the kind's endpoints. The stage is the one that placed the
 buffers, from the placed-cell breakdown.
 
 ================================  ========  =========  =========  ==============================
-Partition (P22)                   buffers   endpoints  worst (ps)  place / cts / groute / eco
+Partition (P22)                   buffers   endpoints  worst, ps  place / cts / groute / eco
 ================================  ========  =========  =========  ==============================
 scan shift                        5,639     5,255      7.9        1 / 3,325 / 2,311 / 2
 store SRAM inputs                 2,737     896        17.1       35 / 2,658 / 44 / 0
@@ -28,7 +28,7 @@ total                             11,248
 ================================  ========  =========  =========  ==============================
 
 ================================  ========  =========  =========  ==============================
-Top (T30)                         buffers   endpoints  worst (ps)  place / cts / groute
+Top (T30)                         buffers   endpoints  worst, ps  place / cts / groute
 ================================  ========  =========  =========  ==============================
 geometry inputs                   3,678     883        14.0       0 / 3,013 / 665
 partition set outputs             2,479     1,269      23.8       0 / 734 / 1,745

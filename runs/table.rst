@@ -70,6 +70,21 @@ T28   top        ECO             -2.4      -4.0 (2)           +3.1       1      
 T29   top        ECO             +2.7      0                  +2.4       1         0        130,055     partition_clock_spread
 T30a  top        ECO             +3.3      0                  +3.1       1         0        130,165     top_static_drop
 T30   top        ECO             +3.4      0                  +3.1       1         0        130,165     top_static_drop
+P23   partition  ECO, stopped    not kept  not kept           not kept   not kept  markers  not kept    clock_plan_1_1
+P24   partition  ECO, stopped    not kept  not kept           not kept   not kept  markers  not kept    clock_plan_1_1
+P25   partition  ECO             +10.1     0                  +0.5       not kept  0        not kept    clock_plan_1_1
+P26   partition  ECO             -10.1     -16.0 (2)          +8.2       3         0        not kept    clock_plan_1_1
+P27   partition  ECO, stopped    not kept  not kept           not kept   not kept  19       not kept    clock_plan_1_1
+P28   partition  ECO             +4.5      0                  +7.3       4         0        not kept    clock_plan_1_1
+P29   partition  ECO             +4.5      0                  +7.3       4         0        not kept    clock_plan_1_1
+P30   partition  ECO             +4.4      0                  +7.3       4         0        not kept    clock_plan_1_1
+T31   top        ECO             +5.3      0                  +6.9       1         0        not kept    clock_plan_1_1
+T32   top        global route    not kept  not kept           not kept   not kept  not run  not kept    clock_plan_1_1
+T33   top        ECO             -0.2      -0.2 (1)           +6.1       1         0        not kept    clock_plan_1_1
+T34   top        ECO             +1.4      0                  +7.1       2         0        not kept    clock_plan_1_1
+T35   top        ECO             +1.5      0                  +7.9       1         0        not kept    clock_plan_1_1
+T36   top        ECO             -1.0      -1.9 (2)           +6.0       1         0        not kept    clock_plan_1_1
+T36b  top        ECO             +4.2      0                  +6.4       1         0        not kept    clock_plan_1_1
 ====  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,

@@ -77,7 +77,10 @@ Closed:
   along its straps as the partition draws it (the run record *Static drop
   at the top*).
 
-Open: no sign-off item is open, and `signoff/pending` is empty.
+Open: no sign-off item is open, and `signoff/pending` is empty. Release 1.1
+(below) is open, and until it lands `make signoff` fails its own clock report
+on the FIFO SRAM `u_fifo.u_odd_low`, whose clock pin reads 220.9 ps of slew
+against release 1.1's 80 ps.
 
 Weaknesses found along the way:
 - Thin hold at the top: +2.8 ps in sign-off and +3.1 ps in flat timing at FF.
@@ -93,17 +96,57 @@ Weaknesses found along the way:
 - The FIFO SRAM `u_fifo.u_odd_low` is clocked from a buffer beside the delay
   line, about 240 um of route from its clock pin, with a slew of 221 ps at
   SS on T30 against the model's 227 ps limit, where the other three read 31
-  to 53 ps.
+  to 53 ps (the run record *Hold buffers, power and SRAM clocks of release
+  1.0*).
 - The project's equivalence check reads each level's routed database from
   before the ECO stage. The sign-off command's own check covers the final
   netlists.
 - The SRAM's power is its typical model's plus the locked 2.5 mW, so each
   macro is counted twice over, a margin on power and drop.
-- The hand-off constraints count the port budgets through the sign-off
-  command's `sdc.tcl`, which an integrator without that command must
-  replace (the integration notes, section Hand-off views).
 - The protocol models were run when they were written and are outside CI
   and the release build.
+
+## Release 1.1 (open)
+
+Release 1.1 is the block's first power and area recovery: shorter clocks,
+fewer hold buffers and sharper SRAM clock edges at both levels, with the
+RTL, testbench, port budgets and pins unchanged. It has not closed. What
+landed:
+- the project checks it is judged by: the hold-buffer trace by path kind,
+  part of the placed-cell breakdown (`make hold-trace`,
+  `make cell-breakdown-holds`), the power split by kind from the sign-off
+  run's per-instance power (`make power-split`), the SRAM clock-pin slew
+  in the clock report, and hand-off constraints for each mode and corner
+  that stand without the sign-off command's helper, with a check that their
+  slacks equal the committed constraints' (`make handoff-sdc-check`); each
+  has a bad input that it fails on;
+- the measurement of release 1.0 by these checks (the run record *Hold
+  buffers, power and SRAM clocks of release 1.0*);
+- the scan and floorplan checks' listing of spare flops, and the review
+  rows CR-1 to CR-7 (`doc/design_review.rst`).
+
+The layout changes were tried in runs P23 to P31d and T31 to T37b (the run
+record *Clock plan and hold recovery*) and stay in the history from commit
+bd78a7b. They did not close end to end, so the layout flow on the main line
+is release 1.0's, which rebuilds P22 and T30.
+
+| target | release 1.0 | release 1.1 target | best trial | state |
+|---|---|---|---|---|
+| partition mean register arrival, SS | 329.3 ps | 250 ps | 296.0 ps (P31a routed again) | missed: the outline puts the farthest register 370 um of wire from the pin |
+| top mean register arrival, SS | 491.1 ps | 420 ps | 460.4 ps (T37a) | missed: follows the partition |
+| partition hold buffers | 11,248 | 7,500 | 6,289 (P30) | not on a release build |
+| top hold buffers | 8,952 | 6,000 | 3,376 (T35), 3,718 (T36b) | not on a release build |
+| sign-off hold, each level | +4.9, +2.8 ps | +5.0 ps | flow +7.3 ps (P30), +6.4 ps (T36b) | not signed off |
+| SRAM clock-pin slew, SS | 220.9 ps | 80 ps | 27.0 ps at the top (T36) | not on a release build |
+| whole-block power | 364.8 mW | 360.5 mW | not measured | no sign-off run of a trial |
+| clock-network power | 11.35, 4.69 mW | no higher | not measured | no sign-off run of a trial |
+
+What holds it back: the partition's ECO routing at the SRAM pin edges,
+which converged or not on small changes (P26 to P31d), and the top's setup
+into the partitions' `scan_in`, `cfg_wdata` and `bc_body` pins, which missed
+by up to 45 ps (T37b) because the partition's input paths kept hold buffers
+that the final clock did not need. The partition's spare lattice kept its
+ECO routing from converging and is not placed.
 
 ## Release 1.0
 
@@ -199,8 +242,12 @@ Other targets: `make synth-part`, `make synth-top`, `make size` (partition
 at one, two and three lanes), `make eco-part`, `make eco-top`, `make
 gds-part`, `make gds-top`, `make flat-timing`, `make clock-report`, `make
 ir-spread`, `make cell-breakdown`, `make scan-flush`, `make reset-xcheck`,
-`make credit-loop`, `make equiv`, `make audit` and `make model` (the
-protocol models, outside CI).
+`make credit-loop`, `make equiv`, `make audit`, `make hold-trace`, `make
+cell-breakdown-holds`, `make power-split`, `make handoff-sdc-check` and
+`make model` (the protocol models, outside CI). Since release 1.0, `make
+handoff` writes one constraint file for each mode and corner
+(`LEVEL.MODE.CORNER.sdc`), with every reference register pin named, in
+place of the two that sourced the sign-off command's `sdc.tcl`.
 
 ## Layout of the repository
 
