@@ -128,7 +128,9 @@ landed:
 The layout changes were tried in runs P23 to P31d and T31 to T37b (the run
 record *Clock plan and hold recovery*) and stay in the history from commit
 bd78a7b. They did not close end to end, so the layout flow on the main line
-is release 1.0's, which rebuilds P22 and T30.
+is release 1.0's, which rebuilds P22 and T30. A CI trial of commit ce8e055,
+the main line's code with these checks, passed 21 of 21 checks in 1,271 s
+from a clean clone.
 
 | target | release 1.0 | release 1.1 target | best trial | state |
 |---|---|---|---|---|
