@@ -189,9 +189,12 @@ first two) each stopped, and each stop gave one more change:
   round, the routing of the ECO rounds did not converge (61, 77, then 39
   and 55 markers in P31d's second round), since the trims made 6,000 to
   8,000 nets route again in each round. A last trial took the surplus
-  buffers off at global route instead, before any detailed wire, and placed
-  no spares in the partition. Its ECO stage was still routing its first
-  round after ten minutes, when the round was stopped.
+  buffers off at global route instead, before any detailed wire (1,627 of
+  them), and placed no spares in the partition. Its global route ended at
+  -70.4 ps of setup and -4.9 ps of hold. Run again to the end, its ECO stage
+  took 17 minutes for its first round (-188.8 ps after it), 8 more for the
+  second (-290.0 ps on two detoured nets), and its third round's routing
+  had 124 violations when it was stopped, 30 minutes in.
 
 What holds release 1.1 back is the partition's ECO routing at the SRAM pin
 edges, which converges or not on small changes (P26 to P31d), and the
