@@ -174,8 +174,11 @@ It contains:
   structure `fakeram7_64x256`, into which the integrator merges the
   vendor's layout.
 
-The commits after e0ef373 change only documents and the script that
-writes the pin tables of the integration notes.
+Up to commit dfb0685, the commits after e0ef373 changed only documents and
+the script that writes the pin tables of the integration notes. Later ones
+add release 1.1's checks and records, and the hand-off constraints for each
+mode and corner (section Release 1.1). Release 1.0 builds from its own
+checkout of e0ef373.
 
 Nothing is open at sign-off. The weaknesses above stand, and the figures
 that rest on the SRAM's typical-only model, its assumed power or the
