@@ -121,7 +121,12 @@ landed:
   slacks equal the committed constraints' (`make handoff-sdc-check`); each
   has a bad input that it fails on;
 - the measurement of release 1.0 by these checks (the run record *Hold
-  buffers, power and SRAM clocks of release 1.0*);
+  buffers, power and SRAM clocks of release 1.0*). From a clean clone of
+  commit 9d15609 on a copy of the release 1.0 build, the main line rebuilt
+  both levels and `make handoff`, the hold trace, the power split, the
+  hand-off constraints check and the floorplan checks all passed, and each
+  bad input failed as it must; the hand-off constraints matched the
+  committed ones to 0.0000 ps at every level, mode and corner;
 - the scan and floorplan checks' listing of spare flops, and the review
   rows CR-1 to CR-7 (`doc/design_review.rst`).
 
