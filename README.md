@@ -122,7 +122,7 @@ landed:
   has a bad input that it fails on;
 - the measurement of release 1.0 by these checks (the run record *Hold
   buffers, power and SRAM clocks of release 1.0*). From a clean clone of
-  commit 9d15609 on a copy of the release 1.0 build, the main line rebuilt
+  commit 92b9335 on a copy of the release 1.0 build, the main line rebuilt
   both levels and `make handoff`, the hold trace, the power split, the
   hand-off constraints check and the floorplan checks all passed, and each
   bad input failed as it must; the hand-off constraints matched the
