@@ -103,7 +103,26 @@ proc read_shift_mode {} {
 
 proc read_functional_mode {} {
     free_held_ports
+    read_functional_constraints
+}
+
+# The functional constraints, with the flow's own tighter input budgets where
+# the settings give them (flow_input_budgets: ports and the budget in ps from
+# the mean register arrival). The committed budgets leave the top nothing for
+# its wires from a port to the pin, such as the 66 ps from a top scan input to
+# a partition's scan_in pin, and a partition whose hold repair spends that
+# room on input paths fails setup at the top. The tighter budget keeps the
+# repair's buffers within it. Sign-off, the views and the hand-off
+# constraints read the committed budgets alone.
+proc read_functional_constraints {} {
     read_sdc $::env(FLOW_SDC)
+    if {![info exists ::flow_input_budgets] || [file tail $::env(FLOW_SDC)] ne "$::level.func.sdc"} {
+        return
+    }
+    set reference [at_mean_arrival core_clk]
+    dict for {ports budget} $::flow_input_budgets {
+        set_input_delay {*}$reference -max $budget [get_ports $ports]
+    }
 }
 
 # Setup and hold repair in the functional mode, then hold repair of the scan
@@ -177,7 +196,7 @@ if {[info exists ::env(FLOW_INPUT)]} {
 }
 # stages behind the clock tree time the tree, and port budgets follow it
 set ::clock_tree_built [expr {[info exists ::env(FLOW_CLOCK_TREE)] && $::env(FLOW_CLOCK_TREE)}]
-read_sdc $::env(FLOW_SDC)
+read_functional_constraints
 
 # wire estimates
 set_wire_rc -signal {*}$signal_wire

@@ -144,7 +144,11 @@ proc size_slow_drivers {limit} {
             }
         }
         if {$best ne ""} {
+            # port buffers are kept from repair, but not from this sizing
+            set kept [$driver isDoNotTouch]
+            $driver setDoNotTouch 0
             replace_cell $name $best
+            $driver setDoNotTouch $kept
             incr sized
         }
     }
@@ -253,10 +257,12 @@ proc trim_hold_buffers {margin} {
     return $loads
 }
 
-# Hold is mended only where it fails. A few failing ends each get buffers
-# next to their pins, about 8 ps each at the fast corner, up to the margin:
-# the repair padded some 370 scan inputs in an SRAM pin channel to mend one
-# end 0.3 ps short, and the router then left markers there.
+# Hold is mended only where it fails, or at the fast corner where it is
+# within the level's ECO margin and setup has room, in both modes. A few
+# failing ends each get buffers next to their pins, about 8 ps each at the
+# fast corner, up to the margin: the repair padded some 370 scan inputs in an
+# SRAM pin channel to mend one end 0.3 ps short, and the router then left
+# markers there.
 # At SS, where the derates on the long clock paths weigh most, ends within
 # the margin are mended too. Each timing session picks anew the register that
 # port budgets count from, and at the top another pick moved a scan input's
@@ -265,7 +271,7 @@ proc hold_misses {} {
     set ends {}
     set names {}
     foreach corner $::corners {
-        set limit [expr {$corner eq "ss" ? $::hold_margin : 0.0}]
+        set limit [expr {$corner eq "ss" ? $::hold_margin : $::eco_hold_margin}]
         foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $limit -group_path_count 100 \
                 -endpoint_path_count 1] {
             set name [get_full_name [$end pin]]
@@ -293,19 +299,39 @@ proc mend_hold {margin} {
         set pin [$end pin]
         set name [get_full_name $pin]
         set slash [string last / $name]
-        set iterm [[$block findInst [string range $name 0 $slash-1]] findITerm [string range $name $slash+1 end]]
-        lassign [$iterm getAvgXY] found x y
+        if {$slash < 0} {
+            # an output port, such as a scan output in shift mode
+            set box [[$block findBTerm $name] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set loads [get_ports $name]
+        } else {
+            set iterm [[$block findInst [string range $name 0 $slash-1]] findITerm [string range $name $slash+1 end]]
+            lassign [$iterm getAvgXY] found x y
+            set loads [get_pins $name]
+        }
         set location [list [microns $x] [microns $y]]
-        set count [expr {int(ceil(($margin - [$end slack] * 1e12) / 8.0))}]
+        set hold_slack [expr {[$end slack] * 1e12}]
+        set count [expr {int(ceil(($margin - $hold_slack) / 8.0))}]
+
+        # An end that meets hold but not the margin gets no more buffers than
+        # its setup slack at SS pays for, about 20 ps each.
+        if {$hold_slack >= 0.0} {
+            set setup_path [lindex [find_timing_paths -to $loads -path_delay max -corner ss] 0]
+            if {$setup_path ne ""} {
+                set room [expr {int(floor(([$setup_path slack] * 1e12 - $::route_setup_margin) / 20.0))}]
+                set count [expr {min($count, max(0, $room))}]
+            }
+        }
         for {set step 0} {$step < $count} {incr step} {
-            insert_buffer -buffer_cell $::eco_hold_buffer -load_pins [get_pins $name] -location $location \
+            insert_buffer -buffer_cell $::eco_hold_buffer -load_pins $loads -location $location \
                 -buffer_name eco_hold -net_name eco_hold
             incr inserted
         }
     }
     puts "eco: [llength $ends] ends short of hold, $inserted buffers beside their pins"
 }
-set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer BUFx2_ASAP7_75t_SL
 
 # Sign-off wants each output port driven by a buffer. A scan output that
 # comes straight from the last flop of its chain, whose output often feeds
@@ -387,14 +413,20 @@ proc tree_path {parents name} {
     return $path
 }
 
-# late clock arrival of each register from its clock's edge, slow corner
-proc register_arrivals {pins} {
+# clock arrival of each register from its clock's edge: late (slow corner)
+# or early (fast corner)
+proc register_arrivals {pins {kind max}} {
     set arrivals [dict create]
     dict for {name pin} $pins {
         lassign $pin sta_pin edge offset
-        dict set arrivals $name [expr {[get_property $sta_pin arrival_max_$edge] - $offset}]
+        dict set arrivals $name [expr {[get_property $sta_pin arrival_${kind}_$edge] - $offset}]
     }
     return $arrivals
+}
+
+proc spread_width {arrivals} {
+    lassign [spread_of $arrivals] low high
+    return [expr {$high - $low}]
 }
 
 proc spread_of {arrivals} {
@@ -402,7 +434,11 @@ proc spread_of {arrivals} {
     return [list [lindex $times 0] [lindex $times end]]
 }
 
-proc balance_clock_tree {target guard} {
+# The first pass balances the slow corner. Threshold voltages scale apart
+# between corners, so a second pass balances the fast corner's early
+# arrivals, and a swap there stands only if the slow corner's spread stays
+# within its target or no wider than before.
+proc balance_clock_tree {target guard {kind max}} {
     set block [ord::get_db_block]
     set parents [tree_parents $block]
     foreach clock [all_clocks] {
@@ -422,10 +458,11 @@ proc balance_clock_tree {target guard} {
                 }
             }
         }
-        set arrivals [register_arrivals $pins]
+        set arrivals [register_arrivals $pins $kind]
         lassign [spread_of $arrivals] earliest latest
-        puts [format "eco: %s registers at %.1f to %.1f ps, spread %.1f ps" [get_name $clock] $earliest $latest \
-            [expr {$latest - $earliest}]]
+        set other_limit [expr {max($target, [spread_width [register_arrivals $pins max]])}]
+        puts [format "eco: %s registers at %.1f to %.1f ps (%s), spread %.1f ps" [get_name $clock] $earliest $latest \
+            $kind [expr {$latest - $earliest}]]
         set refused [dict create]
         set swaps 0
         set setup_before [worst_slack -max]
@@ -464,11 +501,12 @@ proc balance_clock_tree {target guard} {
                         continue
                     }
                     replace_cell $cell $stem[dict get $steps $vt]
-                    set trial [register_arrivals $pins]
+                    set trial [register_arrivals $pins $kind]
                     lassign [spread_of $trial] low high
                     set setup [worst_slack -max]
                     set hold [worst_slack -min]
-                    if {$high - $low < $latest - $earliest - 0.05
+                    set other_kept [expr {$kind eq "max" || [spread_width [register_arrivals $pins max]] <= $other_limit}]
+                    if {$high - $low < $latest - $earliest - 0.05 && $other_kept
                             && $setup >= min(0.0, $setup_before) && $hold >= min(0.0, $hold_before)} {
                         puts [format "eco: %s %s to %s over %d registers, spread %.1f ps" $cell $master \
                             $stem[dict get $steps $vt] [llength [dict get $below $cell]] [expr {$high - $low}]]
@@ -487,8 +525,8 @@ proc balance_clock_tree {target guard} {
                 break
             }
         }
-        puts [format "eco: %s spread %.1f ps after %d threshold swaps in its tree" [get_name $clock] \
-            [expr {$latest - $earliest}] $swaps]
+        puts [format "eco: %s spread %.1f ps (%s) after %d threshold swaps in its tree" [get_name $clock] \
+            [expr {$latest - $earliest}] $kind $swaps]
     }
 }
 
@@ -513,14 +551,15 @@ report_slack_by_clock routed
 # buffers touched some 3,300 nets, and the router left markers that stop the
 # extraction. Hold is repaired only where it fails, since the repair also
 # pads ends that meet narrowly, which takes setup slack on the port paths.
-set rounds 3
+set rounds 5
 set markers_file $::env(FLOW_OUTPUT)/drc.rpt
 for {set round 1} {$round <= $rounds + 1} {incr round} {
     set patch [expr {$round > $rounds}]
     set slews [slew_misses]
     puts "eco: round $round starts with $slews pins over their slew limit"
     set aligning [expr {$round == 1 && $level eq "nyeri_lbr"}]
-    if {!$patch && !$aligning && [worst_slack -max] >= 0 && [llength [hold_misses]] == 0 && $slews == 0} {
+    set placing_spares [expr {$round == 1 && $spare_stage eq "eco"}]
+    if {!$patch && !$aligning && !$placing_spares && [worst_slack -max] >= 0 && [llength [hold_misses]] == 0 && $slews == 0} {
         set round $rounds
         continue
     }
@@ -528,8 +567,20 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     global_route -start_incremental
     set moved_nets {}
     set trimmed_loads {}
+    # spare cells, in the first round, so that the rounds after it repair
+    # what their places cost
+    if {$placing_spares} {
+        source [file join [file dirname [info script]] spares.tcl]
+    }
     if {$patch} {
-        if {[buffer_scan_outputs] == 0} {
+        # spare cells last, on the repaired layout, where routing has
+        # converged (P29, P30)
+        set spares_placed 0
+        if {$spare_stage eq "eco_last"} {
+            source [file join [file dirname [info script]] spares.tcl]
+            set spares_placed 1
+        }
+        if {[buffer_scan_outputs] == 0 && !$spares_placed} {
             global_route -end_incremental
             break
         }
@@ -560,7 +611,12 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             }
             lappend trimmed_loads {*}$loads
         }
-        mend_hold $hold_margin
+        mend_hold [expr {max($hold_margin, $eco_hold_margin)}]
+        read_shift_mode
+        read_last_extraction
+        mend_hold [expr {max($hold_margin, $eco_hold_margin)}]
+        read_functional_mode
+        read_last_extraction
     }
 
     # only resized cells move
@@ -652,7 +708,8 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 # clock spread on the repaired, routed wires
 # the constraints are read again, since port budgets follow the mean arrival
 if {[info exists clock_spread_target]} {
-    balance_clock_tree $clock_spread_target $clock_spread_guard
+    balance_clock_tree $clock_spread_target $clock_spread_guard max
+    balance_clock_tree $clock_spread_target $clock_spread_guard min
     read_functional_mode
     read_last_extraction
     report_slack_by_clock "clock spread"

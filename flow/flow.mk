@@ -50,6 +50,8 @@ tree_env = $(if $(filter groute route eco,$(1)),FLOW_CLOCK_TREE=1)
 
 # scripts that a stage sources beside its own
 stage_scripts_place := flow/scan_stitch.tcl flow/scan_enable_tree.tcl
+stage_scripts_cts := flow/spares.tcl
+stage_scripts_eco := flow/spares.tcl
 # the top's own clock plan, read by its clock tree, global route and ECO stages
 top_scripts_cts := flow/top_clock.tcl
 top_scripts_groute := flow/top_clock.tcl

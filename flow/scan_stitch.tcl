@@ -68,6 +68,55 @@ proc port_height {chain} {
     return $total
 }
 
+# Flops are taken in columns of the settings' width, and in each column the
+# flops behind one clock net follow each other, so that a shift path mostly
+# stays under one clock gate. Neighbours under different gates had branches
+# that part near the root, and their shift paths took most of the hold
+# buffers.
+proc eastward {members ascending} {
+    set width [expr {round($::scan_column_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set keyed {}
+    foreach entry $members {
+        lassign $entry inst x y
+        set column [expr {$x / $width}]
+        if {!$ascending} {
+            set column [expr {-$column}]
+            set x [expr {-$x}]
+        }
+        set clock_net [[[$inst findITerm CLK] getNet] getName]
+        lappend keyed [list $entry $column $clock_net $x]
+    }
+    set sorted [lsort -integer -index 3 $keyed]
+    set sorted [lsort -index 2 $sorted]
+    set sorted [lsort -integer -index 1 $sorted]
+    return [lmap item $sorted {lindex $item 0}]
+}
+
+# A chain starts and ends on the flop nearest its port among those on the
+# clock port's own net, where its half of the band has one. A first flop
+# behind a late clock gate took six hold buffers on its scan input, which
+# left too little setup for the top's wire to the partition's pin.
+proc to_front {order port} {
+    set box [[[ord::get_db_block] findBTerm $port] getBBox]
+    set best ""
+    set index 0
+    foreach entry $order {
+        lassign $entry inst x y
+        if {[llength [[[$inst findITerm CLK] getNet] getBTerms]] > 0} {
+            set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best eq ""} {
+        return $order
+    }
+    return [concat [list [lindex $order $best]] [lreplace $order $best $best]]
+}
+
 # chains by location
 # A clock's flops are cut into bands of equal count from south to north, and
 # the bands take the chains in the order of their ports up the west edge.
@@ -84,9 +133,8 @@ dict for {clock chains} $scan_chains {
         set last [expr {($band + 1) * $total / $count - 1}]
         set slice [lrange $members $first $last]
         set half [expr {[llength $slice] / 2}]
-        set order [concat \
-            [lsort -integer -index 1 [lrange $slice 0 [expr {$half - 1}]]] \
-            [lsort -integer -decreasing -index 1 [lrange $slice $half end]]]
+        set order [concat [to_front [eastward [lrange $slice 0 [expr {$half - 1}]] 1] "scan_in\[$chain\]"] \
+            [lreverse [to_front [lreverse [eastward [lrange $slice $half end] 0]] "scan_out\[$chain\]"]]]
 
         set previous [port_net "scan_in\[$chain\]"]
         foreach entry $order {

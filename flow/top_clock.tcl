@@ -78,7 +78,7 @@ proc mean_arrival {pins} {
 }
 
 # how far the top's flops lead (negative) or trail the partitions' flops
-proc partition_clock_offset {block} {
+proc partition_clock_offset {block {correction 0.0}} {
     set pins [partition_pins $block]
     set root [[$block findBTerm core_clk] getNet]
     set line [delay_line_output $block]
@@ -87,7 +87,7 @@ proc partition_clock_offset {block} {
     foreach pin $pins {
         set slew [expr {$slew + [get_property [sta::db_to_sta_pin $pin] slew_max_rise] / [llength $pins]}]
     }
-    set partitions [expr {[mean_arrival $pins] + [partition_insertion $slew]}]
+    set partitions [expr {[mean_arrival $pins] + [partition_insertion $slew] - $correction}]
     return [list [expr {$top - $partitions}] $top $partitions]
 }
 
@@ -122,10 +122,14 @@ proc buffer_input {inst} {
     }
 }
 
-# net that drives the top's tree: the line's last net, or the port's net
+# net that drives the top's tree: the line's last net, or the root buffer's net
 proc delay_line_output {block} {
     set buffers [delay_line_buffers $block]
     if {[llength $buffers] == 0} {
+        set root_net [$block findNet core_clk_partitions]
+        if {$root_net ne "NULL"} {
+            return $root_net
+        }
         return [[$block findBTerm core_clk] getNet]
     }
     return [[buffer_output [lindex $buffers end]] getNet]
@@ -135,7 +139,7 @@ proc delay_line_output {block} {
 proc tree_loads {net} {
     set loads {}
     foreach pin [$net getITerms] {
-        if {[$pin isInputSignal] && ![string match core_clk_partition_* [[$pin getInst] getName]]} {
+        if {[$pin isInputSignal] && ![string match *core_clk_partition* [[$pin getInst] getName]]} {
             lappend loads $pin
         }
     }
@@ -183,12 +187,16 @@ proc delay_line_remove {block} {
 # partitions' flops, which the partition's timing model puts its insertion
 # delay behind the pin. Stages are added while the top's flops lead by more
 # than half a stage, and taken off while they trail by more. The estimate is
-# redone by the caller's command after each change.
+# redone by the caller's command after each change. The global routes put
+# the partitions' flops later than extraction does, by the settings' error,
+# which is taken off here, so that hold is repaired before routing against
+# the clock that the ECO stage will level on the extracted wires.
 proc level_partition_clocks {block master estimate} {
+    set correction [expr {[info exists ::partition_estimate_error] ? $::partition_estimate_error : 0.0}]
     set step ""
     for {set round 0} {$round < 60} {incr round} {
         eval $estimate
-        lassign [partition_clock_offset $block] offset top partitions
+        lassign [partition_clock_offset $block $correction] offset top partitions
         puts [format "partition clock: %d line stages, top flops at %.1f ps, partition flops at %.1f ps" \
             [llength [delay_line_buffers $block]] $top $partitions]
         set stages [llength [delay_line_buffers $block]]
@@ -219,13 +227,16 @@ proc partition_clocks_off {block} {
 }
 
 # A buffer beside the top tree's root drives the partition pins through a
-# tree of their own, balanced among themselves.
+# tree of their own, balanced among themselves. The top's tree and its delay
+# line hang on the same buffer, so that the partitions' set outputs and the
+# top's flops share the port and that buffer.
 proc partition_clock_tree {block pins tree_options} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
     set master [[ord::get_db] findMaster $::clock_root_buffer]
     set port_net [[$block findBTerm core_clk] getNet]
-    set anchor [[lindex [tree_loads $port_net] 0] getInst]
+    set loads [tree_loads $port_net]
+    set anchor [[lindex $loads 0] getInst]
     set root_buffer [odb::dbInst_create $block $master core_clk_partition_root]
     set root_net [odb::dbNet_create $block core_clk_partitions]
     $root_net setSigType CLOCK
@@ -238,6 +249,10 @@ proc partition_clock_tree {block pins tree_options} {
     $root_buffer setLocation $x $y
     $root_buffer setPlacementStatus PLACED
     clock_tree_synthesis {*}$tree_options -clk_nets [$root_net getName]
+    foreach pin $loads {
+        $pin disconnect
+        $pin connect $root_net
+    }
     level_partition_clocks $block $master {estimate_parasitics -placement}
 }
 

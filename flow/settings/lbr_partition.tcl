@@ -28,6 +28,8 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 # scan chains of each clock, by scan port index
 set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
+# scan chains run through columns of this width (um), one clock net after another
+set scan_column_width 20.0
 # setup slack kept at placement for the tree's skew and leaf slew
 set placed_setup_margin 20
 set place_density 0.70
@@ -38,23 +40,59 @@ set utilization_limit 0.75
 # plain buffers, since it has no delay cell
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
-# clusters of 24 keep the leaf slew well under the 60 ps that sign-off allows at clock pins
-set clock_cluster_size 24
-set clock_skew_limit 25
+# clusters of 40 keep the leaf slew under 50 ps, against the 60 ps that sign-off allows at clock pins
+set clock_cluster_size 40
+# At a limit of 25 ps the tree builder pads every branch for the skew that it
+# expects routing to add, which cost two levels. The ECO stage holds the
+# routed spread instead.
+set clock_skew_limit 40
 set tree_setup_margin 10
+# The broadcast inputs have a minimum delay of 0 from the mean register
+# arrival, and their registers sit behind clock gates that the tree reaches
+# late, so those gates are clocked this far (ps, slow corner) ahead. At 25 ps
+# the top's paths into bc_body missed setup by up to 11.4 ps.
+set early_input_ports {bc_valid bc_body* bc_layers*}
+set early_gate_lead 12
+set early_gate_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+# each store SRAM is clocked this far (ps, fast corner) ahead of the earliest
+# flop that launches into it, against its fixed 50 ps hold
+set sram_clock_lead 20
+# The flow's own input budgets (ps from the mean register arrival), tighter
+# than the constraints' by what the top's wires to the pins took in T37b: 66
+# ps from a top scan input to the partition's scan_in pin, where the top
+# missed setup by up to 45 ps, and misses of 7.9 ps into cfg_wdata and 11.4 ps
+# into bc_body. Hold repair then leaves the top that room.
+set flow_input_budgets {
+    scan_in* 433
+    {cfg_req cfg_write cfg_addr* cfg_wdata*} 465
+    {bc_valid bc_body* bc_layers*} 370
+}
 set hold_margin 8
 # inputs and SRAM pins need up to five hold buffers each at the fast corner
 set hold_buffer_percent 40
 
 # spare cells
-# masters that a spare cell for metal-only changes may have; the scan and
-# floorplan checks list such flops, clock and data tied, outside the chains
+# for metal-only changes, a group of one cell of each kind and a tie cell for
+# their inputs at each lattice point (pitch and clearance from the SRAMs in um)
 set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch {16.0 16.0}
+set spare_clearance 12.0
+set spare_count 402
+# The lattice is placed in the ECO stage's last round, on the repaired and
+# routed layout. Placed after the clock tree (P26, P27) or in the ECO
+# stage's first round (P31c, P31d), it kept the ECO stage's routing at the
+# SRAM pin edges from converging; placed last, it routed with no marker
+# (P29, P30).
+set spare_stage eco_last
 
 # global route
 set route_setup_margin 5
 
 # ECO
+# hold slack (ps, fast corner) that the ECO keeps at every end in both
+# modes, above the +5 ps that release 1.1 asks of sign-off
+set eco_hold_margin 6
 # The routed tree is held within this spread (ps, slow corner), against
 # 35.7 ps (5% of the period) in the clock report, which reads the sign-off
 # extraction. A tree cell moves only where each of its registers lies at

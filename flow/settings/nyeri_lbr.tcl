@@ -49,6 +49,8 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 # chains 0 to 2 on the core clock and 3 on the fabric clock
 set scan_chains {core_clk {0 1 2} fab_clk {3}}
+# scan chains run through columns of this width (um), one clock net after another
+set scan_column_width 20.0
 # setup slack kept at placement for the tree's skew and leaf slew
 set placed_setup_margin 20
 set place_density 0.65
@@ -65,6 +67,18 @@ set clock_buffers {BUFx12f_ASAP7_75t_L}
 # clusters of 24 keep the leaf slew well under the 60 ps that sign-off allows at clock pins
 set clock_cluster_size 24
 set clock_skew_limit 25
+# The global routes put the partitions' flops this much (ps, slow corner)
+# later than extraction of the routed top does: 581.8 against 513.0 ps at
+# the clock-tree stage and 567.4 against 513.0 at the global-route stage of
+# the release 1.1 trial on release 1.0's partition views.
+set partition_estimate_error 55
+# The geometry inputs have a minimum delay of 0 from the mean register
+# arrival and 424 ps of setup room, so the clock gates of their registers are
+# clocked this far (ps, slow corner) ahead, inside the 35.7 ps window for
+# port registers.
+set early_input_ports {geo_valid geo_data*}
+set early_gate_lead 20
+set early_gate_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set tree_setup_margin 10
 # the routed partitions lost 3 to 4 ps of hold from the global route's
 # estimate to extraction, which 5 ps covers
@@ -76,14 +90,28 @@ set sram_clock_lead 25
 set hold_buffer_percent 40
 
 # spare cells
-# masters that a spare cell for metal-only changes may have; the scan and
-# floorplan checks list such flops, clock and data tied, outside the chains
+# for metal-only changes, a group of one cell of each kind and a tie cell for
+# their inputs at each lattice point (pitch and clearance from the SRAMs and partitions in um)
 set spare_cells {INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R}
+set spare_tie_cell TIELOx1_ASAP7_75t_R
+set spare_pitch {36.0 30.0}
+set spare_clearance 6.0
+set spare_count 168
+# the lattice is placed after the clock tree and its repair
+set spare_stage cts
 
 # global route
 set route_setup_margin 5
 
 # ECO
+# The routed tree is held within this spread (ps), against 35.7 ps in the
+# clock report. The geometry registers lead by about 20 ps, which routing
+# stretched to 23, and the rest of the tree spread over 20.
+set clock_spread_target 30
+set clock_spread_guard 6
+# hold slack (ps, fast corner) that the ECO keeps at every end in both
+# modes, above the +5 ps that release 1.1 asks of sign-off
+set eco_hold_margin 6
 # hold buffers are taken off paths within this setup slack (ps), since flat
 # timing reads the scan inputs into the partitions 11 ps below their model
 set trim_setup_margin 15
