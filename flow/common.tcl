@@ -106,22 +106,30 @@ proc read_functional_mode {} {
     read_functional_constraints
 }
 
-# The functional constraints, with the flow's own tighter input budgets where
-# the settings give them (flow_input_budgets: ports and the budget in ps from
-# the mean register arrival). The committed budgets leave the top nothing for
-# its wires from a port to the pin, such as the 66 ps from a top scan input to
-# a partition's scan_in pin, and a partition whose hold repair spends that
-# room on input paths fails setup at the top. The tighter budget keeps the
-# repair's buffers within it. Sign-off, the views and the hand-off
-# constraints read the committed budgets alone.
+# The functional constraints, with the flow's own tighter port budgets where
+# the settings give them (flow_input_budgets and flow_output_budgets: ports
+# and the budget in ps from the mean register arrival). The committed budgets
+# leave the top nothing for its wires between a port and the pin, such as the
+# 66 ps from a top scan input to a partition's scan_in pin, and a partition
+# whose hold repair spends that room on its port paths fails setup at the
+# top. The tighter budgets keep the repair's buffers within them. Sign-off,
+# the views and the hand-off constraints read the committed budgets alone.
 proc read_functional_constraints {} {
     read_sdc $::env(FLOW_SDC)
-    if {![info exists ::flow_input_budgets] || [file tail $::env(FLOW_SDC)] ne "$::level.func.sdc"} {
+    if {[file tail $::env(FLOW_SDC)] ne "$::level.func.sdc"
+            || (![info exists ::flow_input_budgets] && ![info exists ::flow_output_budgets])} {
         return
     }
     set reference [at_mean_arrival core_clk]
-    dict for {ports budget} $::flow_input_budgets {
-        set_input_delay {*}$reference -max $budget [get_ports $ports]
+    if {[info exists ::flow_input_budgets]} {
+        dict for {ports budget} $::flow_input_budgets {
+            set_input_delay {*}$reference -max $budget [get_ports $ports]
+        }
+    }
+    if {[info exists ::flow_output_budgets]} {
+        dict for {ports budget} $::flow_output_budgets {
+            set_output_delay {*}$reference -max $budget [get_ports $ports]
+        }
     }
 }
 
