@@ -117,7 +117,8 @@ proc read_functional_mode {} {
 proc read_functional_constraints {} {
     read_sdc $::env(FLOW_SDC)
     if {[file tail $::env(FLOW_SDC)] ne "$::level.func.sdc"
-            || (![info exists ::flow_input_budgets] && ![info exists ::flow_output_budgets])} {
+            || (![info exists ::flow_input_budgets] && ![info exists ::flow_output_budgets]
+                && ![info exists ::eco_input_budgets] && ![info exists ::eco_output_budgets])} {
         return
     }
     set reference [at_mean_arrival core_clk]
@@ -129,6 +130,19 @@ proc read_functional_constraints {} {
     if {[info exists ::flow_output_budgets]} {
         dict for {ports budget} $::flow_output_budgets {
             set_output_delay {*}$reference -max $budget [get_ports $ports]
+        }
+    }
+    # budgets for the ECO stage alone, over the others
+    if {[info exists ::flow_stage] && $::flow_stage eq "eco"} {
+        if {[info exists ::eco_input_budgets]} {
+            dict for {ports budget} $::eco_input_budgets {
+                set_input_delay {*}$reference -max $budget [get_ports $ports]
+            }
+        }
+        if {[info exists ::eco_output_budgets]} {
+            dict for {ports budget} $::eco_output_budgets {
+                set_output_delay {*}$reference -max $budget [get_ports $ports]
+            }
         }
     }
 }

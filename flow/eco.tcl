@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
+# the settings' budgets for the ECO stage hold from here on
+set ::flow_stage eco
+read_functional_constraints
 
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $clock_layers

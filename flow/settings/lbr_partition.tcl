@@ -59,20 +59,33 @@ set early_gate_buffers {BUFx12f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_7
 set sram_clock_lead 20
 # The flow's own port budgets (ps from the mean register arrival), tighter
 # than the constraints' by what the top's wires and logic took beyond them
-# in trials of the top on new partition views, plus about 10 ps: 66 ps from a
-# top scan input to a partition's scan_in pin and from a scan_out pin to the
-# top's port (T37b missed setup by 45 ps there, T38 by 28.7 ps into the top's
-# scan_out ports), and in T38 misses of 11.1 ps into bc_body, 7.9 ps from
-# cfg_ack, 2.2 ps into scan_in and 1.9 ps into cfg_wdata, and 2.9 ps left
-# into set_ready. Hold repair then leaves the top that room.
+# in trials of the top on new partition views, plus about 10 ps. From the
+# placement on: 66 ps from a top scan input to a partition's scan_in pin and
+# from a scan_out pin to the top's port (T37b missed setup by 45 ps into
+# scan_in, T38 by 28.7 ps into the top's scan_out ports, where a chain that
+# ends in a southern band leaves its last flop far from its port), and small
+# misses into cfg_wdata and bc_body in T37b. In the ECO stage alone, where a
+# few paths at a time are mended, also what T38 missed by: 11.1 ps into
+# bc_body, 7.9 ps from cfg_ack, 2.2 ps into scan_in and 1.9 ps into
+# cfg_wdata, and 2.9 ps left into set_ready. Hold repair then leaves the top
+# that room. From the placement on, the tighter budgets into bc_body and
+# cfg_wdata pulled the landing logic west and cost 113 ps on its paths to
+# the east bank's write data (P33), so they wait for the ECO stage.
 set flow_input_budgets {
+    scan_in* 433
+    {cfg_req cfg_write cfg_addr* cfg_wdata*} 465
+    {bc_valid bc_body* bc_layers*} 370
+}
+set flow_output_budgets {
+    scan_out* 433
+}
+set eco_input_budgets {
     scan_in* 443
     {cfg_req cfg_write cfg_addr* cfg_wdata*} 475
     {bc_valid bc_body* bc_layers*} 395
     set_ready 430
 }
-set flow_output_budgets {
-    scan_out* 433
+set eco_output_budgets {
     {cfg_ack cfg_rdata* cfg_busy*} 380
 }
 set hold_margin 8
