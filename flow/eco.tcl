@@ -336,6 +336,54 @@ proc mend_hold {margin} {
 }
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 
+# Sign-off wants each input port to meet a buffer before its logic. The
+# partition's inputs met one where a hold buffer stood at the pin, and with
+# fewer hold buffers one met its logic directly (cfg_req in P32), so such an
+# input gets a buffer beside its pin in the last round. A block's pin is no
+# logic of this level.
+proc buffer_bare_inputs {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+                || [$bterm getName] in {core_clk fab_clk}} {
+            continue
+        }
+        set loads [$net getITerms]
+        set bare 0
+        foreach pin $loads {
+            set load_master [[$pin getInst] getMaster]
+            if {![$load_master isBlock] && ![string match BUF* [$load_master getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set name port_input_[string map {[ _ ] {}} [$bterm getName]]
+        set buffer [odb::dbInst_create $block $master ${name}_buffer]
+        set load_net [odb::dbNet_create $block $name]
+        foreach pin $loads {
+            $pin disconnect
+            $pin connect $load_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $load_net
+        set box [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+    global_connect
+    puts "eco: $count inputs buffered beside their pins"
+    return $count
+}
+
 # Sign-off wants each output port driven by a buffer. A scan output that
 # comes straight from the last flop of its chain, whose output often feeds
 # logic as well, or from a partition's pin, therefore gets a buffer beside
@@ -583,7 +631,16 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             source [file join [file dirname [info script]] spares.tcl]
             set spares_placed 1
         }
-        if {[buffer_scan_outputs] == 0 && !$spares_placed} {
+        set changed [expr {[buffer_scan_outputs] + [buffer_bare_inputs]}]
+        # pins still over their slew limit after the last repair round
+        if {$slews > 0} {
+            free_held_ports
+            repair_design
+            read_functional_mode
+            read_last_extraction
+            incr changed
+        }
+        if {$changed == 0 && !$spares_placed} {
             global_route -end_incremental
             break
         }

@@ -164,6 +164,8 @@ class Rules:
              lambda name, master: BUFFER.match(master) and self.port_of(name) == {"output"}),
             ("port buffers, scan outputs", "``scan_output_<port>_buffer``", {"eco"},
              lambda name, master: BUFFER.match(master) and self.scan_output_of(name) == {"output"}),
+            ("port buffers, inputs without one", "``port_input_<port>_buffer``", {"eco"},
+             lambda name, master: BUFFER.match(master) and self.port_input_of(name) == {"input"}),
             ("scan enable tree", "``scan_enable_<level>_<n>``", {"place"},
              lambda name, master: REPEATER.match(master)
              and (enable.match(name) or name == "scan_enable_inverted")),
@@ -206,6 +208,9 @@ class Rules:
 
     def scan_output_of(self, name):
         return self.directions(re.match(r"^scan_output_(.+)_buffer$", name), "")
+
+    def port_input_of(self, name):
+        return self.directions(re.match(r"^port_input_(.+)_buffer$", name), "")
 
     def directions(self, match, tail):
         """Directions of every port whose key, then tail, spells the match."""
