@@ -767,9 +767,25 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
 # clock spread on the repaired, routed wires
 # the constraints are read again, since port budgets follow the mean arrival
+# The swaps are judged against the committed port budgets alone. Against the
+# flow's tighter ones the setup guard stopped at a configuration input path,
+# and P34's spread stayed at 38.5 ps. The threshold step below mends the port
+# paths against the tighter budgets again.
 if {[info exists clock_spread_target]} {
+    set tighter {}
+    foreach name {flow_input_budgets flow_output_budgets eco_input_budgets eco_output_budgets} {
+        if {[info exists ::$name]} {
+            dict set tighter $name [set ::$name]
+            unset ::$name
+        }
+    }
+    read_functional_mode
+    read_last_extraction
     balance_clock_tree $clock_spread_target $clock_spread_guard max
     balance_clock_tree $clock_spread_target $clock_spread_guard min
+    dict for {name value} $tighter {
+        set ::$name $value
+    }
     read_functional_mode
     read_last_extraction
     report_slack_by_clock "clock spread"
