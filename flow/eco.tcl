@@ -336,6 +336,65 @@ proc mend_hold {margin} {
 }
 set eco_hold_buffer BUFx2_ASAP7_75t_SL
 
+# A net that the router took far round the SRAMs can stay over its slew
+# limit where repair finds no row for a buffer on the straight line between
+# its pins (P35: 281 um of wire between pins 71 um apart, 380 ps of slew).
+# Such a load gets a buffer at the middle of the two pins, or just north of
+# the macro that the middle falls on.
+proc split_detours {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set macros [lmap inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        $inst getBBox
+    }]
+    free_held_ports
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set count 0
+    set done {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq "" || $name in $done || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        lappend done $name
+        set load [sta::sta_to_db_pin $pin]
+        set net [$load getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq "" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        lassign [$load getAvgXY] found load_x load_y
+        set span [expr {abs($driver_x - $load_x) + abs($driver_y - $load_y)}]
+        if {[[$net getWire] getLength] < 2 * $span + 20 * $dbu} {
+            continue
+        }
+        set x [expr {($driver_x + $load_x) / 2}]
+        set y [expr {($driver_y + $load_y) / 2}]
+        foreach box $macros {
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set y [expr {[$box yMax] + $dbu}]
+            }
+        }
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin -location [list [microns $x] [microns $y]] \
+            -buffer_name detour -net_name detour
+        incr count
+    }
+    read_functional_mode
+    read_last_extraction
+    puts "eco: $count detoured nets split by a buffer"
+    return $count
+}
+
 # Sign-off wants each input port to meet a buffer before its logic. The
 # partition's inputs met one where a hold buffer stood at the pin, and with
 # fewer hold buffers one met its logic directly (cfg_req in P32), so such an
@@ -558,7 +617,7 @@ proc balance_clock_tree {target guard {kind max}} {
                     set hold [worst_slack -min]
                     set other_kept [expr {$kind eq "max" || [spread_width [register_arrivals $pins max]] <= $other_limit}]
                     if {$high - $low < $latest - $earliest - 0.05 && $other_kept
-                            && $setup >= min(0.0, $setup_before) && $hold >= min(0.0, $hold_before)} {
+                            && $setup >= min(0.0, $setup_before) && $hold >= min($::eco_hold_margin, $hold_before)} {
                         puts [format "eco: %s %s to %s over %d registers, spread %.1f ps" $cell $master \
                             $stem[dict get $steps $vt] [llength [dict get $below $cell]] [expr {$high - $low}]]
                         set arrivals $trial
@@ -639,6 +698,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
             read_functional_mode
             read_last_extraction
             incr changed
+            incr changed [split_detours]
         }
         if {$changed == 0 && !$spares_placed} {
             global_route -end_incremental

@@ -135,6 +135,7 @@ class Rules:
         hold = numbered("hold")
         spare_tie = numbered("spare_tie_")
         eco_hold = numbered("eco_hold")
+        detour = numbered("detour")
         rebuffer = numbered("rebuffer")
         design_repair = re.compile(r"^(load_slew|wire)\d+$")
         remap = numbered("remap")
@@ -184,6 +185,8 @@ class Rules:
              lambda name, master: BUFFER.match(master) and hold.match(name)),
             ("hold buffers at failing ends", "``eco_hold<n>``", {"eco"},
              lambda name, master: BUFFER.match(master) and eco_hold.match(name)),
+            ("buffers on nets routed round the SRAMs", "``detour<n>``", {"eco"},
+             lambda name, master: BUFFER.match(master) and detour.match(name)),
             ("setup repair buffers", "``rebuffer<n>``, buffer or inverter", REPAIR_STAGES,
              lambda name, master: REPEATER.match(master) and rebuffer.match(name)),
             ("slew and load repair buffers", "``load_slew<n>``, ``wire<n>``", REPAIR_STAGES,
