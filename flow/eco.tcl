@@ -895,6 +895,68 @@ proc hold_state {} {
     return [list [llength [hold_misses]] $worst]
 }
 
+# hold kept for sign-off
+# The clock balance moves the register that the port budgets count from, and
+# in P37 the landing registers' hold from bc_body came out at 2.8 ps at FF,
+# under the ECO margin. Cells on the worst hold path move to a slower
+# threshold voltage, one at a time, where every setup path through them
+# keeps positive slack. Footprints and wires stand.
+proc raise_hold_margin {margin} {
+    set block [ord::get_db_block]
+    set refused [dict create]
+    set swaps 0
+    while {1} {
+        set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 1]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set end [lindex $ends 0]
+        set end_pin [get_full_name [$end pin]]
+        set moved 0
+        foreach pin [[$end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq "" || [dict exists $refused [get_full_name $cell]]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL" || [on_clock_net $inst] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+                continue
+            }
+            set slower $stem[expr {$vt eq "SL" ? "L" : "R"}]
+            if {[lsearch -exact $::approved $slower] < 0} {
+                dict set refused [$inst getName] 1
+                continue
+            }
+            replace_cell [$inst getName] $slower
+            set after [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $end_pin]] 0]
+            set held 1
+            set outputs [get_pins -of_objects $cell -filter "direction == output"]
+            foreach path [find_timing_paths -path_delay max -corner ss -through $outputs -group_path_count 1] {
+                if {[$path slack] < 0} {
+                    set held 0
+                }
+            }
+            if {!$held || [$after slack] <= [$end slack]} {
+                replace_cell [$inst getName] $master
+                dict set refused [$inst getName] 1
+                continue
+            }
+            incr swaps
+            set moved 1
+            break
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    puts [format "eco: %d cells moved to a slower threshold voltage for %.0f ps of hold, worst hold now %.1f ps" \
+        $swaps $margin [expr {[worst_slack -min] * 1.0}]]
+}
+
 proc raise_setup_margin {margin} {
     set block [ord::get_db_block]
     set refused [dict create]
@@ -969,6 +1031,8 @@ if {[info exists signoff_setup_margin]} {
     raise_setup_margin $signoff_setup_margin
     report_slack_by_clock "setup kept for sign-off"
 }
+raise_hold_margin $eco_hold_margin
+report_slack_by_clock "hold kept for sign-off"
 
 write_db $::env(FLOW_OUTPUT)/eco.odb
 write_def $::env(FLOW_OUTPUT)/eco.def
