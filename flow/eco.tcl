@@ -544,24 +544,6 @@ proc spread_of {arrivals} {
     return [list [lindex $times 0] [lindex $times end]]
 }
 
-# Registers that capture the settings' early inputs lead the tree on
-# purpose, for their hold at the fast corner. Where the settings keep that
-# lead, no tree cell whose registers all lead is slowed: in P37 the balance
-# slowed a landing gate and its lead buffer, and the hold from bc_body fell
-# to 2.8 ps.
-proc led_registers {} {
-    set led [dict create]
-    if {![info exists ::balance_keeps_leads] || ![info exists ::early_input_ports]} {
-        return $led
-    }
-    foreach path [find_timing_paths -from [get_ports $::early_input_ports] -path_delay min \
-            -group_path_count 1000000 -endpoint_path_count 1] {
-        set inst [sta::sta_to_db_inst [get_property [$path pin] instance]]
-        dict set led [$inst getName] 1
-    }
-    return $led
-}
-
 # The first pass balances the slow corner. Threshold voltages scale apart
 # between corners, so a second pass balances the fast corner's early
 # arrivals, and a swap there stands only if the slow corner's spread stays
@@ -595,7 +577,6 @@ proc balance_clock_tree {target guard {kind max}} {
         set swaps 0
         set setup_before [worst_slack -max]
         set hold_before [worst_slack -min]
-        set led [led_registers]
         while {$latest - $earliest > $target} {
             set moved 0
             foreach side {late early} {
@@ -617,18 +598,6 @@ proc balance_clock_tree {target guard {kind max}} {
                     set steps [expr {$side eq "late" ? {R L L SL} : {SL L L R}}]
                     if {![dict exists $steps $vt] || [lsearch -exact $::approved $stem[dict get $steps $vt]] < 0} {
                         continue
-                    }
-                    if {$side eq "early" && [dict size $led] > 0} {
-                        set only_led 1
-                        foreach name [dict get $below $cell] {
-                            if {![dict exists $led $name]} {
-                                set only_led 0
-                                break
-                            }
-                        }
-                        if {$only_led} {
-                            continue
-                        }
                     }
                     set inside 1
                     foreach name [dict get $below $cell] {

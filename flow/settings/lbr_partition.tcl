@@ -119,8 +119,6 @@ set eco_hold_margin 6
 # extraction. A tree cell moves only where each of its registers lies at
 # least the guard inside the spread.
 set clock_spread_target 25
-# the balance keeps the landing registers' lead
-set balance_keeps_leads 1
 set clock_spread_guard 6
 # setup slack (ps) kept at the end of the stage for sign-off, whose
 # extraction and budget register read up to 7 ps less on the port paths
