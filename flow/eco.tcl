@@ -906,48 +906,54 @@ proc raise_hold_margin {margin} {
     set refused [dict create]
     set swaps 0
     while {1} {
-        set ends [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 1]
-        if {[llength $ends] == 0} {
-            break
-        }
-        set end [lindex $ends 0]
-        set end_pin [get_full_name [$end pin]]
         set moved 0
-        foreach pin [[$end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell eq "" || [dict exists $refused [get_full_name $cell]]} {
-                continue
-            }
-            set inst [$block findInst [get_full_name $cell]]
-            if {$inst eq "NULL" || [on_clock_net $inst] || [[$inst getMaster] isBlock]} {
-                continue
-            }
-            set master [[$inst getMaster] getName]
-            if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
-                continue
-            }
-            set slower $stem[expr {$vt eq "SL" ? "L" : "R"}]
-            if {[lsearch -exact $::approved $slower] < 0} {
-                dict set refused [$inst getName] 1
-                continue
-            }
-            replace_cell [$inst getName] $slower
-            set after [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $end_pin]] 0]
-            set held 1
-            set outputs [get_pins -of_objects $cell -filter "direction == output"]
-            foreach path [find_timing_paths -path_delay max -corner ss -through $outputs -group_path_count 1] {
-                if {[$path slack] < 0} {
-                    set held 0
+        foreach end [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 200 \
+                -endpoint_path_count 1] {
+            set end_pin [get_full_name [$end pin]]
+            foreach pin [[$end path] pins] {
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell eq "" || [dict exists $refused [get_full_name $cell]]} {
+                    continue
                 }
+                set inst [$block findInst [get_full_name $cell]]
+                if {$inst eq "NULL" || [on_clock_net $inst] || [[$inst getMaster] isBlock]} {
+                    continue
+                }
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> stem vt]} {
+                    continue
+                }
+                set slower $stem[expr {$vt eq "SL" ? "L" : "R"}]
+                if {[lsearch -exact $::approved $slower] < 0} {
+                    dict set refused [$inst getName] 1
+                    continue
+                }
+                # port buffers are kept from repair, but not from this swap
+                set kept [$inst isDoNotTouch]
+                $inst setDoNotTouch 0
+                replace_cell [$inst getName] $slower
+                set after [lindex [find_timing_paths -path_delay min -corner ff -to [get_pins $end_pin]] 0]
+                set held 1
+                set outputs [get_pins -of_objects $cell -filter "direction == output"]
+                foreach path [find_timing_paths -path_delay max -corner ss -through $outputs -group_path_count 1] {
+                    if {[$path slack] < 0} {
+                        set held 0
+                    }
+                }
+                if {!$held || [$after slack] <= [$end slack]} {
+                    replace_cell [$inst getName] $master
+                    $inst setDoNotTouch $kept
+                    dict set refused [$inst getName] 1
+                    continue
+                }
+                $inst setDoNotTouch $kept
+                incr swaps
+                set moved 1
+                break
             }
-            if {!$held || [$after slack] <= [$end slack]} {
-                replace_cell [$inst getName] $master
-                dict set refused [$inst getName] 1
-                continue
+            if {$moved} {
+                break
             }
-            incr swaps
-            set moved 1
-            break
         }
         if {!$moved} {
             break
@@ -1031,7 +1037,11 @@ if {[info exists signoff_setup_margin]} {
     raise_setup_margin $signoff_setup_margin
     report_slack_by_clock "setup kept for sign-off"
 }
-raise_hold_margin $eco_hold_margin
+if {[info exists signoff_hold_margin]} {
+    raise_hold_margin $signoff_hold_margin
+} else {
+    raise_hold_margin $eco_hold_margin
+}
 report_slack_by_clock "hold kept for sign-off"
 
 write_db $::env(FLOW_OUTPUT)/eco.odb
