@@ -109,13 +109,13 @@ set route_setup_margin 5
 # stretched to 23, and the rest of the tree spread over 20.
 set clock_spread_target 30
 set clock_spread_guard 6
-# hold slack (ps, fast corner) that the ECO keeps at every end in both
-# modes, above the +5 ps that release 1.1 asks of sign-off
-set eco_hold_margin 6
-# Hold slack (ps, fast corner) that the stage's last step keeps by slower
-# threshold voltages. Sign-off's own pick of the register that the port
-# budgets count from read the setup ports' hold 3.4 ps below the flow's in
-# T41 (+3.6 ps against +7.0 ps).
+# Hold slack (ps, fast corner) that the ECO keeps at every end in both
+# modes, above the +5 ps that release 1.1 asks of sign-off. Sign-off's own pick of the register that the port budgets count from read
+# the setup ports' hold 3.4 ps below the flow's in T41 (+3.6 ps against +7.0
+# ps), and slower threshold voltages at the end of the stage took T42's to
+# +4.6 ps only, since those paths' setup is tight. The top therefore keeps 9
+# ps of hold at FF from the ECO stage's rounds on.
+set eco_hold_margin 9
 set signoff_hold_margin 9
 # hold buffers are taken off paths within this setup slack (ps), since flat
 # timing reads the scan inputs into the partitions 11 ps below their model
