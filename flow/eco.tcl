@@ -577,6 +577,7 @@ proc balance_clock_tree {target guard {kind max}} {
         set swaps 0
         set setup_before [worst_slack -max]
         set hold_before [worst_slack -min]
+        set hold_floor [expr {[info exists ::balance_hold_floor] ? $::balance_hold_floor : $::eco_hold_margin}]
         while {$latest - $earliest > $target} {
             set moved 0
             foreach side {late early} {
@@ -617,7 +618,7 @@ proc balance_clock_tree {target guard {kind max}} {
                     set hold [worst_slack -min]
                     set other_kept [expr {$kind eq "max" || [spread_width [register_arrivals $pins max]] <= $other_limit}]
                     if {$high - $low < $latest - $earliest - 0.05 && $other_kept
-                            && $setup >= min(0.0, $setup_before) && $hold >= min($::eco_hold_margin, $hold_before)} {
+                            && $setup >= min(0.0, $setup_before) && $hold >= min($hold_floor, $hold_before)} {
                         puts [format "eco: %s %s to %s over %d registers, spread %.1f ps" $cell $master \
                             $stem[dict get $steps $vt] [llength [dict get $below $cell]] [expr {$high - $low}]]
                         set arrivals $trial

@@ -117,6 +117,10 @@ set clock_spread_guard 6
 # ps of hold at FF from the ECO stage's rounds on.
 set eco_hold_margin 9
 set signoff_hold_margin 9
+# The clock balance may take hold down to this (ps, fast corner) where a
+# swap narrows the spread. At 9 ps it stopped after two swaps at 38.4 ps of
+# spread (T44), and the last step mends hold to 9 ps again.
+set balance_hold_floor 6
 # hold buffers are taken off paths within this setup slack (ps), since flat
 # timing reads the scan inputs into the partitions 11 ps below their model
 set trim_setup_margin 15
