@@ -198,9 +198,9 @@ The plan's section on release 1.1 (clock plan and hold recovery) was worked
 through concrete cases with numbers against the statement of work, the
 released design's documents and run records, and the sign-off command's
 help, and was corrected for each finding below. Runs are named by their id
-in the run record *Layout runs*. Release 1.1 did not close in this round,
-so the last column says what the trials covered and what is still to run on
-a release 1.1 build.
+in the run record *Layout runs*. The last column gives the release 1.1
+build (commit 12c4ef9, P40 and T45, the run record *Release 1.1 build*) or
+the trial that covered each row.
 
 .. list-table::
    :header-rows: 1
@@ -219,17 +219,18 @@ a release 1.1 build.
        on the fourth store SRAM.
      - The pin stays at the middle of the west edge. Targets of 250 ps
        (partition) and 420 ps (top).
-     - clock reports of P30 at SS, TT and FF (298.7 ps at SS) and of T36b
-       (463.6 ps); not met, open
+     - clock reports of the release build, 309.6 ps (P40) and 472.1 ps
+       (T45) at SS; four attempts in the trials (best 296.0 ps, P31a); not
+       met, open
    * - CR-2
      - serious
      - The hold-buffer targets did not follow from the stated causes, since
        cutting latency alone leaves the SRAM, scan and port kinds in place.
      - Every hold buffer is traced by kind first, and each kind gets its
        cause and fix.
-     - hold trace by kind of P22 and T30 (``make hold-trace``, in the
-       placed-cell breakdown); traces of T31, T35 and T36 in the trials; a
-       release 1.1 build is still to run
+     - hold trace by kind of P22 and T30 and of the release build
+       (``make cell-breakdown-holds``): 5,882 (P40) and 3,570
+       (T45) hold buffers, against 11,248 and 8,952
    * - CR-3
      - serious
      - Typed reference arrivals in the committed constraints break the early
@@ -238,7 +239,8 @@ a release 1.1 build.
        are written from the final session, one file per mode and corner,
        with the reference pin named.
      - ``handoff-sdc-check`` and its bad copy ``handoff-sdc-check-bad``, run
-       on P22 and T30 (no difference over 0.00 ps)
+       on P22 and T30 and in the release build (no difference over 0.00 ps
+       at any level, mode or corner)
    * - CR-4
      - serious
      - Spare scan flops fail the scan flush and the floorplan check, a kept
@@ -247,13 +249,15 @@ a release 1.1 build.
      - Plain spare flops, clock and data tied, not kept, listed by name
        outside the chains. The bad case's cell is renamed.
      - the bad cases of the scan tracer, the floorplan check and the
-       breakdown; the lattice itself is not on the main line (open)
+       breakdown; in the release build the partition's 402 spares (67
+       flops) and the top's 168 (28 flops), listed by both scan checks
    * - CR-5
      - serious
      - Moving ``core_clk`` puts it behind the FIFO SRAM stack, in the strip
        measured at 73% density and 152% overflow.
      - ``core_clk`` and every other pin stay where they are.
-     - no pin moved in any trial; no 1.1 abstract was handed off
+     - no pin moved: the release build's abstracts and the top's floorplan
+       check keep release 1.0's pins
    * - CR-6
      - minor
      - The power target could not be measured from the top's sign-off figure
@@ -261,12 +265,15 @@ a release 1.1 build.
      - The hold buffers' share is read from the per-instance power, the
        partition counted four times.
      - ``power-split`` on the sign-off runs of P22 and T30 (8.49 mW of
-       hold buffers in 364.83 mW); no 1.1 sign-off run
+       hold buffers in 364.83 mW) and of the release build (5.52 mW in
+       356.66 mW)
    * - CR-7
      - minor
      - Repairing hold only on routed wires would put thousands of buffers
        into routed databases beside the SRAM channels.
      - Hold is repaired at the usual stages, against a clock estimate that
        matches the routed partition pins.
-     - the top's trials T35 and T36 (set-output hold buffers 1,291 to 32);
-       no 1.1 build
+     - the top's trials T35 and T36 (set-output hold buffers 1,291 to 32)
+       and the release build's hold trace (82 set-output hold
+       buffers in T45); the correction of 55 ps overshoots by 22 ps on the
+       release views (README, weaknesses)

@@ -1,12 +1,18 @@
 Nyeri-LBR integration notes
 ===========================
 
-This is the reference manual for placing Nyeri-LBR in a chip. Every figure
-comes from the release build of commit e0ef373, in which the routed
-partition is run P22, rebuilt bit for bit, and the routed top is run T30. A
-figure from another run or build names it. Figures marked *(est.)* rest on
-the SRAM's typical-only timing model, on the SRAM power assumption, or on
-the partition's abstract and timing model, and are estimates (section
+This is the reference manual for placing Nyeri-LBR in a chip. The insertion
+delay, the top's clock plan, the port budgets, the spare cells and the
+hand-off constraints are described as release 1.1 builds them, and their
+figures come from the release 1.1 build
+(commit 12c4ef9, runs P40 and T45). Every other figure
+comes from the release build of commit e0ef373 (release 1.0), in which the
+routed partition is run P22, rebuilt bit for bit, and the routed top is run
+T30. A figure from another run or build names it, and the trial runs of
+release 1.1 (P23 to P31d, T31 to T37b) are those of the run record *Clock
+plan and hold recovery (P23 to P31, T31 to T37)*. Figures marked *(est.)*
+rest on the SRAM's typical-only timing model, on the SRAM power assumption,
+or on the partition's abstract and timing model, and are estimates (section
 Estimates).
 
 The design
@@ -97,14 +103,20 @@ How the views are written:
   A comment above the port delays names each clock's reference pin and its
   arrival. The pin differs between corners, so a timing run must read the
   file of its own corner.
+* The hand-off constraints and the timing models are written from the
+  committed constraints alone, whose budgets section Port budgets gives.
+  The partition's layout flow times its port paths against tighter budgets
+  of its own, which neither these views nor sign-off read.
 * ``make handoff-sdc-check`` times each level, mode and corner on the final
   layout twice, in sessions of their own, under the level's own constraints
   and under the hand-off file alone. The worst setup and hold slack of every
-  path group and every port must agree within 0.05 ps. On T30 and P22 they
-  agree to 0.0001 ps, the precision of the report, in all 12 cases. ``make
-  handoff-sdc-check-bad`` moves one
-  reference pin of ``lbr_partition.func.ss.sdc`` to the clock port, and the
-  check must fail on it.
+  path group and every port must agree within 0.05 ps. On the release 1.1
+  build they agree to
+  0.0000 ps in all 12 cases,
+  and on T30 and P22 they agreed to 0.0001 ps, the precision of the report,
+  in all 12 cases. ``make handoff-sdc-check-bad`` moves one reference pin of
+  ``lbr_partition.func.ss.sdc`` to the clock port, and the check must fail
+  on it.
 * Timers differ in which clock arrival at a reference pin they count. The
   router counts the early arrival into an output's setup requirement and the
   late arrival into its hold requirement, and OpenROAD counts the reverse.
@@ -115,33 +127,37 @@ How the views are written:
   sign-off command times in OpenROAD, on its own extraction and its own
   reference pins, so its output port slacks are higher by about the same
   spread.
-* The top was built and signed off on the partition's views of P22 in
-  ``build/lbr_partition/views/``. Their abstract, with the supply pins in
-  pieces, and their TT and FF models are the same files as the partition's
-  hand-off views. The SS models differ
-  only in the rounding of some table indexes and values, because the
-  hand-off session extracts the parasitics anew. The views also hold
-  ``clock.txt``, the partition's mean register clock arrival (section
-  Clocks).
+* The top is built and signed off on the partition's views in
+  ``build/lbr_partition/views/``, written from the partition's layout as
+  the ECO stage leaves it, with the committed constraints less their
+  driving cells. For P22 their abstract, with the supply pins in pieces,
+  and their TT and FF models were the same files as the partition's
+  hand-off views, and the SS models differed only in the rounding of some
+  table indexes and values, because the hand-off session extracts the
+  parasitics anew. The views also hold ``clock.txt``, the partition's mean
+  register clock arrival (section Clocks).
 
-The reference pins, the same in both modes:
+The reference pins of the release 1.1 build, which in T30 and P22 were the
+same in both modes:
 
-=========================  ======  =====================================================================  ========
-Level, clock               Corner  Reference pin                                                          Arrival
-=========================  ======  =====================================================================  ========
-top, ``core_clk``          SS      ``u_fifo.g_entry[2].data[325]$_DFF_P_/CLK``                            491.0 ps
-top, ``core_clk``          TT      ``u_fifo.buffer_data[370]$_DFF_P_/CLK``                                369.2 ps
-top, ``core_clk``          FF      ``u_fifo.buffer_data[421]$_DFF_P_/CLK``                                301.3 ps
-top, ``fab_clk``           SS      ``u_pass.stage_2[460]$_DFF_P_/CLK``                                    300.0 ps
-top, ``fab_clk``           TT      ``u_pass.stage_2[129]$_DFF_P_/CLK``                                    230.2 ps
-top, ``fab_clk``           FF      ``u_pass.stage_2[233]$_DFF_P_/CLK``                                    191.2 ps
-partition, ``core_clk``    SS      ``u_land.g_slot[0].body[330]$_DFF_P_/CLK``                             329.3 ps
-partition, ``core_clk``    TT      ``u_land.g_slot[4].layers[3]$_DFF_P_/CLK``                             243.1 ps
-partition, ``core_clk``    FF      ``u_layer_queues.g_layer[1].u_queue.g_slot[79].index[3]$_DFF_P_/CLK``  194.9 ps
-=========================  ======  =====================================================================  ========
+=========================  ======  =========================================================
+Level, clock               Corner  Reference pin and its arrival
+=========================  ======  =========================================================
+top, ``core_clk``          SS      ``u_fifo.g_entry[1].data[260]$_DFF_P_/CLK``, 472.0 ps
+top, ``core_clk``          TT      ``u_fifo.g_entry[0].data[439]$_DFF_P_/CLK``, 356.3 ps
+top, ``core_clk``          FF      ``u_fifo.g_entry[1].data[161]$_DFF_P_/CLK``, 292.6 ps
+top, ``fab_clk``           SS      ``u_pass.stage_2[572]$_DFF_P_/CLK``, 287.6 ps
+top, ``fab_clk``           TT      ``u_pass.stage_2[279]$_DFF_P_/CLK``, 220.0 ps
+top, ``fab_clk``           FF      ``u_pass.stage_1[293]$_DFF_P_/CLK``, 182.4 ps
+partition, ``core_clk``    SS      ``u_vertex_pipe.gen_lane[1].u_mul_y.rows_s1[73]$_DFF_P_/CLK``, 309.6 ps
+partition, ``core_clk``    TT      ``u_part_regs.g_word[1].value[31]$_SDFF_PP0_/CLK``, 232.2 ps
+partition, ``core_clk``    FF      ``u_land.g_slot[3].body[306]$_DFF_P_/CLK``, 189.3 ps
+=========================  ======  =========================================================
 
 Source: ``make handoff`` and ``make handoff-sdc-check`` on the final layouts
-of T30 and P22. The arrival is midway between early and late.
+of the release 1.1 build. The arrival is midway between early and late. In
+T30 and P22 the pins at SS arrived at 491.0 ps (top, ``core_clk``), 300.0 ps
+(top, ``fab_clk``) and 329.3 ps (partition).
 
 Estimates
 ~~~~~~~~~
@@ -191,14 +207,15 @@ The integrator must:
   the metal to the cells' pins without extracting devices;
 * replace the SRAM's typical-only timing and assumed power by the vendor's
   views at each corner, and repeat the timing and drop checks. The clock of
-  the FIFO macro ``u_fifo.u_odd_low.u_macro`` is driven from beside the
-  delay line, over 200 um from its clock pin, and reaches it with a slew of
-  221 ps at SS, 213 ps at TT and 209 ps at FF (31 to 53 ps at SS at the
-  other three FIFO macros), which a vendor model must cover. These slews
-  were read on T30 for this manual, by the timing session of section The
-  top's clock plan for the partitions, and differ from T29's by at most
-  2 ps. The typical model's slew limit is 227 ps, 6 ps above the slew at
-  SS.
+  every SRAM comes from a buffer beside its clock pin. The slews at the
+  FIFO macros' clock pins are
+  26.1 to 27.4 ps at SS, 18.6 to 20.1 ps at TT and 14.8 to 16.4 ps at FF
+  and at the store macros'
+  25.8 to 26.4 ps, 18.4 to 19.0 ps and 14.6 to 15.2 ps,
+  which a vendor model must cover. The typical model's slew limit is
+  227 ps, and the clock report's is 80 ps. In T30, whose FIFO macro
+  ``u_fifo.u_odd_low.u_macro`` was clocked over 200 um of wire from a
+  buffer beside the delay line, that pin read 221 ps at SS.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -256,6 +273,42 @@ top routing                         signals M2 to M7, clocks M4 to M7, power to 
 over the partitions                 the top's M7: the return bus and the M7 supply straps
 over the top                        nothing: the chip routes no signal over the block
 ==================================  ==================================================================
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries a lattice of spare cells for metal-only changes (the
+specification, section Floorplan). At each lattice point a group stands side
+by side in one row: one each of ``INVx2``, ``BUFx2``, ``NAND2x1``,
+``NOR2x1``, ``AOI22x1`` and ``DFFHQNx1``, all RVT, and a
+``TIELOx1_ASAP7_75t_R``. Every input of the group's spares, the flop's clock
+and data included, is tied to the tie cell's output, and no spare output is
+connected. The spares are named ``spare_<n>`` and the tie cells
+``spare_tie_<n>``, which drive the nets ``spare_low_<n>``. Points that would
+come within the clearance of a macro are left out, so no spare stands in an
+SRAM pin channel.
+
+=====================  ========================================  ========================================
+Item                   Partition                                 Top
+=====================  ========================================  ========================================
+lattice pitch, x by y  16 by 16 um                               36 by 30 um
+clearance              12 um from the store SRAMs                6 um from the FIFO SRAMs and the
+                                                                 partitions
+spare cells            402 in 67 groups                          168 in 28 groups
+placed by              the ECO stage's last round, on the        the clock-tree stage, after the tree
+                       routed layout                             and its repair
+placed                 402 and 67                                168 and 28
+farthest from a point  3.40 um                                   1.67 um
+=====================  ========================================  ========================================
+
+The gates, the tie cells and the tie nets are kept from the flow's
+optimization, and the flops are not, since a kept flop stops the tree
+builder. The spare flops stay out of the scan chains. The scan flush's chain
+tracer and the floorplan check list each of them by name as a spare with
+clock and data tied, and fail on any other plain flop outside the chains
+but the synchronizer stages. The power split counts the spares as a kind of
+their own
+(0.00 mW at both levels, since their inputs are tied).
 
 Pins of the top
 ~~~~~~~~~~~~~~~
@@ -410,15 +463,28 @@ Insertion delay
 
 The insertion delay of a clock is the mean clock arrival at the level's
 registers, from the clock pin, midway between early and late arrival. The
-port budgets count from it (section Port budgets).
+port budgets count from it (section Port budgets). Some registers are
+clocked ahead of their place in the tree on purpose: those behind the
+partition's landing clock gates by about 12 ps and those behind the top's
+geometry clock gates by about 20 ps at SS (section The top's clock plan for
+the partitions).
 
-=========================  ========  ========  ========  =========================
-Level, clock               SS        TT        FF        Source
-=========================  ========  ========  ========  =========================
-top, ``core_clk``          490.6 ps  369.3 ps  301.7 ps  T30 sign-off
-top, ``fab_clk``           300.7 ps  231.1 ps  192.3 ps  T30 sign-off
-partition, ``core_clk``    332.7 ps  246.3 ps  198.1 ps  P22 sign-off
-=========================  ========  ========  ========  =========================
+=========================  ======  ===========  ===============================================================
+Level, clock               Corner  T30, P22     Release 1.1
+=========================  ======  ===========  ===============================================================
+top, ``core_clk``          SS      490.6 ps     471.5 ps
+top, ``core_clk``          TT      369.3 ps     356.2 ps
+top, ``core_clk``          FF      301.7 ps     292.8 ps
+top, ``fab_clk``           SS      300.7 ps     287.9 ps
+top, ``fab_clk``           TT      231.1 ps     220.7 ps
+top, ``fab_clk``           FF      192.3 ps     183.4 ps
+partition, ``core_clk``    SS      332.7 ps     312.1 ps
+partition, ``core_clk``    TT      246.3 ps     234.8 ps
+partition, ``core_clk``    FF      198.1 ps     191.9 ps
+=========================  ======  ===========  ===============================================================
+
+Source: the sign-off runs of the release 1.1 build, and those of T30 and P22
+for release 1.0.
 
 Spread
 ~~~~~~
@@ -473,69 +539,95 @@ registers.
 The top's clock plan for the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``core_clk`` pin feeds two trees. A buffer beside the pin
-(``core_clk_partition_root``) drives a small balanced tree of its own to the
-four partitions' clock pins. A delay line of 16 ``BUFx12f`` stages
-(``core_clk_delay_0`` to ``core_clk_delay_15``, standing side by side beside
-the pin) feeds the root of the top's register tree. The line is common to
-every top register, so it adds no skew among them. Its length sets the top's
-registers level with the partitions' registers, which lie behind each
+The ``core_clk`` pin drives one buffer beside it
+(``core_clk_partition_root``), and its net (``core_clk_partitions``) feeds
+two trees. One is a small balanced tree of its own to the four partitions'
+clock pins. The other is a delay line of ``BUFx12f`` stages
+(``core_clk_delay_0`` onwards, standing side by side beside the pin) that
+feeds the root of the top's register tree. The partitions' set outputs and
+the top's registers thus share the port and that buffer. The line is common
+to every top register, so it adds no skew among them. Its length sets the
+top's registers level with the partitions' registers, which lie behind each
 partition pin by the partition's own insertion delay.
 
 The rule compares late arrivals at SS. The partitions' registers arrive at
 the partition pin's late arrival plus the partition's mean late register
-arrival behind its pin, read from ``clock.txt`` at the pin's slew. The line
-is set by whole stages within half a stage (8 ps) of that arrival, and then
-its stages move to a faster or slower threshold voltage, about 4 ps each at
-SS, until the top's registers lie within a quarter of a stage (4 ps).
+arrival behind its pin, read from ``clock.txt`` at the pin's slew. The
+clock-tree stage sets the line by whole stages within half a stage (8 ps)
+of that arrival, first on the placement estimate and then on global routes
+of the partitions' tree, and the global-route stage sets it again on its
+own routes. Both stages take 55 ps (``partition_estimate_error``) off the
+partitions' arrival, since the global routes put the partitions' registers
+that much later than extraction of the routed top does (T34). Hold is thus
+repaired before routing against nearly the clock that the ECO stage levels
+on the extracted wires. The ECO stage sets the line again on the
+extraction, without the correction, and then its stages move to a faster or
+slower threshold voltage, about 4 ps each at SS, until the top's registers
+lie within a quarter of a stage (4 ps).
 
-=====================  ======================================
-Partition pin slew     Mean late arrival of the 19,212
-(``clock.txt``, P22)   registers behind the pin, SS
-=====================  ======================================
-20 ps                  328.3 ps
-40 ps                  331.8 ps
-60 ps                  334.8 ps
-80 ps                  337.1 ps
-=====================  ======================================
+The partition's mean late register arrival behind its pin at SS, as
+``clock.txt`` gives it for four pin slews:
 
-==============================  ============  =====================  =====================
-T30 stage                       Line stages   Top registers, late,   Partition registers,
-                                              SS                     late, SS
-==============================  ============  =====================  =====================
-clock tree (estimated wires)    17            553.7 ps               547.8 ps *(est.)*
-ECO, on the extraction          17            549.0 ps               524.0 ps *(est.)*
-ECO, one stage taken off        16            531.7 ps               524.0 ps *(est.)*
-ECO, stage 0 made SLVT          16            528.1 ps               524.3 ps *(est.)*
-==============================  ============  =====================  =====================
+=====================  ==========  ======================================================================
+Partition pin slew     P22         Release 1.1
+=====================  ==========  ======================================================================
+20 ps                  328.3 ps    328.8 ps
+40 ps                  331.8 ps    333.4 ps
+60 ps                  334.8 ps    336.4 ps
+80 ps                  337.1 ps    339.3 ps
+=====================  ==========  ======================================================================
 
-The line of T30 ends with ``core_clk_delay_0`` in SLVT and the other 15
-stages in LVT, the top's registers 3.8 ps behind the partitions'. A timing
-session on T30's final layout database and hand-off parasitics with P22's
-models, run for this manual, reads the partitions' pins at 170.9 to 179.8 ps
-at SS (132.5 to 141.2 ps at TT, 111.9 to 120.3 ps at FF), midway between
-early and late, with a slew of 41 to 57 ps at SS, about 315 ps before the
-top's registers (491.1 ps). It also reads the top registers' mean late
-arrival at 528.0 ps at SS, against the ECO stage's 528.1 ps. On T29 the
-same session reads 175.0 to 181.5 ps at the partitions' pins and 528.8 ps
-at the top's registers, the figures of the a86b986 build. The FIFO SRAMs'
-clock pins hang on copies of tree buffers, ahead of the registers that
-launch into them. The clock report puts the eight macro clock pins of the
-top (four partitions, four SRAMs) at 170.9 to 438.6 ps at SS.
+===================================  ================================================================================
+Stage of the release 1.1 top         Line stages, and the late arrivals at SS of the top's and the partitions' registers
+===================================  ================================================================================
+clock tree, placement estimate       11 stages; 483.7 and 477.3 ps
+clock tree, global routes            10 stages; 499.4 and 493.8 ps
+global route                         10 stages; 497.0 and 493.7 ps
+ECO, on the extraction               13 stages; 516.0 and 515.3 ps
+ECO, threshold voltages set          13 stages, all LVT; 516.0 and 515.3 ps
+===================================  ================================================================================
+
+The arrivals of the partitions' registers rest on the partition's views and
+are *(est.)*, and those of the first three stages have 55 ps taken off. The
+line ends with all 13 stages in LVT, and the
+top's registers lie
+0.7 ps
+from the partitions'. In T30 the line had 16 stages, and the top's
+registers ended 3.8 ps behind the partitions'. The clock report of the
+release 1.1 build puts the top's registers at a mean of 472.1 ps at SS, and
+the partitions' pins at the early end of its macro clock pins.
+
+The clock gates of the top's geometry input registers hang one tree level
+higher, each behind a lead buffer (``clkbuf_lead_<n>``) where that brings
+its lead nearer 20 ps at SS, and the partition's landing clock gates hang
+the same way with an aim of 12 ps. These registers capture inputs whose
+minimum delay is 0, so they need fewer hold buffers. Each SRAM's clock
+comes from a copy of a tree buffer (``*_clock_buffer``), moved up the tree
+until the macro is clocked 25 ps (FIFO) or 20 ps (store) at FF ahead of the
+earliest register that launches into it, and reaches the pin through a
+buffer beside it (``*_clock_pin_buffer``). The clock report puts the eight
+macro clock pins of the top (four partitions, four SRAMs) at 166.8 to
+422.7 ps at SS.
+On the routed wires the ECO stage moves tree cells to other threshold
+voltages to hold each clock's spread within 30 ps at the top and 25 ps in
+the partition, at SS and then at FF.
 
 What the integrator must not change:
 
-* any cell or wire of the block's clock trees: the delay line, its
-  threshold voltages, ``core_clk_partition_root`` and the partitions' tree,
-  the SRAM clock buffers and the register trees. The alignment holds only as
-  built;
+* any cell or wire of the block's clock trees: ``core_clk_partition_root``
+  and the partitions' tree, the delay line and its threshold voltages, the
+  lead buffers in front of clock gates, the SRAM clock buffers and the
+  register trees with the threshold voltages that the ECO stage gave their
+  cells. The alignment holds only as built;
 * the clock of the partitions' pins against the top's registers: the
-  partitions are clocked about 310 ps early on purpose, and no chip tool may
-  balance or skew the block's internal clock pins;
+  partitions are clocked early by about their insertion delay (312.1 ps
+  at SS in the release 1.1 sign-off) on purpose, and no chip tool may balance or skew the block's
+  internal clock pins;
 * the clock pins' environment as timed: each clock pin is one sink of its
   own chip clock, and the block's trees were set with the pin driven by the
   constraints' driving cell (``BUFx4_ASAP7_75t_R``). Both trees inside hang
-  on the one ``core_clk`` pin, so its slew moves them together.
+  on the one buffer at the ``core_clk`` pin, so its slew moves them
+  together.
 
 The chip's tree must deliver the clock to the registers that face the
 block's ports at the block's insertion delay after the clock pin (section
@@ -647,6 +739,59 @@ In shift every partition port has 3,000 ps in and out, ``test_mode`` is held
 at 1 and ``scan_en`` is left free, so that the gated registers keep their
 clocks in the timer.
 
+These committed budgets are unchanged from release 1.0, and the
+partition's sign-off, its views and its hand-off constraints read them
+alone. They leave the top too little for its wires and logic between a
+top port or register and the partition's pin, such as the 66 ps from a top
+scan input to a partition's ``scan_in`` pin, and a partition whose hold
+repair spends that room on its port paths fails setup at the top. The
+partition's layout flow therefore times these ports against tighter setup
+budgets of its own, kept in its flow settings: ``flow_input_budgets`` and
+``flow_output_budgets`` in every stage from the placement on, and
+``eco_input_budgets`` and ``eco_output_budgets`` in the ECO stage alone,
+over the others. They count from the same mean register arrival, and leave
+the minimum delays, the shift mode and every other constraint as
+committed.
+
+=============  ============================================  =========  ============  =========
+Interface      Ports                                         Committed  Placement on  ECO stage
+=============  ============================================  =========  ============  =========
+test           ``scan_in[7:0]`` in                           357 ps     433 ps        443 ps
+test           ``scan_out[7:0]`` out                         357 ps     433 ps        433 ps
+configuration  ``cfg_req``, ``cfg_write``, ``cfg_addr``,     450 ps     465 ps        475 ps
+               ``cfg_wdata`` in
+configuration  ``cfg_ack``, ``cfg_rdata``, ``cfg_busy`` out  360 ps     360 ps        380 ps
+broadcast      ``bc_valid``, ``bc_body``, ``bc_layers`` in   360 ps     370 ps        395 ps
+setup port     ``set_ready`` in                              420 ps     420 ps        430 ps
+=============  ============================================  =========  ============  =========
+
+Each is the committed budget plus what the top's wires and logic took
+beyond it in trials of the top on new partition views, and about 10 ps. The
+scan ports carry the top's 66 ps of wire (T37b missed setup by 45.0 ps into
+``scan_in``, and T38 by 28.7 ps into the top's ``scan_out`` ports, where a
+chain that ends in a southern band leaves its last flop far from its port).
+The configuration and broadcast inputs gain 15 ps and 10 ps after T37b's
+smaller misses into ``cfg_wdata`` (7.9 ps) and ``bc_body`` (11.4 ps). In
+the ECO stage, where a few paths at a time are mended, the budgets also
+cover what T38 missed by (11.1 ps into ``bc_body``, 7.9 ps from
+``cfg_ack``, 2.2 ps into ``scan_in`` and 1.9 ps into ``cfg_wdata``) and the
+2.9 ps that it left into ``set_ready``. The ECO stage's larger budgets into
+``bc_body`` and ``cfg_wdata`` are not used earlier because from the
+placement on they pulled the landing logic west and cost 113 ps on its
+paths to the east bank's write data (P33). The ECO stage's clock balance is
+judged against the committed budgets, and its last report against its own,
+so P40's flow ends at -9.6 ps of setup at 9 ends where sign-off reads +18.4
+ps, which a row of the project's own in ``signoff/pending`` states.
+
+Sign-off wants every input port to meet a buffer before its logic. In the
+partition an input met one where a hold buffer stood at its pin, and with
+fewer hold buffers in release 1.1 one met its logic directly (``cfg_req`` in
+P32). In its last round the ECO stage therefore puts a ``BUFx4f`` (SLVT)
+beside the pin of every input, the clocks aside, whose net reaches a cell
+that is neither a buffer nor a block's pin
+(``port_input_<port>_buffer``). In release 1.1 it buffers
+six in P40 and none in T45.
+
 Resets
 ------
 
@@ -717,10 +862,11 @@ shift    1             1               each clock at 10 ns (100 MHz) on its own 
 =======  ============  ==============  =================================================
 
 Scan flops are ``SDFH`` cells stitched by location after the first global
-placement. Chains never mix clocks. The 12 synchronizer flops of the top are
-plain flops and stay out of the chains. Clock gates take their test enable
-from ``scan_en``, which reaches every scan flop and clock gate through a
-buffer tree that the placement stage builds.
+placement (the specification, section Scan and clock gating). Chains never
+mix clocks. The 12 synchronizer flops of the top are plain flops and stay
+out of the chains, and so do the spare flops (section Spare cells). Clock
+gates take their test enable from ``scan_en``, which reaches every scan flop
+and clock gate through a buffer tree that the placement stage builds.
 
 Chains
 ~~~~~~
@@ -967,9 +1113,12 @@ FF.
 Runs behind this manual
 -----------------------
 
-The figures were read from these runs of the release build of commit
-e0ef373, or from a scratch build of the same code whose hand-off files have
-the same SHA-256 sums and whose own checks printed the same lines:
+The release 1.1 figures come from
+the sign-off runs and project checks of the release 1.1 build of commit 12c4ef9 (P40, T45), recorded in the run record *Release 1.1 build*.
+The release 1.0 figures were read from these runs of the release build of
+commit e0ef373, or from a scratch build of the same code whose hand-off
+files have the same SHA-256 sums and whose own checks printed the same
+lines:
 
 * the sign-off runs of P22 and T30;
 * ``make flat-timing``, ``make clock-report``, ``make ir-spread`` (with the

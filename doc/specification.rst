@@ -364,8 +364,10 @@ The kit ships a typical-corner Liberty view of the macro only. Its arcs carry a
 10% derate at SS, and every figure that rests on them is an estimate. The
 macro's 50 ps hold applies at every corner, and the approved view has no delay
 cell, so every SRAM input is driven straight from a flop placed in the pin
-channel, with about three hold buffers on each input and no logic between
-flop and macro pin. The SRAM clock pins hang on the register tree.
+channel, with hold buffers and no logic between flop and macro pin. Each
+SRAM clock pin hangs on the register tree, clocked ahead of the flops that
+launch into it so that its inputs need fewer hold buffers (section
+Clocking).
 
 Configuration and ordering rules
 --------------------------------
@@ -394,9 +396,27 @@ Flip-flops are replaced by ``SDFH`` scan flops after the floorplan and stitched
 by location after the first global placement. Chains never mix clocks. The top
 has three core chains (``scan_in[2:0]``) and one fabric chain (``scan_in[3]``),
 and each partition has eight core chains on ``scan_in[4+8p+7:4+8p]``.
-Synchronizer and reset-synchronizer flops stay out of the chains. Scan ports
-are declared in the RTL with outputs tied low and are connected by scan
-insertion. Clock gates are ``ICGx*`` cells (not SLVT) behind
+Synchronizer and reset-synchronizer flops stay out of the chains, and so do
+the spare flops (section Floorplan), which are plain flops with clock and
+data tied low. Scan ports are declared in the RTL with outputs tied low and
+are connected by scan insertion.
+
+A clock's flops are cut into bands of equal count from south to north, and
+the bands take that clock's chains in the order of their ports along the
+west edge. Each chain runs east through the lower half of its band and back
+west through the upper half. Within a half band the flops are taken in
+columns 20 um wide, and within a column the flops on one clock net follow
+each other, so that a shift path mostly stays under one clock gate.
+Neighbours under different gates have branches that part near the root, and
+in P22, whose chains followed location alone, the shift paths took 5,639 of
+the partition's 11,248 hold buffers. Each chain starts on the ungated flop
+(one on the clock port's own net) nearest its ``scan_in`` port and ends on
+the ungated flop nearest its ``scan_out`` port, where its half band has
+one. A first flop behind a late clock gate needs hold buffers on its scan
+input, and in a partition these take the setup room that the top's wire to
+the ``scan_in`` pin needs.
+
+Clock gates are ``ICGx*`` cells (not SLVT) behind
 ``lbr_clock_gate``, with the test enable on ``scan_en`` and the enable forced
 on while the domain is in reset.
 
@@ -433,6 +453,11 @@ um, and the datapath runs east from them to the setup pins on the east edge.
 The link and configuration pins are on the west edge, and the ``core_clk`` pin
 is at the middle of the west edge.
 
+At both levels a ``BUFx12f`` clock buffer stands beside each SRAM's clock
+pin (``*_clock_pin_buffer``), placed by the clock-tree stage, so that the
+pin sees a sharp edge and not the end of a long wire. It is driven by a copy
+of a tree buffer further up the tree (section Clocking).
+
 The return bus enters on the north edge over ``u_part0`` and ``u_part1``, runs
 south on M7 over them to the middle strip, and leaves on M7 over ``u_part2``
 and ``u_part3`` to the south edge. Partitions route on M1 to M6 and leave M7 to
@@ -443,6 +468,42 @@ Every row segment shorter than 14 um beside a macro (the strip beside the FIFO
 SRAMs, the middle and east strips and the SRAM pin channels) gets tap cells
 from the floorplan script, because the stock tap insertion skips such rows and
 the 30 um tap rule still applies there.
+
+Each level carries a lattice of spare cells for metal-only changes. At each
+lattice point a group of six spare cells stands side by side in one row with
+a tie cell: ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and
+``DFFHQNx1``, all RVT, and a ``TIELOx1``. Every input of a spare cell, the
+flop's clock included, is tied low by its group's tie cell. The lattice is
+centred on the core. A point whose group would come within the clearance of
+a macro is left out rather than moved, so the groups keep one pitch and none
+stands in an SRAM pin channel, whose rows the hold buffers fill. The spares
+are then legalized with every other cell held in place. The stage stops if
+the lattice does not hold the count below or if a spare ends more than two
+pitches from its point. The gates, the tie cells and the tie nets are kept
+from optimization. The flops are not, since a kept flop stops the tree
+builder (the design review, section Release 1.1 clock plan review, CR-4).
+
+=============================== ============================ ============================
+Lattice                         Partition                    Top
+=============================== ============================ ============================
+pitch, x by y                   16 by 16 um                  36 by 30 um
+clearance                       12 um from the store SRAMs   6 um from the FIFO SRAMs
+                                                             and the partitions
+spare cells                     402 in 67 groups             168 in 28 groups
+placed by                       the ECO stage, in its last   the clock-tree stage, after
+                                round, on the repaired and   the tree and its repair
+                                routed layout
+=============================== ============================ ============================
+
+The partition's lattice waits for the routed layout because its cells change
+the routes at the SRAM pin edges. Placed after the clock tree (P26, P27) or
+in the ECO stage's first round (P31c, P31d), it kept the ECO stage's routing
+there from converging, and placed last it routed with no marker (P29, P30),
+as the run record *Clock plan and hold recovery (P23 to P31, T31 to T37)*
+gives. In release 1.1 the partition places
+402 spare cells and 67 tie cells, none more than 3.40 um from its lattice point,
+and the top
+168 and 28, none more than 1.67 um from its point (P40 and T45).
 
 Pins
 ~~~~
@@ -476,24 +537,142 @@ the top's flops. Without this the setup-port paths, whose budget counts from
 the top's mean register arrival, would lose the partition's tree latency
 (about 250 to 300 ps in the plan, 332.7 ps at SS in P22's sign-off run) from a
 333 ps window. Flat timing across the levels checks the alignment at SS and
-FF. The SRAM clock pins hang on the register tree of their level.
+FF. Each SRAM clock pin hangs on the register tree of its level, clocked
+ahead of the flops that launch into it.
 
-In the layout the four partition pins are fed from the ``core_clk`` pin by a
-small balanced tree of their own, built apart from the top's register tree.
-The top's tree hangs behind a delay line of buffers that stand side by side
-at its root, common to every top flop. Its length sets the mean arrival at
-the top's flops equal to the partitions' pin arrival plus the partition's
-mean register clock arrival behind its pin, which the partition's views
-carry for pin slews of 20 to 80 ps. The clock tree stage sets the line by
-whole stages. The ECO stage sets it again on the extracted wires, to within
-half a stage, and then moves its stages to a faster or slower threshold
-voltage until the top's flops lie within 4 ps of the partitions' flops. In
-T30 the line has 16 stages, and the ECO stage's log puts the top's flops at
-528.1 ps and the partitions' at 524.3 ps at SS. These arrivals rest on the
-partition's views and are estimates, which flat timing checks.
+The partition's tree is built from its ``core_clk`` pin with LVT ``BUFx12f``
+buffers, in sink clusters of 40 and with a skew limit of 40 ps. Clusters of
+40 keep the leaf slew under 50 ps, against the 60 ps that sign-off allows at
+clock pins, and gave 715 tree buffers in place of 895 in the trials. At a
+skew limit of 25 ps the builder pads every branch for the skew that it
+expects routing to add, which cost two levels of the tree, so the routed
+spread is held by the ECO stage instead. After its repair rounds that stage
+moves tree cells to a faster or slower threshold voltage, one at a time from
+the root down, while the spread is over 25 ps and shrinks. A cell moves only
+where each of its registers lies at least 6 ps inside the spread, and a swap
+stands only if setup against the committed port budgets stays met or no
+worse than before and hold keeps the ECO stage's 6 ps where it had it. The
+swaps keep every footprint, so the routed wires stand. The first pass
+balances the late arrivals at SS. Threshold voltages scale apart between
+the corners, so a second pass balances the early arrivals at FF, and a swap
+there stands only if the spread at SS stays within 25 ps or no wider than
+the first pass left it. The routed tree spreads over 66 to 70 ps at SS
+before the balance, its latest registers being the store's write-data
+registers in the SRAM pin channels, and the balance mostly slows the
+earlier branches, so the mean register arrival comes out near release
+1.0's (the run record *Closing release 1.1 (P32 to P40, T38 to T45)*).
+
+The broadcast inputs (``bc_valid``, ``bc_body``, ``bc_layers``) have a
+minimum delay of 0 from the mean register arrival, and the landing registers
+that capture them sit behind clock gates that the tree reaches late. In P22
+the landing registers of ``bc_body`` took 2,050 hold buffers. Once the tree
+stands, the clock-tree stage takes the clock gates of these registers off
+the tree one buffer higher. A whole level leads by 35 to 49 ps and would
+spread the tree over its limit (P25), so one buffer goes back in front of a
+gate where that brings the gate's lead over its place in the built tree
+nearer 12 ps at SS. The buffer is the best of ``BUFx12f`` and ``BUFx6f`` in
+SLVT and ``BUFx12f`` and ``BUFx4f`` in LVT, and a lead more than 5 ps over
+12 ps counts as a miss. The lead comes out of the inputs' setup budget, and
+at 25 ps the top's paths into ``bc_body`` missed setup by up to 11.4 ps
+(T37b). In release 1.1 the landing gates lead by
+11.6 ps (slot 0) and 1.5 to 4.8 ps (slots 1 to 5) on the clock-tree stage's placement estimate (P40).
+
+Each store SRAM is clocked 20 ps at FF ahead of the earliest flop that
+launches into it, against the macro's fixed 50 ps hold. Its clock comes from
+a copy of the leaf buffer of its chip-enable flop, fed from that buffer's
+input. The copy moves up the tree one buffer at a time, and stands beside
+the buffer that it copies, until the SRAM leads by 20 ps or the next cell up
+is no tree buffer. It drives the wire to the buffer beside the SRAM's clock
+pin (section Floorplan). An SRAM whose chip-enable flop hung straight on a
+clock gate's net would be put on that net, with neither copy nor pin buffer,
+and the clock-tree stage's log names it. The write paths have time to spare
+for the lead. In P22 each SRAM clock pin came about 30 ps after the
+write-data registers, and the SRAM inputs took 2,737 hold buffers. In
+release 1.1 the store SRAMs lead by
+21.9 to 37.4 ps on the clock-tree stage's estimate (P40).
+
+In the layout a buffer beside the top's ``core_clk`` pin
+(``core_clk_partition_root``) drives the four partition pins through a small
+balanced tree of their own, built apart from the top's register tree. The
+top's tree (LVT ``BUFx12f`` buffers, clusters of 24, skew limit 25 ps) hangs
+on the same buffer's net, behind a delay line of buffers that stand side by
+side at its root, common to every top flop. The partitions' set outputs and
+the top's flops thus share the port and that buffer. The line's length sets
+the mean arrival at the top's flops equal to the partitions' pin arrival
+plus the partition's mean register clock arrival behind its pin, which the
+partition's views carry for pin slews of 20 to 80 ps.
+
+The clock-tree stage sets the line by whole stages, first on the placement
+estimate and then on global routes of the partitions' tree, and the
+global-route stage sets it again on its own routes. The global routes put
+the partitions' flops later than extraction of the routed top does (in T34,
+581.8 ps at the clock-tree stage and 567.4 ps at global route against
+513.0 ps in the ECO stage), so both stages take 55 ps off the partitions' arrival
+(``partition_estimate_error``). Hold is then repaired before routing against
+the clock that the ECO stage will level on the extracted wires. In T30,
+without this correction, both stages repaired hold against a partition clock
+about 50 ps later than the extracted one, and the partitions' set outputs
+took 2,479 hold buffers. On the views of release 1.1's partition the
+estimate came out 33 ps late, so the correction overshot by 22 ps, and the
+global-route stage set 10 stages where the ECO stage set 13 (T45). The ECO
+stage sets the line again on the extracted
+wires, to within half a stage, and then moves its stages to a faster or
+slower threshold voltage until the top's flops lie within 4 ps of the
+partitions' flops. In release 1.1 the line has
+13 stages (16 in T30), and the ECO stage's
+log puts the top's flops at
+516.0 ps and the partitions'
+at 515.3 ps (T45). These
+arrivals rest on the partition's views and are estimates, which flat timing
+checks.
+
+The geometry inputs (``geo_valid``, ``geo_data``) also have a minimum delay
+of 0 from the mean register arrival, and in T30 they took 3,678 hold buffers
+against registers about 45 ps behind the reference register. The clock gates
+of their registers are taken one level higher and given a lead buffer as in
+the partition, so that they lead by about 20 ps at SS, inside the clock
+report's 35.7 ps window for port registers. In release 1.1 they lead by
+10.1 and 8.4 ps on the clock-tree stage's estimate (T45).
+
+Each FIFO SRAM is clocked 25 ps at FF ahead of the earliest flop that
+launches into it, through a copy of a tree buffer as in the partition, and
+the copy drives the buffer beside the SRAM's clock pin. In T30 the copy
+drove the pin itself, and the pin of ``u_fifo.u_odd_low``, whose copy stood
+far up the tree, read 220.9 ps of slew at SS over about 240 um of wire. The
+clock report limits the slew at every SRAM clock pin to 80 ps.
+
+The ECO stage balances the top's routed trees as it does the partition's,
+at SS and then at FF, and holds each clock's spread within 30 ps at both
+corners, against the clock report's 35.7 ps for ``core_clk``. The aim is
+wider than the partition's 25 ps because the geometry registers lead the
+rest of the tree by about 20 ps on purpose.
 
 The fabric tree starts at the ``fab_clk`` pin on the north edge and serves the
 north end of the column (AHB slave and bridge) and the middle strip.
+
+Release 1.1 against release 1.0 (P22, T30):
+
+========= ================================= ============== ================================================
+Level     Figure                            Release 1.0    Release 1.1
+========= ================================= ============== ================================================
+partition mean register arrival, SS         329.3 ps       309.6 ps
+partition spread, SS and FF                 25.5, 24.2 ps  23.2, 27.2 ps
+partition hold buffers                      11,248         5,882
+partition largest SRAM clock-pin slew, SS   29.6 ps        26.4 ps
+partition clock network power, TT           11.35 mW       10.02 mW
+top       mean register arrival, SS         491.1 ps       472.1 ps
+top       spread, SS and FF                 20.7, 13.0 ps  27.5, 20.7 ps
+top       hold buffers                      8,952          3,570
+top       largest SRAM clock-pin slew, SS   220.9 ps       27.4 ps
+top       clock network power, TT           4.69 mW        4.67 mW
+========= ================================= ============== ================================================
+
+Arrivals and spreads are those of ``core_clk``. The release 1.0 figures are
+those of the clock report (the integration notes, section Spread), the hold
+trace, the SRAM clock-pin slews and the power split of P22 and T30 (the run
+record *Hold buffers, power and SRAM clocks of release 1.0 (P22, T30)*). The
+release 1.1 figures come from
+the same checks on P40 and T45, the release 1.1 build of commit 12c4ef9 (the run record *Release 1.1 build*).
 
 Power grid
 ----------
@@ -851,11 +1030,15 @@ Sources of figures
 ------------------
 
 Measured figures in this document come from the release build of commit
-e0ef373 (partition P22, rebuilt bit for bit, and top T30) unless another
-run or build is named. The run record *Static drop at the top* gives the
-change to the partition's supply pins that T30 is built with. Estimates and
-derivations of the plan are marked as planned, and figures that rest on the
-SRAM's typical-only model, its assumed power or the partition's views are
-marked as estimates. Not run: the protocol models in the release build,
-timing with an SRAM model of any corner but
-typical, static drop with a measured SRAM power, and any test on silicon.
+e0ef373 (partition P22, rebuilt bit for bit, and top T30) unless another run
+or build is named. The sections Clocking and Scan and clock gating and the
+spare-cell lattice describe release 1.1, whose figures come from
+commit 12c4ef9, runs P40 and T45. Trial runs of release
+1.1 (P23 to P31d, T31 to T37b) are those of the run record *Clock plan and
+hold recovery (P23 to P31, T31 to T37)*. The run record *Static drop at the
+top* gives the change to the partition's supply pins that T30 is built with.
+Estimates and derivations of the plan are marked as planned, and figures
+that rest on the SRAM's typical-only model, its assumed power or the
+partition's views are marked as estimates. Not run: the protocol models in
+the release build, timing with an SRAM model of any corner but typical,
+static drop with a measured SRAM power, and any test on silicon.

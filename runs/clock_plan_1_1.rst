@@ -9,7 +9,9 @@ P22's placement, and those of the top from T30's placement with release
 close in this round: the builds of it (P31a to P31d, T37a and T37b) are
 at the end, and the layout flow on the main line went back to release
 1.0's (commit message of the change after the trial configuration). The
-changes stay in the history, from commit bd78a7b on.
+changes stay in the history, from commit bd78a7b on, and the run record
+*Closing release 1.1 (P32 to P40, T38 to T45)* goes on from them to the
+release.
 
 Partition clock latency
 -----------------------

@@ -85,6 +85,23 @@ T34   top        ECO             +1.4      0                  +7.1       2      
 T35   top        ECO             +1.5      0                  +7.9       1         0        not kept    clock_plan_1_1
 T36   top        ECO             -1.0      -1.9 (2)           +6.0       1         0        not kept    clock_plan_1_1
 T36b  top        ECO             +4.2      0                  +6.4       1         0        not kept    clock_plan_1_1
+P32   partition  ECO             +11.1     0                  +7.8       not kept  0        not kept    closure_1_1
+P33   partition  ECO, stopped    -221.2    not kept           not kept   not kept  not run  not kept    closure_1_1
+P34   partition  ECO             -0.9      -0.9 (1)           +6.1       not kept  0        not kept    closure_1_1
+P35   partition  ECO             -5.4      -5.4 (1)           +4.4       not kept  0        not kept    closure_1_1
+P36   partition  ECO             -3.0      -3.0 (1)           +4.7       not kept  0        not kept    closure_1_1
+P37   partition  ECO             -9.6      -21.2 (9)          +4.1       not kept  0        not kept    closure_1_1
+P38   partition  ECO             -9.6      -21.2 (9)          +4.1       not kept  0        not kept    closure_1_1
+P39   partition  ECO             -8.4      -11.6 (5)          +8.7       not kept  0        not kept    closure_1_1
+P40   partition  ECO             -9.6      -21.2 (9)          +4.1       not kept  0        not kept    release_1_1
+T38   top        ECO             -31.3     -146.0 (14)        +7.5       not kept  0        not kept    closure_1_1
+T39   top        ECO             +12.2     0                  +4.5       not kept  0        not kept    closure_1_1
+T40   top        ECO             +7.7      0                  +7.0       not kept  0        not kept    closure_1_1
+T41   top        ECO             +7.7      0                  +7.0       not kept  0        not kept    closure_1_1
+T42   top        ECO             +5.5      0                  +7.0       not kept  0        not kept    closure_1_1
+T43   top        ECO, stopped    not kept  not kept           not kept   not kept  not run  not kept    closure_1_1
+T44   top        ECO             -0.2      -0.2 (1)           +9.1       not kept  0        not kept    closure_1_1
+T45   top        ECO             +9.6      0                  +9.1       not kept  0        not kept    release_1_1
 ====  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -129,5 +146,10 @@ the top on the partition's abstract with its supply straps written in
 pieces, built in a scratch folder on P22's views at commits 0b21dd8 and
 a1cfa49; T30 also counts the held nets' slews in its ECO stage. The release
 build of commit e0ef373 repeats P22 and T30 from an empty folder (the run
-record *Release 1.0 build*). Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
+record *Release 1.0 build*). P32 to P40 and T38 to T45 are those of the run record *Closing
+release 1.1*: each partition is built from its synthesized netlist, and
+from P34 on the partition's ECO row is timed against the flow's own tighter
+port budgets, so its setup reads lower than against the constraints. The
+release builds of commits ec2e9fe and 12c4ef9 repeat P38 and T41, and P40
+and T45, from empty folders (the run record *Release 1.1 build*). Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
 +63.6 ps.

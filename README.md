@@ -16,37 +16,56 @@ approved cell view. The top level `nyeri_lbr` (403.92 um square) holds the
 FIFO's four SRAMs and four copies of the hardened partition `lbr_partition`,
 each with four SRAMs.
 
-<img src="doc/images/nyeri_lbr_final.png" width="480" alt="Routed top level, run T30">
+<img src="doc/images/nyeri_lbr_final.png" width="480" alt="Routed top level, run T45">
 
-The routed top, run T30, with the partitions `u_part0` (north) to `u_part3`,
-the FIFO SRAMs in the west column, the return-bus stages in the middle
-strip and the setup-port buffers along the east edge.
+The routed top of release 1.1, run T45, with the partitions `u_part0`
+(north) to `u_part3`, the FIFO SRAMs in the west column, the return-bus
+stages in the middle strip and the setup-port buffers along the east edge.
 
 ## Targets and results
 
-Results of the release 1.0 build: one `make signoff` from a clean clone of
-commit e0ef373 with an empty build folder, which built both levels to GDS,
+Results of the release 1.1 build: one `make signoff` from a clean clone of
+commit 12c4ef9 with an empty build folder, which built both levels to GDS,
 ran the sign-off command whole on each with `--record`, and ran every
-project check (the run record *Release 1.0 build*). The partition is run P22
-and the top run T30 (the run record *Layout runs*).
+project check (the run record *Release 1.1 build*). The partition is run
+P40 and the top run T45 (the run record *Layout runs*). Release 1.0's
+figures (commit e0ef373, P22 and T30) are beside them.
 
-| target | limit | result | source |
-|---|---|---|---|
-| whole sign-off | SIGNOFF PASS at every level | partition PASS (P22), top PASS (T30) | sign-off runs |
-| core clock at SS, partition | 714 ps, setup and hold met | +5.5 ps setup, +4.9 ps hold (sign-off); +10.2 and +5.4 ps in the flow | partition sign-off run, P22 |
-| core clock at SS, top | 714 ps | +5.9 ps setup, +2.8 ps hold (sign-off); +3.4 and +3.1 ps in the flow | top sign-off run, T30 |
-| fabric clock, top | 1,111 ps | +77.3 ps setup, +13.3 ps hold (flow, extracted) | T30 |
-| flat timing across the levels | met at SS and FF, both modes | +10.6 ps setup at SS, +3.1 ps hold at FF | `make flat-timing` |
-| sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | bench `workload` |
-| credit round trip | 6 core cycles at most | 5 cycles on every link | `make credit-loop` |
-| partition cells | 144,000 at most | 67,955 logic cells (68,263 synthesized), 84,957 placed | partition sign-off run |
-| top cells | 56,000 at most | 16,600 logic cells (16,605 synthesized), 33,176 placed | top sign-off run, `make cell-breakdown` |
-| unapproved cells, SLVT share | none, 25% at most | none; 6.33% in the partition, 15.46% in the top | `make audit` |
-| line and branch coverage | 90% each | 100% and 100% at the top; 100% and 99.5% in the partition (its reset synchronizer's test-mode arm is not taken) | sign-off coverage check at both levels |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.22% VDD, 0.26% VSS in the partition; 0.86% VDD, 1.27% VSS at the top; worst rail 1.53% (VSS) | sign-off runs (estimates, see below) |
-| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 25.5 ps at SS; top 20.7 ps core, 16.4 ps fabric | `make clock-report` |
-| die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | partition 29,753 um2, top 163,151 um2 | sign-off goals |
-| CI wall time | 30 minutes | 1,266 s, 21 of 21 checks passed, from a clean clone of commit 6009e50 | CI trial |
+| target | limit | release 1.1 | release 1.0 | source |
+|---|---|---|---|---|
+| whole sign-off | SIGNOFF PASS at every level | partition PASS (P40), top PASS (T45) | PASS, PASS | sign-off runs |
+| core clock at SS, partition | 714 ps, setup and hold met | +18.4 ps setup, +5.9 ps hold (sign-off) | +5.5, +4.9 ps | partition sign-off run |
+| core clock at SS, top | 714 ps | +13.2 ps setup, +6.6 ps hold (sign-off) | +5.9, +2.8 ps | top sign-off run |
+| flat timing across the levels | met at SS and FF, both modes | +7.8 ps setup at SS, +9.1 ps hold at FF | +10.6, +3.1 ps | `make flat-timing` |
+| sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | 1.00 | bench `workload` |
+| credit round trip | 6 core cycles at most | 5 cycles on every link | 5 | `make credit-loop` |
+| partition cells | 144,000 at most | 79,507 placed (68,263 synthesized) | 84,957 | `make cell-breakdown` |
+| top cells | 56,000 at most | 27,397 placed (16,605 synthesized) | 33,176 | `make cell-breakdown` |
+| unapproved cells, SLVT share | none, 25% at most | none; 4.97% in the partition, 9.24% in the top | none; 6.33%, 15.46% | `make audit` |
+| line and branch coverage | 90% each | 100% and 100% at the top; 100% and 99.5% in the partition | the same | sign-off coverage check |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.22% VDD, 0.25% VSS in the partition; 0.81% VDD, 1.26% VSS at the top; rails 1.03% and 1.51% in all | 0.26%; 0.86% and 1.27% | sign-off runs (estimates) |
+| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 23.2 ps at SS; top 27.5 ps core, 23.4 ps fabric | 25.5; 20.7 and 16.4 ps | `make clock-report` |
+| die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | 29,753 um2, 163,151 um2 | the same | sign-off goals |
+| CI wall time | 30 minutes | 1,681 s in a trial of commit 12c4ef9 beside the release build; 20 of 21 checks passed, and the flow-slack check passes with the row in `signoff/pending` (below) | 1,266 s | CI trial |
+
+### Release 1.1 targets
+
+| figure | release 1.0 | target | release 1.1 | state |
+|---|---|---|---|---|
+| partition mean register arrival, SS | 329.3 ps | 250 ps | 309.6 ps | open: see below |
+| top mean register arrival, SS | 491.1 ps | 420 ps | 472.1 ps | open: follows the partition |
+| partition hold buffers | 11,248 | 7,500 | 5,882 | met |
+| top hold buffers | 8,952 | 6,000 | 3,570 | met |
+| sign-off hold slack, each level | +4.9, +2.8 ps | +5.0 ps | +5.9 ps, +6.6 ps | met |
+| SRAM clock-pin slew at SS, every macro | 220.9 ps | 80 ps | 27.4 ps worst (25.8 to 27.4 ps) | met |
+| whole-block power on the workload | 364.8 mW | 360.5 mW | 356.7 mW | met |
+| clock-network power, partition and top | 11.35, 4.69 mW | no higher | 10.02 mW, 4.67 mW | met |
+| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass; CI 1,681 s | met |
+
+The hold buffers are the placed-cell breakdown's, the mean arrivals the
+clock report's, and the powers the power split's of the sign-off runs'
+per-instance power (TT, the sign-off workload), each partition counted four
+times.
 
 Power and static drop take each SRAM at the locked 2.5 mW on top of its
 typical model, the top's sign-off timing takes the partitions from their
@@ -69,35 +88,58 @@ Closed:
   credit-loop checks, equivalence of each level's synthesized and routed
   netlists with its RTL (and of the final netlists in sign-off), and the
   approved-cell audit.
-- Both levels from floorplan to GDS, signed off whole with SIGNOFF PASS,
-  and the hand-off views of both levels (`make handoff`).
-- The top's static drop, open from T24 to T29, is closed. The partition's
-  abstract now gives its M6 supply straps in pieces between the top's M7
-  straps, so that the sign-off analysis takes each partition's current in
-  along its straps as the partition draws it (the run record *Static drop
-  at the top*).
+- Both levels from floorplan to GDS, signed off whole with SIGNOFF PASS in
+  release 1.1, and the hand-off views of both levels (`make handoff`), with
+  hand-off constraints for each mode and corner that stand without the
+  sign-off command's helper.
+- Release 1.1: the clock plan and hold recovery of both levels, the spare
+  cells, and the project checks that measure them (section Release 1.1).
 
-Open: no sign-off item is open, and `signoff/pending` is empty. Release 1.1
-(below) is open, and until it lands `make signoff` fails its own clock report
-on the FIFO SRAM `u_fifo.u_odd_low`, whose clock pin reads 220.9 ps of slew
-against release 1.1's 80 ps.
+Open: no sign-off item is open. `signoff/pending` holds one row of the
+project's own, `flow_setup_lbr_partition`: the partition's ECO stage ends
+its report with -9.6 ps of setup at 9 ends, read against the flow's own
+port budgets, which are 10 to 86 ps tighter than the constraints' so that
+the top's wires have room (the integration notes, section Port budgets).
+Against the constraints sign-off reads +18.4 ps. The CI's flow-slack check
+takes the row. Of release 1.1's targets these are open:
+- Partition mean register arrival, 309.6 ps against 250 ps. Four attempts
+  on the tree (builder settings, copied clock gates, an own trunk, an upper
+  tree on M5 and M6) are in the run record *Clock plan and hold recovery*;
+  the best routed figure was 296.0 ps. What limits it is the outline: the
+  register farthest from the pin at the middle of the west edge is about
+  370 um of wire away. In the release the ECO stage's spread balance also
+  slows the early branches, since the routed tree spreads over 66 to 70 ps
+  before it, its latest registers being the store's write-data registers in
+  the SRAM pin channels (the run record *Closing release 1.1*).
+- Top mean register arrival, 472.1 ps against 420 ps, which follows the
+  partition's flops through the delay line.
 
 Weaknesses found along the way:
-- Thin hold at the top: +2.8 ps in sign-off and +3.1 ps in flat timing at FF.
-- The top's clock tree stage estimates the partitions' pin arrival about
-  23 ps later than it is routed, so it sets the delay line a stage long and
-  the ECO stage takes it back. Hold repair in the stages between works
-  against the wrong clock: T30 places 8,952 hold buffers, 1,186 more than
-  T29, whose global route differed only in the partition's pin shapes.
+- The top's clock-tree and global-route stages take 55 ps off the global
+  routes' estimate of the partitions' flop arrival. On the release 1.1
+  views the estimate was 33 ps late, so the correction overshoots by 22 ps:
+  the global-route stage set the delay line at 10 stages and the ECO stage
+  at 13 (the partitions' flops at 493.7 ps, then 515.3 ps on the
+  extraction, T45), and hold before routing was repaired against a top
+  clock three stages early. In release 1.0 the stage estimated the
+  partitions' pin arrival 23 ps late.
 - Each timing session picks anew the register that the port budgets count
-  from, and the picks of the flow, flat timing and sign-off differ by up to
-  6 ps on some port paths. The ECO stage keeps 10 ps of setup in the
-  partition and mends hold at SS within the margin to cover this.
-- The FIFO SRAM `u_fifo.u_odd_low` is clocked from a buffer beside the delay
-  line, about 240 um of route from its clock pin, with a slew of 221 ps at
-  SS on T30 against the model's 227 ps limit, where the other three read 31
-  to 53 ps (the run record *Hold buffers, power and SRAM clocks of release
-  1.0*).
+  from, and the picks of the flow and sign-off differ by up to 3.4 ps of
+  hold on the top's setup ports and up to 6 ps of setup on some partition
+  port paths. The top's ECO stage keeps 9 ps of hold and the partition's
+  10 ps of setup for it.
+- The partition's flow times its port paths against tighter budgets of its
+  own than the committed constraints, which sign-off reads (the integration
+  notes, section Port budgets).
+- The partition's ECO stage routes round the SRAMs: one net ran 281 um
+  between pins 71 um apart in P35, and the stage splits such nets with a
+  buffer. The stage took 949 s in the release build, 796 s of it in
+  detailed routing, against 424 s for P22's.
+- A stage that fails after writing its database leaves the database in
+  place, and make then takes the stage as built: when the disk filled
+  during a trial, the top's final stage wrote its database but no DEF, and
+  the GDS stream failed on the missing DEF. Emptying the stage's folder
+  reruns it.
 - The project's equivalence check reads each level's routed database from
   before the ECO stage. The sign-off command's own check covers the final
   netlists.
@@ -106,54 +148,61 @@ Weaknesses found along the way:
 - The protocol models were run when they were written and are outside CI
   and the release build.
 
-## Release 1.1 (open)
+## Release 1.1
 
-Release 1.1 is the block's first power and area recovery: shorter clocks,
-fewer hold buffers and sharper SRAM clock edges at both levels, with the
-RTL, testbench, port budgets and pins unchanged. It has not closed. What
-landed:
-- the project checks it is judged by: the hold-buffer trace by path kind,
-  part of the placed-cell breakdown (`make hold-trace`,
-  `make cell-breakdown-holds`), the power split by kind from the sign-off
-  run's per-instance power (`make power-split`), the SRAM clock-pin slew
-  in the clock report, and hand-off constraints for each mode and corner
-  that stand without the sign-off command's helper, with a check that their
-  slacks equal the committed constraints' (`make handoff-sdc-check`); each
-  has a bad input that it fails on;
-- the measurement of release 1.0 by these checks (the run record *Hold
-  buffers, power and SRAM clocks of release 1.0*). From a clean clone of
-  commit 92b9335 on a copy of the release 1.0 build, the main line rebuilt
-  both levels and `make handoff`, the hold trace, the power split, the
-  hand-off constraints check and the floorplan checks all passed, and each
-  bad input failed as it must; the hand-off constraints matched the
-  committed ones to 0.0000 ps at every level, mode and corner;
-- the scan and floorplan checks' listing of spare flops, and the review
-  rows CR-1 to CR-7 (`doc/design_review.rst`).
+Release 1.1 is commit 12c4ef9. From a clean clone with an empty build folder,
+`make signoff SIGNOFF_JOBS=8` rebuilt every result in 4,926 s and ended
+with `signoff: every level and check passed` (the run record *Release 1.1
+build*):
 
-The layout changes were tried in runs P23 to P31d and T31 to T37b (the run
-record *Clock plan and hold recovery*) and stay in the history from commit
-bd78a7b. They did not close end to end, so the layout flow on the main line
-is release 1.0's, which rebuilds P22 and T30. A CI trial of commit ce8e055,
-the main line's code with these checks, passed 21 of 21 checks in 1,271 s
-from a clean clone.
+    SIGNOFF PASS lbr_partition: 28 passed
+    SIGNOFF PASS nyeri_lbr: 29 passed
 
-| target | release 1.0 | release 1.1 target | best trial | state |
+It is the block's first power and area recovery, with the RTL, testbench,
+port budgets, uncertainties, derates, outlines and pins of release 1.0:
+- Clock trees. The partition's tree is built in clusters of 40 with a skew
+  limit of 40 ps, and the ECO stage balances the routed tree by threshold
+  swaps at SS and then FF. The landing registers of `bc_body` and the top's
+  geometry registers are clocked ahead of the tree through clock gates one
+  level higher. Every SRAM is clocked ahead of the flops that launch into
+  it, through a buffer beside its clock pin. The top's tree hangs on the
+  partitions' root buffer, and its clock-tree stage corrects the global
+  routes' estimate of the partitions' arrival.
+- Hold recovery. The scan chains run in columns, one clock net after
+  another, and start and end on ungated flops near their ports. Hold is
+  kept at 6 ps (partition) and 9 ps (top) at FF in both modes, and mended
+  last by slower threshold voltages.
+- Closure. The partition's flow keeps room on its port paths for the top's
+  wires, buffers an input that would meet logic directly, and splits nets
+  that the ECO stage's routing takes round the SRAMs.
+- Spare cells for metal-only changes at both levels: 402 in the partition
+  and 168 at the top, with their tie cells, about 0.5% of the placed cells.
+- Project checks: the hold-buffer trace by path kind in the placed-cell
+  breakdown, the power split by kind, the SRAM clock-pin slew in the clock
+  report, and the hand-off constraints check.
+
+Hold buffers by path kind, release 1.0 against release 1.1 (`make
+cell-breakdown-holds`):
+
+| path kind | partition P22 | partition P40 | top T30 | top T45 |
 |---|---|---|---|---|
-| partition mean register arrival, SS | 329.3 ps | 250 ps | 296.0 ps (P31a routed again) | missed: the outline puts the farthest register 370 um of wire from the pin |
-| top mean register arrival, SS | 491.1 ps | 420 ps | 460.4 ps (T37a) | missed: follows the partition |
-| partition hold buffers | 11,248 | 7,500 | 6,289 (P30) | not on a release build |
-| top hold buffers | 8,952 | 6,000 | 3,376 (T35), 3,718 (T36b) | not on a release build |
-| sign-off hold, each level | +4.9, +2.8 ps | +5.0 ps | flow +7.3 ps (P30), +6.4 ps (T36b) | not signed off |
-| SRAM clock-pin slew, SS | 220.9 ps | 80 ps | 27.0 ps at the top (T36) | not on a release build |
-| whole-block power | 364.8 mW | 360.5 mW | not measured | no sign-off run of a trial |
-| clock-network power | 11.35, 4.69 mW | no higher | not measured | no sign-off run of a trial |
+| scan shift | 5,639 | 1,037 | 1,462 | 223 |
+| store or FIFO SRAM inputs | 2,737 | 327 | 267 | 26 |
+| FIFO SRAM outputs | - | - | 727 | 0 |
+| input ports (partition), geometry inputs (top) | 2,188 | 3,477 | 3,678 | 2,756 |
+| partition set outputs | - | - | 2,479 | 82 |
+| register to register | 684 | 1,040 | 109 | 199 |
+| fabric-clock paths | - | - | 212 | 198 |
+| partition inputs, scan enable, output ports | 0 | 1 | 18 | 86 |
+| total | 11,248 | 5,882 | 8,952 | 3,570 |
 
-What holds it back: the partition's ECO routing at the SRAM pin edges,
-which converged or not on small changes (P26 to P31d), and the top's setup
-into the partitions' `scan_in`, `cfg_wdata` and `bc_body` pins, which missed
-by up to 45 ps (T37b) because the partition's input paths kept hold buffers
-that the final clock did not need. The partition's spare lattice kept its
-ECO routing from converging and is not placed.
+Release 1.0 (commit e0ef373) builds from its own checkout. The commits after
+12c4ef9 change only documents and the open-item list `signoff/pending`.
+
+The routed partition, P40, with its store SRAMs along the south edge of its
+western half:
+
+<img src="doc/images/lbr_partition_final.png" width="640" alt="Routed partition, run P40">
 
 ## Release 1.0
 
@@ -180,19 +229,10 @@ It contains:
   vendor's layout.
 
 Up to commit dfb0685, the commits after e0ef373 changed only documents and
-the script that writes the pin tables of the integration notes. Later ones
-add release 1.1's checks and records, and the hand-off constraints for each
-mode and corner (section Release 1.1). Release 1.0 builds from its own
-checkout of e0ef373.
-
-Nothing is open at sign-off. The weaknesses above stand, and the figures
-that rest on the SRAM's typical-only model, its assumed power or the
-partition's timing models are estimates.
-
-The routed partition, P22, with its store SRAMs along the south edge of its
-western half:
-
-<img src="doc/images/lbr_partition_final.png" width="640" alt="Routed partition, run P22">
+the script that writes the pin tables of the integration notes. Release
+1.0 builds from its own checkout of e0ef373, and its records (the run
+records *Release 1.0 build* and *Hold buffers, power and SRAM clocks of
+release 1.0*) keep its figures.
 
 ## Building and testing
 
@@ -225,7 +265,7 @@ at both levels, the floorplan check, the flow's last slack against
 audit, the credit-loop, four-state reset and scan-flush simulations and the
 equivalence of each level's last netlist with its RTL. The checks run in
 two groups side by side, each on 4 threads; a group prints its results when
-it ends, so the log can sit still for 20 minutes. Each check's log is in
+it ends, so the log can sit still for half an hour. Each check's log is in
 `build/ci/NAME.log`, and the run ends with `ci: N passed, N failed`. It
 reuses stages already built in `build/`.
 
@@ -254,10 +294,9 @@ gds-part`, `make gds-top`, `make flat-timing`, `make clock-report`, `make
 ir-spread`, `make cell-breakdown`, `make scan-flush`, `make reset-xcheck`,
 `make credit-loop`, `make equiv`, `make audit`, `make hold-trace`, `make
 cell-breakdown-holds`, `make power-split`, `make handoff-sdc-check` and
-`make model` (the protocol models, outside CI). Since release 1.0, `make
-handoff` writes one constraint file for each mode and corner
-(`LEVEL.MODE.CORNER.sdc`), with every reference register pin named, in
-place of the two that sourced the sign-off command's `sdc.tcl`.
+`make model` (the protocol models, outside CI). `make handoff` writes one
+constraint file for each mode and corner (`LEVEL.MODE.CORNER.sdc`), with
+every reference register pin named.
 
 ## Layout of the repository
 
