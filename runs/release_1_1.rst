@@ -257,7 +257,9 @@ What failed or went unchecked
   reads the port paths against the flow's own tighter budgets (-9.6 ps at
   9 ends); the row ``flow_setup_lbr_partition`` in ``signoff/pending`` now
   states it, and the check passes with it on the same build. The other 20
-  checks passed.
+  checks passed. A second trial, of commit 3d7c096 (this build's code with
+  the row and the documents), passed 21 of 21 checks in 1,661 s from a
+  clean clone.
 * The mean register arrival targets (250 and 420 ps) are not met. The
   partition's release figure, 309.6 ps, is above the trials' best of 296.0
   ps, since the ECO stage's balance slows the early branches of a routed

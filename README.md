@@ -46,7 +46,7 @@ figures (commit e0ef373, P22 and T30) are beside them.
 | static IR drop | 1% partition, 2% top, 3% in all | 0.22% VDD, 0.25% VSS in the partition; 0.81% VDD, 1.26% VSS at the top; rails 1.03% and 1.51% in all | 0.26%; 0.86% and 1.27% | sign-off runs (estimates) |
 | clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 23.2 ps at SS; top 27.5 ps core, 23.4 ps fabric | 25.5; 20.7 and 16.4 ps | `make clock-report` |
 | die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | 29,753 um2, 163,151 um2 | the same | sign-off goals |
-| CI wall time | 30 minutes | 1,681 s in a trial of commit 12c4ef9 beside the release build; 20 of 21 checks passed, and the flow-slack check passes with the row in `signoff/pending` (below) | 1,266 s | CI trial |
+| CI wall time | 30 minutes | 1,661 s, 21 of 21 checks passed, from a clean clone of commit 3d7c096 | 1,266 s | CI trial |
 
 ### Release 1.1 targets
 
@@ -60,7 +60,7 @@ figures (commit e0ef373, P22 and T30) are beside them.
 | SRAM clock-pin slew at SS, every macro | 220.9 ps | 80 ps | 27.4 ps worst (25.8 to 27.4 ps) | met |
 | whole-block power on the workload | 364.8 mW | 360.5 mW | 356.7 mW | met |
 | clock-network power, partition and top | 11.35, 4.69 mW | no higher | 10.02 mW, 4.67 mW | met |
-| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass; CI 1,681 s | met |
+| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass; CI 1,661 s | met |
 
 The hold buffers are the placed-cell breakdown's, the mean arrivals the
 clock report's, and the powers the power split's of the sign-off runs'
