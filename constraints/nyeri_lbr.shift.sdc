@@ -7,10 +7,13 @@ set_clock_uncertainty -setup 21 [get_clocks core_clk]
 set_clock_uncertainty -setup 33 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk fab_clk}]
 
-# scan shift: enable and reset bypasses on, both resets held off
+# scan shift: reset bypasses on, both resets held off
 # The tester keeps the reset pins high while the chains shift, so neither
-# reaches a flop through the bypass in this mode.
-set_case_analysis 1 [get_ports {scan_en test_mode core_rst_n fab_rst_n}]
+# reaches a flop through the bypass in this mode. The scan enable is left
+# free: the timer passes no clock edge through a clock gate whose test
+# enable is held at 1, which would leave every gated register's shift path
+# untimed.
+set_case_analysis 1 [get_ports {test_mode core_rst_n fab_rst_n}]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -30,7 +33,7 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
 # every port at 3 ns from the mean register clock of its interface
-set core_inputs {geo_valid geo_data* set*_ready scan_en test_mode core_rst_n}
+set core_inputs {geo_valid geo_data* set*_ready test_mode core_rst_n}
 set core_outputs {geo_ready set*_valid set*_layer* set*_data*}
 set fabric_inputs {fab_rst_n ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready mfn_data*}
 set fabric_outputs {ahb_hreadyout ahb_hresp ahb_hrdata* mfs_data*}
@@ -62,3 +65,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_max_delay -ignore_clock_latency 714 -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # no hold relation between the clocks
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# The scan enable reaches the chains of both clocks. It is static while the
+# chains shift: the tester sets it before the first shift edge and changes it
+# only after the last, so it is an asynchronous input here, bounded to one
+# core period from the pin into either clock like every crossing.
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_max_delay -ignore_clock_latency 714 -from [get_ports scan_en]
+# a static enable has no hold relation to either clock
+set_false_path -hold -from [get_ports scan_en]

@@ -92,13 +92,9 @@ proc free_held_ports {} {
     }
 }
 
-# The scan enable is freed again after the shift constraints, since the
-# timer passes no clock edge through a clock gate whose test enable is held
-# at 1, and the gated registers' chains would get no hold repair.
 proc read_shift_mode {} {
     free_held_ports
     read_sdc $::env(FLOW_SHIFT_SDC)
-    catch {unset_case_analysis [get_ports scan_en]}
 }
 
 proc read_functional_mode {} {

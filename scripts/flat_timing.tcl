@@ -33,14 +33,6 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
-# The timer passes no clock edge through a clock gate whose test enable is
-# held at 1, so in shift mode the scan enable is freed and cut as a static
-# input, and the gated registers keep their clocks.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-    set_false_path -from [get_ports scan_en]
-}
-
 set report $::env(FLAT_REPORT)
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report

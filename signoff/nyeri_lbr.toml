@@ -61,6 +61,12 @@ from = ["core_rst_n", "fab_rst_n"]
 to = ["u_core_reset.stage1", "u_fab_reset.stage1", "u_fab_reset_core.stage1"]
 reason = "each reset pin enters only its lbr_reset_sync chains"
 
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["scan_en"]
+reason = "the scan enable is static while the chains shift: the tester sets it before the first shift edge of either clock and changes it only after the last"
+
 # bump array: feed points where a 16 um pad on the 50 um lattice of each rail
 # covers an M9 strap of its net, as the power grid stage writes them
 # (flow/pdn.tcl, sources.toml beside its database)
