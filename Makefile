@@ -10,7 +10,7 @@ PART_RTL := $(sort $(wildcard rtl/common/*.v rtl/part/*.v))
 TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/part/lbr_partition.v
 SIZES := 1 2 3
 
-.PHONY: ci kit synth-part synth-top size audit audit-bad clean FORCE
+.PHONY: ci kit synth-part synth-top size audit audit-bad flow-slack-bad clean FORCE
 
 # every landing check, as CI runs it
 ci:
@@ -50,6 +50,28 @@ audit-bad: $(KIT)/approved_cells.txt
 	@report=$$($(PYTHON) scripts/audit_cells.py --approved $< tests/cases/audit_bad.v); status=$$?; \
 	echo "$$report"; test $$status -eq 1 && echo "$$report" | grep -q 'FAIL.*unapproved' \
 	&& echo "$$report" | grep -q 'FAIL.*SLVT share' && echo "audit rejects tests/cases/audit_bad.v as it must"
+
+# The flow-slack check must reject an unlisted miss, a miss or marker count
+# worse than its row, an ECO stage without slack against the committed
+# constraints and a row under which nothing fails, and pass a miss within its
+# row.
+FLOW_SLACK_CASES := tests/cases/flow_slack_bad
+flow_slack_case = $(PYTHON) scripts/flow_slack.py --build $(FLOW_SLACK_CASES) --pending $(FLOW_SLACK_CASES)/pending $(1)
+flow-slack-bad:
+	@mkdir -p $(BUILD)/flow_slack_bad
+	@for level in bad_level worse_level bare_level stale_level; do \
+		$(call flow_slack_case,$$level) > $(BUILD)/flow_slack_bad/$$level.txt; status=$$?; \
+		cat $(BUILD)/flow_slack_bad/$$level.txt; \
+		test $$status -eq 1 || { echo "flow-slack-bad: $$level passed, and must fail"; exit 1; }; \
+	done
+	@grep -q 'setup at ss: .*: FAIL$$' $(BUILD)/flow_slack_bad/bad_level.txt
+	@grep -q 'router markers: FAIL$$' $(BUILD)/flow_slack_bad/bad_level.txt
+	@grep -q 'wns -250.0 ps.*FAIL: worse than listed' $(BUILD)/flow_slack_bad/worse_level.txt
+	@grep -q '5 router markers: FAIL: worse than listed' $(BUILD)/flow_slack_bad/worse_level.txt
+	@grep -q 'no slack lines against the committed constraints' $(BUILD)/flow_slack_bad/bare_level.txt
+	@grep -q 'FAIL: signoff/pending lists flow_hold_stale_level, but nothing fails under it' $(BUILD)/flow_slack_bad/stale_level.txt
+	@$(call flow_slack_case,listed_level) || { echo "flow-slack-bad: listed_level failed, and must pass"; exit 1; }
+	@echo "flow-slack-bad: every bad case fails as it must, and the listed miss passes"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1053,3 +1053,15 @@ report_checks -path_delay max -corner ss -group_path_count 5 -fields {slew cap f
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 report_slack_by_clock eco
 puts "eco: [slew_misses] pins over their slew limit"
+
+# The same figures against the committed constraints alone, as sign-off and
+# the views read them. The lines above count the flow's own port budgets
+# where the settings give them.
+foreach name {flow_input_budgets flow_output_budgets eco_input_budgets eco_output_budgets} {
+    if {[info exists ::$name]} {
+        unset ::$name
+    }
+}
+read_functional_mode
+read_last_extraction
+report_slack_by_clock "eco against the constraints"

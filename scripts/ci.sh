@@ -75,7 +75,7 @@ side_group() {
     check lock signoff lock
     check reference_model tests/run_ref_vectors.sh
     check floorplan_check_rejects_bad make check-floorplan-bad
-    check flow_slack_rejects_bad expect_failure python3 scripts/flow_slack.py --build tests/cases/flow_slack_bad bad_level
+    check flow_slack_rejects_bad make flow-slack-bad
     check cell_breakdown_rejects_bad make cell-breakdown-bad
     check credit_loop make credit-loop
     check function_nyeri_lbr signoff_only nyeri_lbr lock,design,bench,mutants,coverage
