@@ -38,18 +38,34 @@ $(KIT)/inputs.stamp: STAMP_INPUTS = scripts/approved_view.py $(wildcard $(PLATFO
 $(KIT)/approved_cells.txt $(KIT)/dont_use.txt &: $(KIT)/inputs.stamp
 	$(PYTHON) scripts/approved_view.py --out $(KIT)
 
-# cell audit of each level, on the layout's DEF once there is one
+# cell audit of each level: its synthesized netlist, and the DEF of the last
+# layout stage that has run (the final layout, else the ECO stage's), with
+# every cell that layout added
 audit: audit-bad $(KIT)/approved_cells.txt synth-part synth-top
 	$(PYTHON) scripts/audit_cells.py --approved $(KIT)/approved_cells.txt --level lbr_partition \
-		$(addprefix --def ,$(wildcard $(BUILD)/lbr_partition/final/final.def)) $(BUILD)/lbr_partition/synth/synth.v
+		--layout-dir $(BUILD)/lbr_partition $(BUILD)/lbr_partition/synth/synth.v
 	$(PYTHON) scripts/audit_cells.py --approved $(KIT)/approved_cells.txt --level nyeri_lbr --block lbr_partition \
-		$(addprefix --def ,$(wildcard $(BUILD)/nyeri_lbr/final/final.def)) $(BUILD)/nyeri_lbr/synth/synth.v
+		--layout-dir $(BUILD)/nyeri_lbr $(BUILD)/nyeri_lbr/synth/synth.v
 
-# the audit must reject a netlist that breaks both rules
+# The audit must reject a netlist that breaks both rules, a last layout that
+# breaks both while the netlist and an earlier stage's layout pass, and a
+# stage that has run without its layout.
+AUDIT_LAYOUT_CASES := tests/cases/audit_layout_bad
 audit-bad: $(KIT)/approved_cells.txt
 	@report=$$($(PYTHON) scripts/audit_cells.py --approved $< tests/cases/audit_bad.v); status=$$?; \
 	echo "$$report"; test $$status -eq 1 && echo "$$report" | grep -q 'FAIL.*unapproved' \
 	&& echo "$$report" | grep -q 'FAIL.*SLVT share' && echo "audit rejects tests/cases/audit_bad.v as it must"
+	@report=$$($(PYTHON) scripts/audit_cells.py --approved $< --level layout_bad --layout-dir $(AUDIT_LAYOUT_CASES)/bad \
+		$(AUDIT_LAYOUT_CASES)/clean.v); status=$$?; \
+	echo "$$report"; test $$status -eq 1 && echo "$$report" | grep -q 'layout: .*/bad/eco/eco.def' \
+	&& echo "$$report" | grep -q 'FAIL layout_bad: def has 1 unapproved' \
+	&& echo "$$report" | grep -q 'FAIL layout_bad: def SLVT share' \
+	&& ! echo "$$report" | grep -q 'FAIL layout_bad: netlist' \
+	&& echo "audit rejects the last layout of $(AUDIT_LAYOUT_CASES)/bad as it must"
+	@report=$$($(PYTHON) scripts/audit_cells.py --approved $< --level layout_missing --layout-dir $(AUDIT_LAYOUT_CASES)/missing \
+		$(AUDIT_LAYOUT_CASES)/clean.v); status=$$?; \
+	echo "$$report"; test $$status -eq 1 && echo "$$report" | grep -q 'FAIL layout_missing: .*the route stage has run, but its layout' \
+	&& echo "audit rejects $(AUDIT_LAYOUT_CASES)/missing, a stage without its layout, as it must"
 
 # The flow-slack check must reject an unlisted miss, a miss or marker count
 # worse than its row, an ECO stage without slack against the committed

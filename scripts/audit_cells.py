@@ -1,5 +1,11 @@
 #!/usr/bin/env python3
-"""Audit a level's netlist, and its layout where given, against the approved view."""
+"""Audit a level's netlist, and its layout where given, against the approved view.
+
+With --layout-dir, the layout is the DEF of the last layout stage that has
+run in that folder (the final layout, else the ECO stage's, and so on back to
+the floorplan): every cell that the layout added, the clock tree, hold, ECO
+and spare cells among them, is audited. A stage whose database is there but
+whose DEF is not fails the audit."""
 
 import argparse
 import re
@@ -164,6 +170,21 @@ def read_def_components(path):
     raise NetlistError(f"{path}: no complete COMPONENTS section")
 
 
+LAYOUT_STAGES = ["final", "eco", "route", "groute", "cts", "place", "pdn", "scan", "floorplan"]
+
+
+def last_layout(folder):
+    """DEF of the last layout stage that has run under a level's build folder,
+    or None where none has."""
+    for stage in LAYOUT_STAGES:
+        if (folder / stage / f"{stage}.odb").exists():
+            def_file = folder / stage / f"{stage}.def"
+            if not def_file.exists():
+                raise NetlistError(f"{folder}: the {stage} stage has run, but its layout {def_file} is missing")
+            return def_file
+    return None
+
+
 def read_list(path):
     return {line.strip() for line in Path(path).read_text().splitlines() if line.strip()}
 
@@ -196,6 +217,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--def", dest="def_file", type=Path)
+    parser.add_argument("--layout-dir", type=Path, help="a level's build folder: audit its last layout")
     parser.add_argument("--approved", type=Path, default=Path("build/kit/approved_cells.txt"))
     parser.add_argument("--physical", type=Path)
     parser.add_argument("--level", help="the level's name in the report (default: the top module)")
@@ -211,12 +233,20 @@ def main():
         modules = read_modules(options.netlist)
         top = find_top(modules, options.top)
         cells = flatten(modules, top)
-        layout = read_def_components(options.def_file) if options.def_file else None
+        def_file = options.def_file
+        if options.layout_dir and not def_file:
+            def_file = last_layout(options.layout_dir)
+        layout = read_def_components(def_file) if def_file else None
     except (OSError, NetlistError) as error:
-        sys.exit(f"error: {error}")
+        print(f"FAIL {options.level or options.netlist}: {error}")
+        sys.exit(1)
 
     level = options.level or top
     print(f"level {level}")
+    if def_file:
+        print(f"  layout: {def_file}")
+    else:
+        print("  layout: none, since no layout stage has run; the netlist alone is audited")
     failures = audit("netlist", cells, approved, physical, set(options.block), options.slvt_cap)
     if layout is not None:
         failures += audit("def", layout, approved, physical, set(options.block), options.slvt_cap)

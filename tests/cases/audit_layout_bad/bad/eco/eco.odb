@@ -1,0 +1,1 @@
+deliberate bad input of the cell audit: the ECO stage's database, beside its DEF
