@@ -1,6 +1,6 @@
 EQUIV_THREADS := 4
 EQUIV_BUDGET := 900
-EQUIV_LAYOUT_STAGES := floorplan scan pdn place cts groute route
+EQUIV_LAYOUT_STAGES := floorplan scan pdn place cts groute route eco final
 PART_CLOCKS := core_clk
 TOP_CLOCKS := core_clk fab_clk
 
@@ -26,7 +26,8 @@ equiv_inputs = test -f $(BUILD)/$(2)/synth/synth.v || { echo "equiv: $(2) has no
 		--findings $(1)/reference.findings -o $(1)/in/reference.v $(3) > $(1)/reference.log 2>&1 \
 	|| { tail -n 20 $(1)/reference.log; exit 1; }
 
-# latest layout database of level $(1)
+# database of the last layout stage that was built for level $(1): the final
+# layout with its spares where make signoff builds it, else the ECO stage's
 equiv_database = $(lastword $(wildcard $(foreach stage,$(EQUIV_LAYOUT_STAGES),$(BUILD)/$(1)/$(stage)/$(stage).odb)))
 
 # layout netlist of level $(2) into folder $(1), with its copy for the check
