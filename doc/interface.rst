@@ -194,7 +194,9 @@ Offset         Name               Access        Reset      Meaning
 0x004          FIFO_LEVEL         RO            0          primitives written to the 128-entry
                                                            FIFO and not yet released at its head
 0x008          FIFO_STALLS        R, write      0          core cycles with ``geo_valid`` = 1
-                                  clears                   and ``geo_ready`` = 0
+                                  clears                   and ``geo_ready`` = 0. The cycle
+                                                           that ends at a core reset's R3 is
+                                                           counted.
 0x010 + 4p     CREDIT_STALLS_p    R, write      0          core cycles in which the FIFO head
 (p = 0..3)                        clears                   was valid, named partition p as a
                                                            target, and partition p had no credit
@@ -253,11 +255,14 @@ AHB behaviour
 
 A transfer is accepted at a fab_clk edge where ``ahb_hsel & ahb_htrans[1] &
 ahb_hready`` is 1 (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY.
-Bursts are handled beat by beat.
+Bursts are handled beat by beat. Outside the reset cycles given under Resets,
+the slave drives ``ahb_hreadyout`` = 1 and ``ahb_hresp`` = 0 in every cycle
+whose data phase is not its own (``ahb_hsel`` 0, or another slave's data
+phase).
 
 Only 32-bit accesses (``ahb_hsize`` = 3'b010) to word-aligned addresses
 (``ahb_haddr[1:0]`` = 0) are valid. Any other size or alignment gets an ERROR
-response and reaches no register.
+response, with no wait state before it, and reaches no register.
 
 A valid access is carried to the core domain by the bridge, and the slave holds
 ``ahb_hreadyout`` at 0 until the core side has acknowledged. It then ends the
@@ -323,9 +328,11 @@ Geometry port
 A primitive is transferred at a core_clk edge where ``geo_valid`` and
 ``geo_ready`` are both 1. ``geo_ready`` comes from a flop and does not depend
 on ``geo_valid`` in the same cycle. Once ``geo_valid`` is 1 the source holds it
-and ``geo_data`` stable until the transfer. ``geo_ready`` is 0 while the FIFO
-cannot take a primitive, and while in reset. A primitive whose mask is zero is
-accepted and produces no record.
+and ``geo_data`` stable until the transfer. ``geo_ready`` is 0 while in reset,
+and while the FIFO and the two-entry skid buffer in front of it are full.
+Behind a stalled partition the top therefore holds 130 primitives before
+``geo_ready`` stays 0, 128 in the FIFO (FIFO_LEVEL = 128) and two in the skid
+buffer. A primitive whose mask is zero is accepted and produces no record.
 
 Setup ports
 -----------
@@ -341,16 +348,18 @@ buffer's room and not on ``setN_ready``.
 With ``LANES`` = 3 and ``setN_ready`` held at 1, partition N makes a pick in
 every cycle in which one of its layer queues is non-empty, so its
 LAYER_STALLS_k counters stay 0. With fewer lanes it makes a pick every
-``ceil(3 / LANES)`` cycles.
+``ceil(3 / LANES)`` cycles, and the counters stay 0 as well, because the read
+buffer has room in the cycles in which the pick waits.
 
 While the output buffer holds two records, the datapath from P4 to P12 does
 not advance, whether or not its last stage holds a record. Picks stop when the
 read buffer holds four primitive-layers, then the store and the landing buffer
 fill, and the last body spends the link's last credit. A stalled partition
 whose datapath is empty therefore holds 2 + 4 + 128 + 6 = 140 primitives of
-one local layer, or 1 + 2 + 128 + 6 = 137 primitives of two local layers, and
-CREDIT_STALLS_p starts to count only when one more primitive reaches the FIFO
-head.
+one local layer, or 1 + 2 + 128 + 6 = 137 primitives of two local layers. With
+three or four local layers per primitive it holds 136, at two and at three
+lanes. CREDIT_STALLS_p starts to count only when one more primitive reaches the
+FIFO head.
 
 Credit link
 -----------
@@ -376,8 +385,8 @@ If the store cannot take the body it waits in its slot, and ``bc_credit`` is
 pulsed in the cycle after the body moves. ``bc_credit`` is never pulsed for a
 body that is still in its slot. Measured from one send to the next send
 that its returned credit allows, the loop is five cycles and must never
-exceed six. The credit-loop bench (``make credit-loop``) measured 5 cycles
-on every link in the release build of commit a86b986.
+exceed six. Its measurement is given in the specification, section Credit
+loop.
 A credit returned and a send on the same link in one cycle are both counted.
 
 Ordering
@@ -423,8 +432,9 @@ counter increment and write to     The clear wins and the increment of that cycl
 clear in one cycle                 The counter reads 0 afterwards unless a later cycle counts.
 counter increment and read in one  The read returns the value before that cycle's increment.
 cycle
-core reset and a waiting AHB       The access is aborted with an ERROR response.
-access
+core reset and a waiting AHB       The access can still end OKAY, because the core side can
+access                             acknowledge it up to the core's A2. Otherwise it ends with
+                                   ERROR (see Core reset alone).
 fabric reset and an access already The write may or may not take effect in the core domain.
 carried to the core side           The master sees the ERROR response that follows the reset.
 ================================== ============================================================
@@ -462,8 +472,10 @@ later than that, since a primitive needs at least five cycles from
 
 From A2 (A5 on a setup port) until the first cycle after reset every
 handshake output is 0, so no transfer completes at any edge after A2 on the
-geometry port or after A5 on a setup port. Everything held in the domain at A3 is
-discarded, including a primitive whose transfer completes at A2 itself.
+geometry port or after A5 on a setup port. The top's state is discarded at A3,
+including a primitive whose transfer completes at A2 itself. A partition's
+state is discarded at A5, and a record that it holds at A3 can still be
+transferred at A4 or A5.
 
 First cycle after reset
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,9 +493,10 @@ see the release at R3, where they sample ``ahb_hready``:
 * If ``ahb_hready`` is 0 at R3, the bus is still waiting for this slave (a
   data phase was interrupted by the reset), and the second ERROR cycle follows
   in the cycle after R3 (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 1).
-* If ``ahb_hready`` is 1 at R3, the response is cancelled. The slave is idle
-  from the cycle after R3 (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0), and an
-  address phase sampled at R3 is accepted normally.
+* If ``ahb_hready`` is 1 at R3, the response is cancelled. An address phase to
+  the slave sampled at R3 is accepted normally, and its data phase starts in
+  the cycle after R3. When there is none, the slave is idle from the cycle
+  after R3 (``ahb_hreadyout`` = 1, ``ahb_hresp`` = 0).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -491,10 +504,12 @@ Core reset alone
 fab_clk and AHB keep running and the pass-through bus is not disturbed. The
 fabric side learns of the core reset through a synchronized flag. Every AHB
 transfer accepted from 4 fab_clk cycles after the core's A2 until the core's R2
-gets an ERROR response, and an access that was waiting for the core side is
-aborted with ERROR. Transfers accepted from 4 fab_clk cycles after the core's
-R3 complete normally. In the windows between, either outcome is correct. After
-the reset every register reads its reset value.
+gets an ERROR response. An access waiting for the core side that has not
+ended by the sixth fab_clk edge after the core's A2 ends with ERROR. Transfers
+accepted from 4 fab_clk cycles after the core's R3 complete normally. In the
+windows between, either outcome is correct. After the reset every register
+other than FIFO_STALLS reads its reset value, unless a write accepted after the
+core's R2 has changed it.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

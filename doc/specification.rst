@@ -147,13 +147,12 @@ core-in-reset flag into the fabric domain (two stages,      3 fab cycles
 one cycle of phase)
 abort of a waiting access, request dropped                  1 fab cycle
 request drop seen by the core side (two stages and phase)   3 core cycles
-Total                                                       about 8 core and
-                                                            4 fab cycles
-                                                            (10.2 ns)
+Total                                                       9 core and 4 fab
+                                                            cycles (10.9 ns)
 =========================================================== ================
 
 A fabric reset needs the mirror image of the same chain. Sixteen cycles of the
-slower clock (17.8 ns) cover the sum with about 70% margin. The rule is given in
+slower clock (17.8 ns) cover the sum with about 64% margin. The rule is given in
 cycles of both clocks so that it still holds when one clock runs slower than
 nominal.
 
