@@ -164,7 +164,8 @@ the FIFO is empty, every credit counter returns to 6, the partitions are empty,
 the per-layer state returns to its reset values and every counter is 0. A flag
 that the core domain is in reset crosses into the fabric domain through
 ``lbr_sync``. While it is set, every AHB transfer gets an ERROR response, and an
-access that was waiting for the core side is aborted with ERROR. The
+access still waiting for the core side ends with ERROR, within the bound that
+the interface specification gives in section Core reset alone. The
 pass-through bus keeps running.
 
 A fabric reset alone, while the core keeps running and traffic flows, clears
