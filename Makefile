@@ -10,7 +10,7 @@ PART_RTL := $(sort $(wildcard rtl/common/*.v rtl/part/*.v))
 TOP_RTL := $(sort $(wildcard rtl/common/*.v rtl/top/*.v)) rtl/part/lbr_partition.v
 SIZES := 1 2 3
 
-.PHONY: ci kit synth-part synth-top size audit audit-bad flow-slack-bad clean FORCE
+.PHONY: ci kit synth-part synth-top size audit audit-bad flow-slack flow-slack-bad clean FORCE
 
 # every landing check, as CI runs it
 ci:
@@ -66,6 +66,11 @@ audit-bad: $(KIT)/approved_cells.txt
 		$(AUDIT_LAYOUT_CASES)/clean.v); status=$$?; \
 	echo "$$report"; test $$status -eq 1 && echo "$$report" | grep -q 'FAIL layout_missing: .*the route stage has run, but its layout' \
 	&& echo "audit rejects $(AUDIT_LAYOUT_CASES)/missing, a stage without its layout, as it must"
+
+# slack and router markers of each level's last flow stage, against the open
+# items' figures
+flow-slack:
+	$(PYTHON) scripts/flow_slack.py lbr_partition nyeri_lbr
 
 # The flow-slack check must reject an unlisted miss, a miss or marker count
 # worse than its row, an ECO stage without slack against the committed

@@ -689,11 +689,16 @@ resets                 ``core_rst_n``, ``fab_rst_n``              own domain    
                                                                                 no hold
 =====================  =========================================  ============  ===========  ===========  =================
 
-In shift every port has 3,000 ps in and out, counted from the mean register
-arrival of its interface's clock: ``fab_clk`` for ``fab_rst_n``, the AHB
-ports, the return bus and ``scan_in[3]``/``scan_out[3]``, ``core_clk`` for
-the rest. ``scan_en``, ``test_mode``, ``core_rst_n`` and ``fab_rst_n`` are
-held at 1 in that mode. Input pin capacitances are from T30's SS model.
+In shift every port but ``scan_en`` has 3,000 ps in and out, counted from
+the mean register arrival of its interface's clock: ``fab_clk`` for
+``fab_rst_n``, the AHB ports, the return bus and ``scan_in[3]``/``scan_out[3]``,
+``core_clk`` for the rest. ``test_mode``, ``core_rst_n`` and ``fab_rst_n`` are
+held at 1 in that mode. ``scan_en`` is left free, because the timer passes no
+clock edge through a clock gate whose test enable is held at 1. It reaches
+the chains of both clocks and is static while they shift, so it is bounded
+like a reset pin: 0 ps, at most 714 ps from the pin to every flop and clock
+gate of either clock, and no hold check. Input pin capacitances are from
+T30's SS model.
 
 The budgets assume of the neighbours:
 
@@ -779,9 +784,10 @@ cover what T38 missed by (11.1 ps into ``bc_body``, 7.9 ps from
 ``bc_body`` and ``cfg_wdata`` are not used earlier because from the
 placement on they pulled the landing logic west and cost 113 ps on its
 paths to the east bank's write data (P33). The ECO stage's clock balance is
-judged against the committed budgets, and its last report against its own,
-so P40's flow ends at -9.6 ps of setup at 9 ends where sign-off reads +18.4
-ps, which a row of the project's own in ``signoff/pending`` states.
+judged against the committed budgets. Its last report gives the slack
+against both, and the flow-slack gate reads the one against the committed
+budgets: P40 ends at +12.0 ps of setup against them and at -9.6 ps at 9 ends
+against its own, where sign-off reads +18.4 ps.
 
 Sign-off wants every input port to meet a buffer before its logic. In the
 partition an input met one where a hold buffer stood at its pin, and with
@@ -1066,9 +1072,7 @@ corner and mode, SS and FF, func and shift (four sessions).
 * It reads the hand-off netlists of both levels, the top's parasitics, and
   the partition's parasitics under each of the four instances.
 * It reads the top's constraints of the mode with the clock tree built and
-  every clock propagated. In shift it frees ``scan_en`` and cuts it as a
-  static input, because the timer passes no clock edge through a clock gate
-  whose test enable is held.
+  every clock propagated.
 * It reports the worst setup and hold slack and the endpoints under 0 ps,
   and fails if any. ``make flat-timing-bad`` raises the passing slack to
   1,000 ps and must fail. It failed in the release build of commit e0ef373.

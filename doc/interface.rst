@@ -45,7 +45,7 @@ Port                             Dir Width    Clock Edge  Budget
 ``ahb_hrdata``                   out 32       fab   north 500 ps
 ``mfn_data``                     in  576      fab   north 555 ps
 ``mfs_data``                     out 576      fab   south 555 ps
-``scan_en``                      in  1              west  3 ns (shift)
+``scan_en``                      in  1        async west  static
 ``test_mode``                    in  1              west  3 ns (shift)
 ``scan_in``                      in  36             west  3 ns (shift)
 ``scan_out``                     out 36             west  3 ns (shift)
@@ -55,7 +55,10 @@ Port                             Dir Width    Clock Edge  Budget
 wired straight to ``u_partN.set_*``. ``scan_in[4+8p+i]`` drives chain i of
 partition p and ``scan_out[4+8p+i]`` comes from it. Bits 0 to 2 are the top's
 core chains and bit 3 its fabric chain. In the RTL every ``scan_out`` bit is 0.
-In func mode ``scan_en`` and ``test_mode`` are held at 0.
+In func mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode
+``scan_en`` is held at 1 from before the first shift edge to after the last,
+and reaches every flop and clock gate of either clock within 714 ps of the
+pin.
 
 Partition ports
 ---------------

@@ -281,7 +281,7 @@ signoff: eco-part eco-top $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/
 	for level in $(FLOW_LEVELS); do \
 		$(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed="$$failed $$level"; \
 	done; \
-	for check in check-part check-top handoff-sdc-check handoff-sdc-check-bad flat-timing flat-timing-bad clock-report \
+	for check in check-part check-top flow-slack flow-slack-bad handoff-sdc-check handoff-sdc-check-bad flat-timing flat-timing-bad clock-report \
 			clock-report-bad clock-report-slew-bad ir-spread ir-spread-bad audit equiv scan-flush reset-xcheck \
 			credit-loop cell-breakdown cell-breakdown-bad hold-trace hold-trace-bad cell-breakdown-holds \
 			cell-breakdown-holds-bad power-split power-split-bad; do \

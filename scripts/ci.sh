@@ -82,7 +82,7 @@ side_group() {
     after flow_nyeri_lbr
     check floorplan_lbr_partition make check-part
     check floorplan_nyeri_lbr make check-top
-    check flow_slack python3 scripts/flow_slack.py lbr_partition nyeri_lbr
+    check flow_slack make flow-slack
     check early_lbr_partition signoff_early lbr_partition
     check early_nyeri_lbr signoff_early nyeri_lbr
     check cell_audit make audit
