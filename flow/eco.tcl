@@ -369,7 +369,7 @@ proc split_detours {} {
                 set driver $other
             }
         }
-        if {$driver eq "" || [$net getWire] eq "NULL"} {
+        if {$driver eq "" || [$net getWire] eq "NULL" || [$net isDoNotTouch] || [[$load getInst] isDoNotTouch]} {
             continue
         }
         lassign [$driver getAvgXY] found driver_x driver_y

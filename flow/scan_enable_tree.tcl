@@ -66,6 +66,10 @@ foreach inst $old_tree {
 }
 
 # leaves drive up to 32 pins, the levels above up to 8 buffers
+set upper_master BUFx6f_ASAP7_75t_R
+if {[info exists scan_enable_upper_buffer]} {
+    set upper_master $scan_enable_upper_buffer
+}
 proc build_tree {root sinks prefix} {
     set block [ord::get_db_block]
     set level 0
@@ -74,7 +78,7 @@ proc build_tree {root sinks prefix} {
     while {[llength $items] > 8} {
         incr level
         set size [expr {$level == 1 ? 32 : 8}]
-        set master [[ord::get_db] findMaster [expr {$level == 1 ? "BUFx4f_ASAP7_75t_R" : "BUFx6f_ASAP7_75t_R"}]]
+        set master [[ord::get_db] findMaster [expr {$level == 1 ? "BUFx4f_ASAP7_75t_R" : $::upper_master}]]
         set next {}
         set index 0
         foreach cluster [split_by_location $items $size] {
@@ -94,6 +98,7 @@ proc build_tree {root sinks prefix} {
             set input [$buffer findITerm A]
             $input connect $root
             lappend next [list $input $x $y]
+            lappend ::tree_buffers $buffer
             incr buffers
         }
         set items $next
@@ -108,6 +113,7 @@ proc build_tree {root sinks prefix} {
     return $buffers
 }
 
+set tree_buffers {}
 set buffers [build_tree $root [dict get $sinks 0] scan_enable]
 set inverted [dict get $sinks 1]
 if {[llength $inverted] > 0} {
@@ -119,6 +125,15 @@ if {[llength $inverted] > 0} {
     [$inverter findITerm A] connect $root
     [$inverter findITerm Y] connect $net
     incr buffers [expr {1 + [build_tree $net $inverted scan_enable_inverted]}]
+}
+
+# Timing repair in the functional mode, where the enable is constant, would
+# otherwise take the tree apart for area and rebuild it as long chains.
+if {[info exists scan_enable_kept] && $scan_enable_kept} {
+    foreach buffer $tree_buffers {
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
 }
 global_connect
 puts "scan: enable tree of $buffers buffers, [llength $old_tree] placement buffers taken out, over [llength [dict get $sinks 0]] pins and [llength $inverted] inverted"

@@ -51,6 +51,11 @@ set clock_layers M4-M7
 set scan_chains {core_clk {0 1 2} fab_clk {3}}
 # scan chains run through columns of this width (um), one clock net after another
 set scan_column_width 20.0
+# Shift mode bounds scan_en to 714 ps from the pin at every flop and clock
+# gate, the u_pass stages up to 513 um of wire away, so the enable's tree has
+# strong upper levels and is kept as built.
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_R
+set scan_enable_kept 1
 # setup slack kept at placement for the tree's skew and leaf slew
 set placed_setup_margin 20
 set place_density 0.65
