@@ -906,15 +906,18 @@ Shift timing
 Level                          Setup, shift,    Hold, shift,     Source
                                SS               FF
 =============================  ===============  ===============  ==========================
-partition                      +6,076.0 ps      +4.9 ps          P22 sign-off
-top                            +240.0 ps        +2.8 ps          T30 sign-off
-flat, top with four            +221.7 ps        +3.1 ps          ``make flat-timing``, T30
-partitions                                                       with P22
+partition                      +6,139.8 ps      +5.9 ps          P40 sign-off
+top                            +140.2 ps        +8.8 ps          T48 sign-off
+flat, top with four            -455.4 ps        +2.4 ps          ``make flat-timing``, T48
+partitions                     (open)                            with P40
 =============================  ===============  ===============  ==========================
 
-The top's and the flat figure of setup are crossings between the clocks,
-which stay bounded to 714 ps in shift; the shift paths themselves have
-nanoseconds to spare.
+The top's figure of setup is the scan enable's bound of 714 ps from its pin,
+at the ``u_pass`` stages; the shift paths themselves have nanoseconds to
+spare. Flat timing carries that bound into the partitions, whose scan
+enable trees were built for the 3 ns synchronous budget of the partition's
+shift constraints, and misses it at all 79,648 of their scan-enable pins at
+SS. It meets it at FF (+38.7 ps). Figures from the build of commit 17ddc86.
 
 Scan flush
 ~~~~~~~~~~
@@ -1080,16 +1083,18 @@ corner and mode, SS and FF, func and shift (four sessions).
 =======  ======  ============  ===========  ======================
 Mode     Corner  Setup         Hold         Result
 =======  ======  ============  ===========  ======================
-func     SS      +10.6 ps      +14.6 ps     pass, 4 instances
-func     FF      +114.3 ps     +3.1 ps      pass, 4 instances
-shift    SS      +221.7 ps     +14.6 ps     pass, 4 instances
-shift    FF      +448.1 ps     +3.1 ps      pass, 4 instances
+func     SS      +5.2 ps       +24.7 ps     pass, 4 instances
+func     FF      +144.4 ps     +2.4 ps      pass, 4 instances
+shift    SS      -455.4 ps     +24.7 ps     FAIL, 79,648 ends
+shift    FF      +38.7 ps      +2.4 ps      pass, 4 instances
 =======  ======  ============  ===========  ======================
 
-Source: ``make flat-timing`` on T30 with P22. Slacks on SRAM paths are
-*(est.)*. For comparison, T30's sign-off on the partition's models reads
-setup +5.9 ps at SS and hold +2.8 ps at FF in the functional mode (at TT
-+107.2 ps and +7.9 ps), and P22's sign-off +5.5 ps and +4.9 ps.
+Source: ``make flat-timing`` on T48 with P40, in the build of commit
+17ddc86. Slacks on SRAM paths are *(est.)*. The shift mode's miss at SS is
+the scan enable's bound inside the partitions (section Shift timing). For
+comparison, T48's sign-off on the partition's models reads setup +12.8 ps
+at SS and hold +8.8 ps at FF in the functional mode, and P40's sign-off
++18.4 ps and +5.9 ps.
 
 Which views for which analysis:
 

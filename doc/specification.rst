@@ -427,6 +427,14 @@ split by location into clusters of at most 32 pins, each driven by a
 ``BUFx6f`` buffers until at most eight remain on the port's net. The buffers
 that the timing-driven placement had put on the net are taken out first.
 
+At the top the upper levels are ``BUFx12f``, and every buffer and net of the
+tree is kept from later repair. The shift constraints bound ``scan_en`` as a
+static input to 714 ps from its pin, and the ``u_pass`` stages lie up to 513
+um of wire away. Left to repair, the functional mode, in which the enable is
+constant, takes the tree apart for area and rebuilds it as chains up to ten
+buffers deep. The partition's tree is not kept, since its shift constraints
+give ``scan_en`` the synchronous 3 ns budget.
+
 Floorplan
 ---------
 

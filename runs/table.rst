@@ -102,6 +102,11 @@ T42   top        ECO             +5.5      0                  +7.0       not kep
 T43   top        ECO, stopped    not kept  not kept           not kept   not kept  not run  not kept    closure_1_1
 T44   top        ECO             -0.2      -0.2 (1)           +9.1       not kept  0        not kept    closure_1_1
 T45   top        ECO             +9.6      0                  +9.1       not kept  0        not kept    release_1_1
+T46   top        ECO             +11.6     0                  +9.1       not kept  0        not kept    checks_1_1
+T47   top        placement       -389.5    -169,096.2 (1,644) -6.5       not run   not run  not kept    checks_1_1
+T48   top        ECO             +9.0      0                  +9.3       not kept  0        not kept    checks_1_1
+P41   partition  ECO, stopped    +5.3      0                  not kept   not kept  not run  not kept    checks_1_1
+T49   top        ECO             +4.5      0                  +9.1       not kept  0        not kept    checks_1_1
 ====  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -151,5 +156,12 @@ release 1.1*: each partition is built from its synthesized netlist, and
 from P34 on the partition's ECO row is timed against the flow's own tighter
 port budgets, so its setup reads lower than against the constraints. The
 release builds of commits ec2e9fe and 12c4ef9 repeat P38 and T41, and P40
-and T45, from empty folders (the run record *Release 1.1 build*). Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
+and T45, from empty folders (the run record *Release 1.1 build*). T46 to
+T49 and P41 are those of the run record *Restoring four checks*:
+T46 is the top with ``scan_en`` free in its shift constraints, on P40's
+views; T47 repairs the shift mode's setup at placement and was stopped
+there; T48 keeps the scan enable's tree as built, with strong upper levels;
+P41 is the partition with such a tree, whose row is its route stage, stopped
+in its ECO stage; T49 is T48 with a root buffer, taken back. P40 was rebuilt
+bit for bit for these runs. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
 +63.6 ps.
