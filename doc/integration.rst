@@ -825,9 +825,9 @@ and leaves reset two core cycles after the top.
 
 Minimum length: each reset pin must stay low for at least 16 ``core_clk``
 cycles and at least 16 ``fab_clk`` cycles (17.8 ns at the nominal clocks),
-alone or together with the other pin. The longest chain that a core reset
-must clear takes about 8 core and 4 fabric cycles (10.2 ns); the
-specification, section Minimum reset length, gives it step by step.
+alone or together with the other pin. The specification, section Minimum
+reset length, gives the longest chain that a core reset must clear, step by
+step.
 
 Each domain alone (the interface specification, sections Core reset alone
 and Fabric reset alone, gives each edge):
@@ -838,8 +838,8 @@ Reset                   Effect
 ``core_rst_n`` alone    clears all core state: the FIFO, the credit counters (back to 6), the partitions,
                         the layer state and the counters. ``fab_clk`` and AHB keep running and the return
                         bus is not disturbed. AHB transfers get ERROR responses from 4 ``fab_clk`` cycles
-                        after the core's edge A2 until its edge R2, and a waiting access is aborted with
-                        ERROR
+                        after the core's edge A2 until its edge R2, and a waiting access not ended by
+                        the sixth ``fab_clk`` edge after A2 ends with ERROR
 ``fab_rst_n`` alone     clears the AHB slave, the fabric side of the bridge and the return-bus registers
                         (``mfs_data`` is 0); a synchronized copy clears the core side of the bridge.
                         Geometry traffic and the setup ports are not disturbed. The slave starts with
