@@ -25,10 +25,25 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# every port at 3 ns from the mean register clock
+# every port but the scan enable at 3 ns from the mean register clock
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 3000 [all_inputs -no_clocks]
-set_input_delay {*}$core -min 0 [all_inputs -no_clocks]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ne "scan_en"} {
+        lappend inputs $port
+    }
+}
+set_input_delay {*}$core -max 3000 $inputs
+set_input_delay {*}$core -min 0 $inputs
 set_output_delay {*}$core -max 3000 [all_outputs]
 set_output_delay {*}$core -min 0 [all_outputs]
+
+# The scan enable is static while the chains shift: the tester sets it before
+# the first shift edge and changes it only after the last. The top bounds it
+# to one core period from its own pin to every flop and clock gate, and gives
+# the partition this share of that bound, from the partition's pin.
+set_input_delay 0 -clock core_clk [get_ports scan_en]
+set_max_delay -ignore_clock_latency 470 -from [get_ports scan_en]
+# a static enable has no hold relation to the clock
+set_false_path -hold -from [get_ports scan_en]

@@ -72,5 +72,8 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # core period from the pin into either clock like every crossing.
 set_input_delay 0 -clock core_clk [get_ports scan_en]
 set_max_delay -ignore_clock_latency 714 -from [get_ports scan_en]
+# Of that bound, the partitions' own shift constraints take 470 ps from their
+# pins, so the top reaches each partition's pin within the other 244 ps.
+set_max_delay -ignore_clock_latency 244 -from [get_ports scan_en] -to [get_pins u_part*/scan_en]
 # a static enable has no hold relation to either clock
 set_false_path -hold -from [get_ports scan_en]

@@ -421,19 +421,33 @@ Clock gates are ``ICGx*`` cells (not SLVT) behind
 on while the domain is in reset.
 
 ``scan_en`` reaches every scan flop and clock gate through a buffer tree that
-the placement stage builds once the chains are stitched. The placed cells are
-split by location into clusters of at most 32 pins, each driven by a
-``BUFx4f`` at its centre, and these buffers are clustered again by eight under
-``BUFx6f`` buffers until at most eight remain on the port's net. The buffers
-that the timing-driven placement had put on the net are taken out first.
+the placement stage builds once the chains are stitched, after taking out the
+buffers that the timing-driven placement had put on the net. The tree is
+grown from its root outwards: a buffer takes a group of pins and splits it
+by location into compact groups, each with a buffer at its centre, until a
+group fits one leaf buffer of at most 32 pins. A buffer that would stand
+more than 80 um of wire from its driver is reached through repeaters 80 um
+apart. Every buffer and net of the tree is kept from later repair, since the
+functional mode, in which the enable is constant, would otherwise take the
+tree apart for area and rebuild it as long chains.
 
-At the top the upper levels are ``BUFx12f``, and every buffer and net of the
-tree is kept from later repair. The shift constraints bound ``scan_en`` as a
-static input to 714 ps from its pin, and the ``u_pass`` stages lie up to 513
-um of wire away. Left to repair, the functional mode, in which the enable is
-constant, takes the tree apart for area and rebuilds it as chains up to ten
-buffers deep. The partition's tree is not kept, since its shift constraints
-give ``scan_en`` the synchronous 3 ns budget.
+In shift mode the enable's bound of one core period (714 ps from the top's
+pin to every flop and clock gate) is shared between the levels: 244 ps from
+the top's pin to each partition's ``scan_en`` pin, and 470 ps from there to
+every flop of the partition.
+
+* The top's pin stands on M6 midway between the four partitions' pins, a
+  ``BUFx16f`` at the pin drives the tree, and a chain of ``BUFx12f``
+  repeaters runs from it north and south past each partition's pin, with a
+  buffer beside the pin. The top's own registers hang on a tree of four-way
+  groups of ``BUFx12f`` with ``BUFx6f`` leaves.
+* In the partition a ``BUFx16f`` at the pin starts a trunk of ``BUFx12f``
+  along the partition's middle, a buffer every 80 um. Each 80 um slice of
+  the partition takes its own tree from its node of the trunk, in groups of
+  eight, with ``BUFx10`` leaves.
+* At both levels the nets between buffers of the tree are routed in the
+  clock nets' layers (M4 and up), whose wires are about half as resistive as
+  the lowest signal layers'. The nets into the flops stay with the signals.
 
 Floorplan
 ---------

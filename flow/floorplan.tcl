@@ -390,6 +390,26 @@ if {$level eq "lbr_partition"} {
         puts [format "floorplan: scan ports of u_part%d at %.3f to %.3f um" $index $low [expr {$low + $scan_window}]]
     }
 
+    # The scan enable's pin stands midway between the partitions' own
+    # scan_en pins, on M6 over the SRAM stack, so that the top's share of the
+    # enable's bound reaches the farthest partition pin with the least wire.
+    set enable_box [[$partition_master findMTerm scan_en] getBBox]
+    set enable_pin_y [microns [expr {([$enable_box yMin] + [$enable_box yMax]) / 2}]]
+    set enable_ys [lmap y $partition_y {expr {$y + $enable_pin_y}}]
+    set target [expr {([tcl::mathfunc::min {*}$enable_ys] + [tcl::mathfunc::max {*}$enable_ys]) / 2.0}]
+    set track [expr {0.016 + 0.064 * floor(($target - 0.016) / 0.064)}]
+    while {1} {
+        set phase [expr {fmod($track - $core_margin - $m6_offset + 2 * $m6_pitch, $m6_pitch)}]
+        if {$phase > $m6_pair + 0.1 && $phase < $m6_pitch - 0.1} {
+            break
+        }
+        set track [expr {$track - 0.064}]
+    }
+    place_pin -pin_name scan_en -layer M6 -location [list 0 $track] -force_to_die_boundary
+    set west [lsearch -all -inline -not -exact $west scan_en]
+    puts [format "floorplan: scan_en on M6 at %.3f um, partition pins at %s um" $track \
+        [join [lmap y $enable_ys {format %.3f $y}] ", "]]
+
     set_io_pin_constraint -pin_names $west -region left:*
     set_io_pin_constraint -pin_names $north -region top:$core_margin-[expr {$core_margin + $column_width}]
     foreach group $east_groups y $partition_y {

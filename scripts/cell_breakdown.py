@@ -139,7 +139,7 @@ class Rules:
         rebuffer = numbered("rebuffer")
         design_repair = re.compile(r"^(load_slew|wire)\d+$")
         remap = numbered("remap")
-        enable = re.compile(r"^scan_enable(_inverted)?_\d+_\d+$")
+        enable = re.compile(r"^scan_enable(_inverted)?(_\d+)?$")
         delay = numbered("core_clk_delay_")
         spare = numbered("spare_")
 
@@ -167,9 +167,9 @@ class Rules:
              lambda name, master: BUFFER.match(master) and self.scan_output_of(name) == {"output"}),
             ("port buffers, inputs without one", "``port_input_<port>_buffer``", {"eco"},
              lambda name, master: BUFFER.match(master) and self.port_input_of(name) == {"input"}),
-            ("scan enable tree", "``scan_enable_<level>_<n>``", {"place"},
+            ("scan enable tree", "``scan_enable_<n>``", {"place"},
              lambda name, master: REPEATER.match(master)
-             and (enable.match(name) or name == "scan_enable_inverted")),
+             and enable.match(name)),
             ("clock tree, registers", "``clkbuf_*``", {"cts"},
              lambda name, master: REPEATER.match(master) and name.startswith("clkbuf_")
              and "core_clk_partitions" not in name),

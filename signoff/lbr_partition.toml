@@ -35,6 +35,12 @@ what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "registers are 32-bit words at word-aligned offsets (the interface description, section AHB behaviour), so the two low offset bits carry no information"
 
+[[crossing]]
+scheme = "static"
+modes = ["shift"]
+from = ["scan_en"]
+reason = "the scan enable is static while the chains shift: the tester sets it before the first shift edge and changes it only after the last"
+
 # port budgets derived from the top's floorplan, counted from the mean register clock arrival
 [[timing.port]]
 name = "bc_*"  # broadcast register at mid-height in the west column, about 180 um of repeated wire

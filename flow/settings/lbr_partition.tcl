@@ -30,6 +30,19 @@ set clock_layers M4-M6
 set scan_chains {core_clk {0 1 2 3 4 5 6 7}}
 # scan chains run through columns of this width (um), one clock net after another
 set scan_column_width 20.0
+# Shift mode gives the scan enable 470 ps from the partition's pin to every
+# flop, the farthest about 400 um of wire away, and the SE pin's setup takes
+# about 75 ps of it at SS. The tree therefore starts with a strong buffer at
+# the pin, runs a trunk along the partition's middle with a buffer a hop
+# apart, feeds each slice from it in groups of eight, routes its inner nets
+# in the clock layers, and is kept as built.
+set scan_enable_root_buffer BUFx16f_ASAP7_75t_L
+set scan_enable_upper_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_buffer BUFx10_ASAP7_75t_L
+set scan_enable_fanout 8
+set scan_enable_trunk 1
+set scan_enable_upper_layers 1
+set scan_enable_kept 1
 # setup slack kept at placement for the tree's skew and leaf slew
 set placed_setup_margin 20
 set place_density 0.70
