@@ -616,7 +616,7 @@ release 1.1 the store SRAMs lead by
 In the layout a buffer beside the top's ``core_clk`` pin
 (``core_clk_partition_root``) drives the four partition pins through a small
 balanced tree of their own, built apart from the top's register tree. The
-top's tree (LVT ``BUFx12f`` buffers, clusters of 24, skew limit 25 ps) hangs
+top's tree (LVT ``BUFx12f`` buffers, clusters of 32, skew limit 25 ps) hangs
 on the same buffer's net, behind a delay line of buffers that stand side by
 side at its root, common to every top flop. The partitions' set outputs and
 the top's flops thus share the port and that buffer. The line's length sets

@@ -73,8 +73,10 @@ set utilization_limit 0.75
 # plain buffers, since it has no delay cell
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L}
-# clusters of 24 keep the leaf slew well under the 60 ps that sign-off allows at clock pins
-set clock_cluster_size 24
+# Clusters of 32 keep the leaf slew at about 43 ps, under the 60 ps that
+# sign-off allows at clock pins. Against clusters of 24 they take about a
+# fifth of the tree's buffers, and with them its power, out.
+set clock_cluster_size 32
 set clock_skew_limit 25
 # The global routes put the partitions' flops this much (ps, slow corner)
 # later than extraction of the routed top does: 581.8 against 513.0 ps at
