@@ -902,14 +902,15 @@ proc hold_state {} {
 # under the ECO margin. Cells on the worst hold path move to a slower
 # threshold voltage, one at a time, where every setup path through them
 # keeps positive slack. Footprints and wires stand.
-proc raise_hold_margin {margin} {
+proc raise_hold_margin {margin {ends {}}} {
     set block [ord::get_db_block]
     set refused [dict create]
     set swaps 0
+    set to [expr {[llength $ends] > 0 ? [list -to $ends] : {}}]
     while {1} {
         set moved 0
         foreach end [find_timing_paths -path_delay min -corner ff -slack_max $margin -group_path_count 200 \
-                -endpoint_path_count 1] {
+                -endpoint_path_count 1 {*}$to] {
             set end_pin [get_full_name [$end pin]]
             foreach pin [[$end path] pins] {
                 set cell [get_cells -quiet -of_objects $pin]
@@ -960,8 +961,12 @@ proc raise_hold_margin {margin} {
             break
         }
     }
-    puts [format "eco: %d cells moved to a slower threshold voltage for %.0f ps of hold, worst hold now %.1f ps" \
-        $swaps $margin [expr {[worst_slack -min] * 1.0}]]
+    set worst [expr {[worst_slack -min] * 1.0}]
+    if {[llength $ends] > 0} {
+        set worst [expr {[[lindex [find_timing_paths -path_delay min -corner ff {*}$to] 0] slack] * 1e12}]
+    }
+    puts [format "eco: %d cells moved to a slower threshold voltage for %.0f ps of hold%s, worst hold now %.1f ps" \
+        $swaps $margin [expr {[llength $ends] > 0 ? " at [llength $ends] pins" : ""}] $worst]
 }
 
 proc raise_setup_margin {margin} {
@@ -1042,6 +1047,26 @@ if {[info exists signoff_hold_margin]} {
     raise_hold_margin $signoff_hold_margin
 } else {
     raise_hold_margin $eco_hold_margin
+}
+# Paths into a hardened block's input pins end on the arrival at its clock
+# pin, whose wire sign-off may extract longer than the flow does, so those
+# ends keep a hold margin of their own (signoff_block_hold_margin: block
+# master and ps at the fast corner).
+if {[info exists signoff_block_hold_margin]} {
+    dict for {master margin} $signoff_block_hold_margin {
+        set ends {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend ends {*}[get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        raise_hold_margin $margin $ends
+    }
 }
 report_slack_by_clock "hold kept for sign-off"
 

@@ -128,6 +128,10 @@ set clock_spread_guard 6
 # ps of hold at FF from the ECO stage's rounds on.
 set eco_hold_margin 9
 set signoff_hold_margin 9
+# Sign-off extracted the wire to u_part3's clock pin 6.5 ps later than the
+# flow did, and read set3_ready's hold at +3.7 ps against the flow's +10.1 ps
+# (T54), so paths into the partitions' pins keep 13 ps.
+set signoff_block_hold_margin {lbr_partition 13}
 # The clock balance may take hold down to this (ps, fast corner) where a
 # swap narrows the spread. At 9 ps it stopped after two swaps at 38.4 ps of
 # spread (T44), and the last step mends hold to 9 ps again.
