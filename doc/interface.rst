@@ -58,7 +58,8 @@ core chains and bit 3 its fabric chain. In the RTL every ``scan_out`` bit is 0.
 In func mode ``scan_en`` and ``test_mode`` are held at 0. In shift mode
 ``scan_en`` is held at 1 from before the first shift edge to after the last,
 and reaches every flop and clock gate of either clock within 714 ps of the
-pin.
+pin: each partition's ``scan_en`` pin within 244 ps, and every flop and clock
+gate inside the partition within 470 ps of that pin.
 
 Partition ports
 ---------------
@@ -85,7 +86,7 @@ Port                Dir    Width Meaning
 ``set_ready``       in     1
 ``set_layer``       out    2     local layer k
 ``set_data``        out    384   record
-``scan_en``         in     1
+``scan_en``         in     1     static in shift, 470 ps to every flop
 ``test_mode``       in     1
 ``scan_in``         in     8
 ``scan_out``        out    8     0 in the RTL

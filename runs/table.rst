@@ -103,10 +103,18 @@ T43   top        ECO, stopped    not kept  not kept           not kept   not kep
 T44   top        ECO             -0.2      -0.2 (1)           +9.1       not kept  0        not kept    closure_1_1
 T45   top        ECO             +9.6      0                  +9.1       not kept  0        not kept    release_1_1
 T46   top        ECO             +11.6     0                  +9.1       not kept  0        not kept    checks_1_1
-T47   top        placement       -389.5    -169,096.2 (1,644) -6.5       not run   not run  not kept    checks_1_1
+T47   top        placement       -389.5    -169,096 (1,644)   -6.5       not run   not run  not kept    checks_1_1
 T48   top        ECO             +9.0      0                  +9.3       not kept  0        not kept    checks_1_1
 P41   partition  ECO, stopped    +5.3      0                  not kept   not kept  not run  not kept    checks_1_1
 T49   top        ECO             +4.5      0                  +9.1       not kept  0        not kept    checks_1_1
+P42   partition  ECO             +4.2      0                  +8.6       not kept  0        not kept    scan_enable_1_1
+P43   partition  ECO             -8.1      -14.0 (4)          +8.0       not kept  0        not kept    scan_enable_1_1
+T50   top        ECO             +9.9      0                  +9.7       not kept  0        not kept    scan_enable_1_1
+T51   top        ECO             +3.8      0                  +9.0       not kept  0        not kept    scan_enable_1_1
+T52   top        ECO             -3.5      -3.5 (1)           +9.2       not kept  0        not kept    scan_enable_1_1
+T53   top        ECO             +5.5      0                  +8.1       not kept  0        not kept    scan_enable_1_1
+T54   top        ECO             +10.8     0                  +9.2       not kept  0        not kept    scan_enable_1_1
+T55   top        ECO             +10.4     0                  +9.2       not kept  0        not kept    scan_enable_1_1
 ====  =========  ==============  ========  =================  =========  ========  =======  ==========  ======================
 
 Placement slack of the runs that went on to a clock tree: P3 and P6 +9.6 ps,
@@ -163,5 +171,11 @@ views; T47 repairs the shift mode's setup at placement and was stopped
 there; T48 keeps the scan enable's tree as built, with strong upper levels;
 P41 is the partition with such a tree, whose row is its route stage, stopped
 in its ECO stage; T49 is T48 with a root buffer, taken back. P40 was rebuilt
-bit for bit for these runs. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
+bit for bit for these runs. P42, P43 and T50 to T55 are those of the run
+record *Sharing the scan enable's bound*: the partitions with their new
+enable trees, rebuilt from the floorplan on since their shift constraints
+changed (P43 reads +4.8 ps against the constraints), T50 to T53 the top's
+trials on P40's views in scratch folders, T54 the top on P43's views, and
+T55 T54 with more hold kept into the partitions' pins, as the release build
+of commit 222eb57 repeats it with P43. Placement slack: P17 to P19 +39.4 ps, T21 +63.5 ps, T22 +72.9 ps, T23
 +63.6 ps.

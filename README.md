@@ -16,52 +16,52 @@ approved cell view. The top level `nyeri_lbr` (403.92 um square) holds the
 FIFO's four SRAMs and four copies of the hardened partition `lbr_partition`,
 each with four SRAMs.
 
-<img src="doc/images/nyeri_lbr_final.png" width="480" alt="Routed top level, run T48">
+<img src="doc/images/nyeri_lbr_final.png" width="480" alt="Routed top level, run T55">
 
-The routed top of commit 17ddc86, run T48, with the partitions `u_part0`
+The routed top of commit 222eb57, run T55, with the partitions `u_part0`
 (north) to `u_part3`, the FIFO SRAMs in the west column, the return-bus
 stages in the middle strip and the setup-port buffers along the east edge.
 
 ## Targets and results
 
-Results of the build of commit 17ddc86: one `make signoff` from a clean
+Results of the build of commit 222eb57: one `make signoff` from a clean
 clone with an empty build folder, which built both levels to GDS, ran the
 sign-off command whole on each with `--record`, and ran every project check
-(the run record *Restoring four checks*). The partition is run P40, as in
-release 1.1, and the top run T48 (the run record *Layout runs*). Release
-1.0's figures (commit e0ef373, P22 and T30) are beside them.
+(the run record *Sharing the scan enable's bound*). The partition is run
+P43 and the top run T55 (the run record *Layout runs*). Release 1.0's
+figures (commit e0ef373, P22 and T30) are beside them.
 
-| target | limit | commit 17ddc86 | release 1.0 | source |
+| target | limit | commit 222eb57 | release 1.0 | source |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS at every level | partition PASS (P40), top PASS (T48) | PASS, PASS | sign-off runs |
-| core clock at SS, partition | 714 ps, setup and hold met | +18.4 ps setup, +5.9 ps hold (sign-off) | +5.5, +4.9 ps | partition sign-off run |
-| core clock at SS, top | 714 ps | +12.8 ps setup, +8.8 ps hold (sign-off) | +5.9, +2.8 ps | top sign-off run |
-| shift mode, top | setup and hold met at SS and FF | +140.2 ps setup at SS, +359.8 ps at FF; +28.0 ps hold at SS, +8.8 ps at FF | not timed behind clock gates | top sign-off run |
-| flat timing across the levels | met at SS and FF, both modes | func: +5.2 ps setup at SS, +2.4 ps hold at FF; shift: setup at SS missed by 455.4 ps at the 79,648 scan-enable pins inside the partitions (open), met at FF | +10.6, +3.1 ps | `make flat-timing` |
+| whole sign-off | SIGNOFF PASS at every level | partition PASS (P43), top PASS (T55) | PASS, PASS | sign-off runs |
+| core clock at SS, partition | 714 ps, setup and hold met | +9.8 ps setup, +7.1 ps hold at FF (sign-off) | +5.5, +4.9 ps | partition sign-off run |
+| core clock at SS, top | 714 ps | +12.1 ps setup, +7.2 ps hold at FF (sign-off) | +5.9, +2.8 ps | top sign-off run |
+| shift mode, each level | setup and hold met at SS and FF | partition +37.0 ps setup at SS (the scan enable's 470 ps), +7.1 ps hold at FF; top +42.6 ps setup at SS, +7.2 ps hold at FF | not timed behind clock gates | sign-off runs |
+| flat timing across the levels | met at SS and FF, both modes | func: +4.8 ps setup at SS, +8.0 ps hold at FF; shift: +101.1 ps setup at SS, +315.7 ps at FF, +8.0 ps hold at FF | +10.6, +3.1 ps | `make flat-timing` |
 | sustained throughput | ratio 0.98 or more | 500 accepted against 500 stated per 1000 cycles (1.00) | 1.00 | bench `workload` |
 | credit round trip | 6 core cycles at most | 5 cycles on every link | 5 | `make credit-loop` |
-| partition cells | 144,000 at most | 79,507 placed (68,263 synthesized) | 84,957 | `make cell-breakdown` |
-| top cells | 56,000 at most | 27,705 placed (16,605 synthesized) | 33,176 | `make cell-breakdown` |
-| unapproved cells, SLVT share | none, 25% at most | none; 4.97% in the partition, 12.44% in the top | none; 6.33%, 15.46% | `make audit` |
+| partition cells | 144,000 at most | 79,532 placed (68,263 synthesized) | 84,957 | `make cell-breakdown` |
+| top cells | 56,000 at most | 27,040 placed (16,605 synthesized) | 33,176 | `make cell-breakdown` |
+| unapproved cells, SLVT share | none, 25% at most | none; 5.04% in the partition, 9.13% in the top | none; 6.33%, 15.46% | `make audit` |
 | line and branch coverage | 90% each | 100% and 100% at the top; 100% and 99.5% in the partition | the same | sign-off coverage check |
-| static IR drop | 1% partition, 2% top, 3% in all | 0.22% VDD, 0.25% VSS in the partition; 0.80% VDD, 1.26% VSS at the top; rails 1.02% and 1.51% in all | 0.26%; 0.86% and 1.27% | sign-off runs (estimates) |
-| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 23.2 ps at SS; top 22.4 ps core, 16.4 ps fabric | 25.5; 20.7 and 16.4 ps | `make clock-report` |
+| static IR drop | 1% partition, 2% top, 3% in all | 0.23% VDD, 0.26% VSS in the partition; 0.87% VDD, 1.26% VSS at the top; at the partitions' pins 1.26% and 0.96%, so 1.49% and 1.22% in all | 0.26%; 0.86% and 1.27% | sign-off runs (estimates) |
+| clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 26.5 ps at SS; top 23.4 ps core, 18.2 ps fabric | 25.5; 20.7 and 16.4 ps | `make clock-report` |
 | die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | 29,753 um2, 163,151 um2 | the same | sign-off goals |
-| CI wall time | 30 minutes | 2,712 s, 21 of 21 checks passed, from a clean clone of commit 17ddc86 on an idle machine (open: over the limit, see Status) | 1,266 s | CI trial |
+| CI wall time | 30 minutes | 1,786 s, 21 of 21 checks passed, from a clean clone of commit 222eb57, the first six minutes beside the end of the release build | 1,266 s | CI trial |
 
 ### Release 1.1 targets
 
-| figure | release 1.0 | target | commit 17ddc86 (P40, T48) | state |
+| figure | release 1.0 | target | commit 222eb57 (P43, T55) | state |
 |---|---|---|---|---|
-| partition mean register arrival, SS | 329.3 ps | 250 ps | 309.6 ps | open: see below |
-| top mean register arrival, SS | 491.1 ps | 420 ps | 470.8 ps | open: follows the partition |
-| partition hold buffers | 11,248 | 7,500 | 5,882 | met |
-| top hold buffers | 8,952 | 6,000 | 3,186 | met |
-| sign-off hold slack, each level | +4.9, +2.8 ps | +5.0 ps | +5.9 ps, +8.8 ps | met |
-| SRAM clock-pin slew at SS, every macro | 220.9 ps | 80 ps | 27.4 ps worst (25.8 to 27.4 ps) | met |
-| whole-block power on the workload | 364.8 mW | 360.5 mW | 356.3 mW | met |
-| clock-network power, partition and top | 11.35, 4.69 mW | no higher | 10.02 mW, 4.73 mW | partition met; top 0.04 mW over, open |
-| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass but flat timing in shift mode; CI 2,712 s | flat timing and CI time open |
+| partition mean register arrival, SS | 329.3 ps | 250 ps | 291.1 ps | open: see below |
+| top mean register arrival, SS | 491.1 ps | 420 ps | 458.4 ps | open: follows the partition |
+| partition hold buffers | 11,248 | 7,500 | 5,888 | met |
+| top hold buffers | 8,952 | 6,000 | 3,425 | met |
+| sign-off hold slack, each level | +4.9, +2.8 ps | +5.0 ps | +7.1 ps, +7.2 ps | met |
+| SRAM clock-pin slew at SS, every macro | 220.9 ps | 80 ps | 27.2 ps worst (25.9 to 27.2 ps) | met |
+| whole-block power on the workload | 364.8 mW | 360.5 mW | 356.5 mW | met |
+| clock-network power, partition and top | 11.35, 4.69 mW | no higher | 10.22 mW, 4.29 mW | met |
+| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass; CI 1,786 s | met |
 
 The hold buffers are the placed-cell breakdown's, the mean arrivals the
 clock report's, and the powers the power split's of the sign-off runs'
@@ -76,6 +76,8 @@ check that times the partitions from their netlists.
 
 ## Status
 
+The design is signed off: one `make signoff` from a clean clone of commit 222eb57 gave SIGNOFF PASS at both levels and passed every project check, flat timing in both modes at SS and FF among them.
+
 Closed:
 - The RTL of both levels at full size (LANES = 2, by the sizing rule in the
   run record *Partition sizing by vertex lanes*), frozen at commit bbb31e7;
@@ -89,53 +91,33 @@ Closed:
   credit-loop checks, equivalence of each level's synthesized netlist and
   of its last layout's netlist with its RTL, and the approved-cell audit of
   the netlists and the last layouts.
-- Both levels from floorplan to GDS, signed off whole with SIGNOFF PASS in
-  release 1.1, and the hand-off views of both levels (`make handoff`), with
-  hand-off constraints for each mode and corner that stand without the
-  sign-off command's helper.
+- Both levels from floorplan to GDS, signed off whole with SIGNOFF PASS, and
+  the hand-off views of both levels (`make handoff`), with hand-off
+  constraints for each mode and corner that stand without the sign-off
+  command's helper.
 - Release 1.1: the clock plan and hold recovery of both levels, the spare
   cells, and the project checks that measure them (section Release 1.1).
-- After release 1.1: the top's shift mode times every scan flop, the
-  flow-slack gate holds each open row to its figure on the committed
-  constraints, and CI audits and proves the last layout that it builds
-  (section Checks restored after release 1.1).
+- The shift mode at both levels times every scan flop, with the scan
+  enable's bound of one core period shared between the levels (section
+  Scan enable and clock power).
 
-Open: no sign-off item is open, and both levels pass whole. These stay
-open:
-- Flat timing of the shift mode at SS, which `signoff/pending` lists as the
-  project's own row `flat_timing_shift`. The top's shift constraints bound
-  `scan_en`, a static input while the chains shift, to 714 ps from its pin
-  at every flop and clock gate. The top meets that bound on its own flops
-  (+140.2 ps in sign-off), but flat timing carries it into the partitions,
-  whose own trees were built for the 3 ns synchronous budget of the
-  partition's shift constraints: every one of the 79,648 scan-enable pins
-  inside the four partitions misses, by up to 455.4 ps (the top reaches the
-  partitions' pins after 367 to 442 ps, each partition's tree adds 751 to
-  966 ps). FF meets it. Closing it needs a budget for the enable at the
-  partition's pin and a partition tree built to it (the run record
-  *Restoring four checks*). `make signoff` therefore ends with `signoff:
-  failed: flat-timing`.
-- The top's clock-network power, 4.73 mW against release 1.0's 4.69 mW,
-  0.04 mW over. T48 is a new layout of the top, and the cause of the
-  difference from T45's 4.67 mW was not analysed.
-- CI wall time, 2,712 s against 30 minutes, 21 of 21 checks passed (a
-  clean clone of commit 17ddc86, nothing else running). The partition's
-  flow, whose work is the same as in the trial of commit 3d7c096 (1,661 s in
-  all), took 1,793 s here against about 1,090 s there, so the machine of
-  this trial ran about 1.6 times slower. The trial was not repeated on a
-  faster machine.
+Open:
+- No sign-off item and no project check is open; `signoff/pending` is empty.
+- CI wall time is met with little room: 1,786 s against 1,800 s. Its two
+  groups run side by side, and the longer was the one with the top's bench,
+  mutants and coverage (1,344 s) after the partition's (721 s).
 
 Of release 1.1's targets these are open as well:
-- Partition mean register arrival, 309.6 ps against 250 ps. Four attempts
+- Partition mean register arrival, 291.1 ps against 250 ps. Four attempts
   on the tree (builder settings, copied clock gates, an own trunk, an upper
   tree on M5 and M6) are in the run record *Clock plan and hold recovery*;
   the best routed figure was 296.0 ps. What limits it is the outline: the
   register farthest from the pin at the middle of the west edge is about
-  370 um of wire away. In the release the ECO stage's spread balance also
-  slows the early branches, since the routed tree spreads over 66 to 70 ps
-  before it, its latest registers being the store's write-data registers in
-  the SRAM pin channels (the run record *Closing release 1.1*).
-- Top mean register arrival, 472.1 ps against 420 ps, which follows the
+  370 um of wire away. The ECO stage's spread balance also slows the early
+  branches, since the routed tree spreads over 66 to 70 ps before it, its
+  latest registers being the store's write-data registers in the SRAM pin
+  channels (the run record *Closing release 1.1*).
+- Top mean register arrival, 458.4 ps against 420 ps, which follows the
   partition's flops through the delay line.
 
 Weaknesses found along the way:
@@ -150,17 +132,23 @@ Weaknesses found along the way:
 - Each timing session picks anew the register that the port budgets count
   from, and the picks of the flow and sign-off differ by up to 3.4 ps of
   hold on the top's setup ports and up to 6 ps of setup on some partition
-  port paths. The top's ECO stage keeps 9 ps of hold and the partition's
-  10 ps of setup for it.
+  port paths. Sign-off also extracts the wire to a partition's clock pin
+  longer than the flow: T54's `set3_ready` read +3.7 ps of hold in sign-off
+  against +10.1 ps in the flow. The top's ECO stage keeps 9 ps of hold, 13
+  ps on paths into the partitions' pins, and the partition's 10 ps of setup.
 - The partition's flow times its port paths against tighter budgets of its
   own than the committed constraints, which sign-off reads (the integration
-  notes, section Port budgets). Its ECO stage therefore ends at -9.6 ps of
-  setup against its own budgets, and at +12.0 ps against the committed
+  notes, section Port budgets). Its ECO stage therefore ends at -8.1 ps of
+  setup against its own budgets, and at +4.8 ps against the committed
   constraints, on which the flow-slack gate judges it.
+- The scan enable's trees are timed at placement on estimates that proved
+  about half the routed delay (P42: 211.4 ps estimated, 456.5 ps routed), so
+  the trees were chosen on global routes, and each level's share has been
+  met with 40.7 ps (partition) and 45.0 ps (top) to spare on the routed
+  extraction.
 - The partition's ECO stage routes round the SRAMs: one net ran 281 um
   between pins 71 um apart in P35, and the stage splits such nets with a
-  buffer. The stage took 949 s in the release build, 796 s of it in
-  detailed routing, against 424 s for P22's.
+  buffer. The stage took 544 s in the release build of commit 222eb57, beside a CI trial.
 - A stage that fails after writing its database leaves the database in
   place, and make then takes the stage as built: when the disk filled
   during a trial, the top's final stage wrote its database but no DEF, and
@@ -171,39 +159,48 @@ Weaknesses found along the way:
 - The protocol models were run when they were written and are outside CI
   and the release build.
 
-## Checks restored after release 1.1
+## Scan enable and clock power
 
-Four checks were weaker than the requirements, and commits 67c16c8 to
-17ddc86 restore them (the run record *Restoring four checks*):
-- The top's shift constraints held `scan_en` at 1, so no setup or hold check
-  was made on the shift paths of the 2,688 registers behind clock gates.
-  `scan_en` is now free, bounded as a static input to 714 ps from its pin,
-  and the top's enable tree is built with BUFx12f upper levels and kept from
-  repair (run T48). Sign-off now times the 5,376 data and scan inputs of the
-  gated registers in shift mode at every corner, and 41,510 endpoints in all
-  against 35,235.
-- The flow-slack gate held a listed row to no figure. Each row now carries
-  its figure, and the ECO stage's slack is judged against the committed
-  constraints: the partition reads +12.0 ps there (and -9.6 ps against its
-  own tighter budgets), so its row was removed.
-- CI's cell audit read no layout, and now audits the last layout that was
-  built, failing on a stage whose layout is missing.
-- CI's equivalence check proved the route stage's netlist, and now proves
-  the last layout's: the ECO stage's in CI, the final one in `make signoff`.
+In shift mode the top bounds `scan_en`, a static input while the chains
+shift, to one core period (714 ps) from its pin to every flop and clock gate
+of either clock. The bound is shared between the levels: the top's shift
+constraints give each partition's `scan_en` pin 244 ps from the top's pin,
+and the partition's bound the enable to 470 ps from its own pin, as a
+static input with a crossing entry of its own. Each level's sign-off times
+its share, and flat timing the whole. The enable's trees are grown from
+their pins with repeaters 80 um apart and kept from repair: the partition's
+along a trunk through its middle, the top's from a pin on M6 midway between
+the partitions' pins (the specification, section Scan and clock gating).
+On the routed extraction at SS the partition reaches its 19,912 pins within
+359.5 ps of its pin and the top the partitions' pins within 199.0 ps.
 
-From a clean clone of commit 17ddc86 with an empty build folder, `make
-signoff SIGNOFF_JOBS=8` took 7,535 s, beside a CI trial for part of it:
+The top's clock tree is built in clusters of 32 registers, where 24 gave
+T48 4.73 mW of clock-network power against release 1.0's 4.69 mW: its tree
+builder had made eight more upper-level buffers for the same registers than
+T45's, from the new placement. The top's ECO stage keeps 13 ps of hold at FF
+on paths into the partitions' pins, since sign-off extracts the wire to a
+partition's clock pin longer than the flow does.
+
+No ECO or metal-change script of an earlier layout stands outside the flow:
+every change is a stage of the flow and is rebuilt on the new layouts.
+
+From a clean clone of commit 222eb57 with an empty build folder, `make
+signoff SIGNOFF_JOBS=8` took 7,089 s, beside a CI trial for part of it:
 
     SIGNOFF PASS lbr_partition: 27 passed
     SIGNOFF PASS nyeri_lbr: 28 passed
-    signoff: failed: flat-timing
+    signoff: every level and check passed
 
 The lock check had nothing to compare in that clone and read N/A, and
-`signoff lock` passed in the working copy. Every other project check passed.
-The top's shift mode in sign-off reads +140.2 ps of setup at SS (the scan
-enable into `u_pass`) and +359.8 ps at FF, and +28.0 ps of hold at SS and
-+8.8 ps at FF. The hand-off shift constraints equal the committed ones to
-0.0000 ps at SS, TT and FF.
+`signoff lock` passed in the working copy. Every other project check passed,
+and the hand-off constraints equal the committed ones to 0.0000 ps at both
+levels in every mode and corner. Part of the run shared the machine with a
+CI trial and with a sign-off run of the same layouts in the working copy.
+
+The routed partition, P43, with its store SRAMs along the south edge of its
+western half:
+
+<img src="doc/images/lbr_partition_final.png" width="640" alt="Routed partition, run P43">
 
 ## Release 1.1
 
@@ -254,13 +251,10 @@ cell-breakdown-holds`):
 | total | 11,248 | 5,882 | 8,952 | 3,570 |
 
 Release 1.0 (commit e0ef373) and release 1.1 (commit 12c4ef9) each build
-from their own checkout. The commits after 12c4ef9 restore four checks and
-rebuild the top as T48 (section Checks restored after release 1.1).
-
-The routed partition, P40, with its store SRAMs along the south edge of its
-western half:
-
-<img src="doc/images/lbr_partition_final.png" width="640" alt="Routed partition, run P40">
+from their own checkout. The commits after 12c4ef9 restore four checks (the
+run record *Restoring four checks*) and share the scan enable's bound
+between the levels, with new layouts of both (P43 and T55, section Scan
+enable and clock power).
 
 ## Release 1.0
 
