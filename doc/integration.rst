@@ -386,13 +386,6 @@ Pin      Use     Layer  Straps  Pieces  Run       Width (um)  Pitch (um)
 ``VSS``  ground  M9     38      1       vertical  1.6         10.8
 =======  ======  =====  ======  ======  ========  ==========  ==========
 
-=======  ======  =====  ======  ======  ========  ==========  ==========
-Pin      Use     Layer  Straps  Pieces  Run       Width (um)  Pitch (um)
-=======  ======  =====  ======  ======  ========  ==========  ==========
-``VDD``  power   M9     37      1       vertical  1.6         10.8
-``VSS``  ground  M9     38      1       vertical  1.6         10.8
-=======  ======  =====  ======  ======  ========  ==========  ==========
-
 Pins of the partition
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -455,9 +448,9 @@ Clock pins
 Clock           Level       Pin                             Functional   Shift       Pin capacitance,
                                                                                      SS model
 ==============  ==========  ==============================  ===========  ==========  ==================
-``core_clk``    top         west edge, M4, y 89.004 um      714 ps       10 ns       5.02 fF
-``fab_clk``     top         north edge, M5, x 69.132 um     1,111 ps     10 ns       2.51 fF
-``core_clk``    partition   west edge, M4, y 45.900 um      714 ps       10 ns       11.60 fF
+``core_clk``    top         west edge, M4                   714 ps       10 ns       5.02 fF
+``fab_clk``     top         north edge, M5                  1,111 ps     10 ns       2.51 fF
+``core_clk``    partition   west edge, M4                   714 ps       10 ns       11.60 fF
 ==============  ==========  ==============================  ===========  ==========  ==================
 
 The two clocks are asynchronous. Every crossing ends at a synchronizer or at
@@ -814,11 +807,11 @@ Resets
 =================  ===========================  ==================================================
 Pin                Where                        Path
 =================  ===========================  ==================================================
-``core_rst_n``     west edge, M4, y 381.324 um  ``lbr_reset_sync`` on ``core_clk`` (``u_core_reset``);
+``core_rst_n``     west edge, M4                ``lbr_reset_sync`` on ``core_clk`` (``u_core_reset``);
                                                 the synchronized reset drives the top's core logic
                                                 and the partition reset register ``part_rst_n``,
                                                 which drives each partition's ``rst_n``
-``fab_rst_n``      north edge, M5, x 66.492 um  ``lbr_reset_sync`` on ``fab_clk`` (``u_fab_reset``)
+``fab_rst_n``      north edge, M5               ``lbr_reset_sync`` on ``fab_clk`` (``u_fab_reset``)
                                                 for the fabric domain, and a second one on
                                                 ``core_clk`` (``u_fab_reset_core``) for the core
                                                 side of the bridge
@@ -1108,6 +1101,27 @@ Shift timing). For comparison, T55's sign-off on the partition's models
 reads setup +12.1 ps at SS and hold +7.2 ps at FF in the functional mode,
 and P43's sign-off +9.8 ps and +7.1 ps.
 
+Which views for which analysis:
+
+=================================  ========================================================
+Analysis                           Views
+=================================  ========================================================
+setup, chip level                  ``nyeri_lbr_ss.lib`` (0.63 V, 100 C)
+hold, chip level                   ``nyeri_lbr_ff.lib`` (0.77 V, 0 C), and
+                                   ``nyeri_lbr_ss.lib`` for hold at SS
+typical timing, power              ``nyeri_lbr_tt.lib`` (0.70 V, 25 C); sign-off's power
+                                   is at TT
+flat, any corner                   ``nyeri_lbr.v`` and ``lbr_partition.v`` with both
+                                   ``.spef`` files (one extraction for all corners), the
+                                   corner's cell libraries and the SRAM's typical model,
+                                   with the top's constraints of the mode and corner,
+                                   ``nyeri_lbr.func.CORNER.sdc`` or
+                                   ``nyeri_lbr.shift.CORNER.sdc``
+scan shift                         the shift constraints, flat; no timing model covers the
+                                   shift mode
+placement and routing              ``nyeri_lbr.lef``
+layout merge, DRC, LVS             ``nyeri_lbr.gds`` with the SRAM's layout merged in
+=================================  ========================================================
 
 The project judges TT only in sign-off and power; flat timing runs at SS and
 FF.
