@@ -52,9 +52,9 @@ set scan_chains {core_clk {0 1 2} fab_clk {3}}
 # scan chains run through columns of this width (um), one clock net after another
 set scan_column_width 20.0
 # Shift mode bounds scan_en to 714 ps from the pin at every flop and clock
-# gate, the u_pass stages up to 513 um of wire away, and to 314 ps at each
-# partition's pin, up to 380 um away, so the enable's tree is grown from the
-# pin with fast buffers a hop apart and kept as built.
+# gate, the farthest (u_pass stages) about 435 um from the pin, and to 244 ps
+# at each partition's pin, the farthest about 228 um away, so the enable's
+# tree is grown from the pin with fast buffers a hop apart and kept as built.
 set scan_enable_root_buffer BUFx16f_ASAP7_75t_L
 set scan_enable_upper_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_leaf_buffer BUFx6f_ASAP7_75t_L

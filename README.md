@@ -29,7 +29,11 @@ clone with an empty build folder, which built both levels to GDS, ran the
 sign-off command whole on each with `--record`, and ran every project check
 (the run record *Sharing the scan enable's bound*). The partition is run
 P43 and the top run T55 (the run record *Layout runs*). Release 1.0's
-figures (commit e0ef373, P22 and T30) are beside them.
+figures (commit e0ef373, P22 and T30) are beside them. The commits after
+222eb57 change documents, records and one comment in the top's flow
+settings; the top, rebuilt on P43 after that comment changed, gave the same
+DEF at every stage, the same GDS and the same hand-off files, by SHA-256, as
+the build of 222eb57.
 
 | target | limit | commit 222eb57 | release 1.0 | source |
 |---|---|---|---|---|
