@@ -51,7 +51,7 @@ the build of 222eb57.
 | static IR drop | 1% partition, 2% top, 3% in all | 0.23% VDD, 0.26% VSS in the partition; 0.87% VDD, 1.26% VSS at the top; at the partitions' pins 1.26% and 0.96%, so 1.49% and 1.22% in all | 0.26%; 0.86% and 1.27% | sign-off runs (estimates) |
 | clock skew (own limit, 5% of the period) | 35.7 ps core, 55.6 ps fabric | partition 26.5 ps at SS; top 23.4 ps core, 18.2 ps fabric | 25.5; 20.7 and 16.4 ps | `make clock-report` |
 | die area at RTL freeze | partition 29,760 um2, top 163,160 um2 | 29,753 um2, 163,151 um2 | the same | sign-off goals |
-| CI wall time | 30 minutes | 1,786 s, 21 of 21 checks passed, from a clean clone of commit 222eb57, the first six minutes beside the end of the release build | 1,266 s | CI trial |
+| CI wall time | 30 minutes | 1,846 s, 21 of 21 checks passed, from a clean clone of commit 2ddc825 on an idle machine (open); 1,786 s for commit 222eb57 | 1,266 s | CI trials |
 
 ### Release 1.1 targets
 
@@ -65,7 +65,7 @@ the build of 222eb57.
 | SRAM clock-pin slew at SS, every macro | 220.9 ps | 80 ps | 27.2 ps worst (25.9 to 27.2 ps) | met |
 | whole-block power on the workload | 364.8 mW | 360.5 mW | 356.5 mW | met |
 | clock-network power, partition and top | 11.35, 4.69 mW | no higher | 10.22 mW, 4.29 mW | met |
-| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass; CI 1,786 s | met |
+| every own check, flat timing, spread, die area, CI under 30 minutes | all pass | all pass | all pass but CI, 1,846 s | open: CI wall time |
 
 The hold buffers are the placed-cell breakdown's, the mean arrivals the
 clock report's, and the powers the power split's of the sign-off runs'
@@ -107,9 +107,15 @@ Closed:
 
 Open:
 - No sign-off item and no project check is open; `signoff/pending` is empty.
-- CI wall time is met with little room: 1,786 s against 1,800 s. Its two
-  groups run side by side, and the longer was the one with the top's bench,
-  mutants and coverage (1,344 s) after the partition's (721 s).
+- CI wall time, 1,846 s against 1,800 s in an idle trial of commit 2ddc825,
+  whose code differs from 222eb57 (1,786 s) only in a comment. Its two
+  groups of four threads run side by side and each took about 1,840 s. The
+  layout group ran synthesis, both flows (845 s and 260 s) and the
+  partition's bench, mutants and coverage (682 s); the other group ran the
+  top's bench, mutants and coverage (1,392 s) and then the checks of the
+  layouts (374 s). A third group of four threads, which the machine's cores
+  allow, would take the partition's bench out of the layout group; it is
+  not yet made.
 
 Of release 1.1's targets these are open as well:
 - Partition mean register arrival, 291.1 ps against 250 ps. Four attempts
